@@ -81,9 +81,16 @@ on the first of these beats:
   and a subband number other than the open subband's. This beat is not part of
   the malformed subband: it opens the next subband.
 
+A beat that opens a subband and also carries ``tlast`` opens it and ends it at
+once, so that subband is malformed. ``ERR_SUBBAND`` takes the number carried by
+the malformed subband's opening beat.
+
 A subband truncated within its row 0 and then sent again with the same number
-is seen as one subband and is malformed. The source must end such a subband
-with ``tlast`` before sending its number again.
+is not seen as a restart, because no beat returns to row 0 from another row.
+The truncated subband runs on into the resent copy until its own beat 127, and
+the rest of the copy then forms a second malformed subband, so both are dropped.
+The source must end such a subband with ``tlast`` before sending its number
+again.
 
 2.2 Flow control
 ----------------
@@ -177,18 +184,27 @@ Reset            Minimum length              Covers
                                              request level seen low by the ``core_clk`` side
 ===============  ==========================  ===================================================
 
+Each domain's logic enters reset on the third edge of its clock after the
+reset pin falls, because the synchronizer output is retimed by two plain flops
+to keep assertion synchronous as well. The logic is in reset from then until
+the release has passed the same stages (and, for the tiles, the two-stage
+reset pipeline). A transfer accepted in the cycles between the pin falling and
+the logic entering reset is part of the traffic in flight and is cleared with
+it.
+
 A core reset alone clears every subband and job in flight, frees every bank,
 returns every register to its reset value and aborts a weight job part sent,
-without ``tlast``. While it lasts and until its release reaches the last
-pipeline stage, ``s_axis_chan_tready`` and ``m_axis_wgt_tvalid`` are 0. A
-register request waits: ``csr_ack`` stays 0 until the core is out of reset,
-and the access is then made on the reset values.
+without ``tlast``. While the core logic is in reset and until its release
+reaches the last pipeline stage, ``s_axis_chan_tready`` and
+``m_axis_wgt_tvalid`` are 0. A register request waits: ``csr_ack`` stays 0
+until the core is out of reset, and the access is then made on the reset
+values.
 
-A register port reset alone lowers ``csr_ack`` and ignores ``csr_req`` while it
-lasts. A request in flight is either completed intact in the core domain or not
-made at all; it is never made with part of its address or data. After the
-release the port accepts a new request once the core side has lowered its
-acknowledge. Core registers keep their values.
+A register port reset alone lowers ``csr_ack`` and ignores ``csr_req`` while the
+register port logic is in reset. A request in flight is either completed intact
+in the core domain or not made at all; it is never made with part of its
+address or data. After the release the port accepts a new request once the
+core side has lowered its acknowledge. Core registers keep their values.
 
 The first cycle after a reset's release in which a port accepts a transfer is
 a legal access, and is tested.

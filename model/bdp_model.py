@@ -295,6 +295,12 @@ def normalize_scale(norm, exp_b):
     inverse = frsqrt(from_int(norm, 2 * exp_b - 30))
     mantissa = inverse.mag >> (FLOAT_BITS - 15)
     shift = -(exp_b + inverse.exp + (FLOAT_BITS - 15) - 1)
+
+    # Rotations can gather all of B into one column, whose norm then just
+    # exceeds 2**exp_b by rounding. Halve the mantissa to keep the shift in 4 bits.
+    if shift == 16:
+        mantissa >>= 1
+        shift = 15
     assert 0 <= shift < 16
     return mantissa, shift
 

@@ -1,0 +1,323 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : writes the testbench vectors
+# ============================================================================
+
+import argparse
+import collections
+import filecmp
+import os
+import random
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import bdp_model
+import bdp_stream
+from bdp_stream import Beat
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, 'tests', 'cases')
+PART_STD = 0.25 * 32768
+PARALLEL_DB = -50.0
+FULL_SCALE_SHARE = 0.3
+
+
+# ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
+
+def clip16(value):
+    return max(-32768, min(32767, value))
+
+
+def gaussian_element(rng, std=PART_STD):
+    return (clip16(round(rng.gauss(0.0, std))), clip16(round(rng.gauss(0.0, std))))
+
+
+def random_channel(rng):
+    return [[gaussian_element(rng) for _ in range(bdp_model.ANTENNAS)] for _ in range(bdp_model.ROWS)]
+
+
+def full_scale_channel(rng):
+    channel = random_channel(rng)
+    for row in channel:
+        for antenna, (real, imag) in enumerate(row):
+            if rng.random() < FULL_SCALE_SHARE:
+                real = -32768
+            if rng.random() < FULL_SCALE_SHARE:
+                imag = -32768
+            row[antenna] = (real, imag)
+    return channel
+
+
+def muted_channel(rng):
+    channel = random_channel(rng)
+    for row in channel:
+        row[0] = (0, 0)
+    return channel
+
+
+def zero_channel(rng):
+    return [[(0, 0)] * bdp_model.ANTENNAS for _ in range(bdp_model.ROWS)]
+
+
+def near_copy(rng, row):
+    std = PART_STD * 10.0 ** (PARALLEL_DB / 20.0)
+    return [(clip16(real + round(rng.gauss(0.0, std))), clip16(imag + round(rng.gauss(0.0, std))))
+            for real, imag in row]
+
+
+def parallel_layers_channel(rng, user=2):
+    """The user's four rows are one common row plus independent noise at -50 dB."""
+    channel = random_channel(rng)
+    common = [gaussian_element(rng) for _ in range(bdp_model.ANTENNAS)]
+    for layer in range(bdp_model.LAYERS):
+        channel[user * bdp_model.LAYERS + layer] = near_copy(rng, common)
+    return channel
+
+
+def parallel_users_channel(rng, first=0, second=1):
+    """The second user's rows repeat the first user's rows plus noise at -50 dB."""
+    channel = random_channel(rng)
+    for layer in range(bdp_model.LAYERS):
+        channel[second * bdp_model.LAYERS + layer] = near_copy(rng, channel[first * bdp_model.LAYERS + layer])
+    return channel
+
+
+# ----------------------------------------------------------------------------
+# Malformed subbands
+# ----------------------------------------------------------------------------
+
+def without_tlast(beats):
+    return beats[:-1] + [Beat(beats[-1].tuser, 0, beats[-1].tdata)]
+
+
+def early_tlast(beats, last=90):
+    return beats[:last] + [Beat(beats[last].tuser, 1, beats[last].tdata)]
+
+
+def truncated(beats, length):
+    return beats[:length]
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+class CaseBuilder:
+    """Beats of one case, with its own seed and distinct subband numbers."""
+
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.numbers = self.rng.sample(range(1024), 16)
+        self.beats = []
+
+    def next_number(self):
+        return self.numbers.pop(0)
+
+    def subband(self, make_channel=random_channel):
+        return bdp_stream.subband_beats(self.next_number(), make_channel(self.rng))
+
+    def good(self, make_channel=random_channel, count=1):
+        for _ in range(count):
+            self.beats += self.subband(make_channel)
+
+
+def case_random(builder):
+    builder.good(count=3)
+
+
+def case_workload(builder):
+    builder.good(count=8)
+
+
+def case_two_random(builder):
+    builder.good(count=2)
+
+
+def case_three_random(builder):
+    builder.good(count=3)
+
+
+def case_one_random(builder):
+    builder.good(count=1)
+
+
+def case_full_scale(builder):
+    builder.good(full_scale_channel, count=2)
+
+
+def case_muted_antenna(builder):
+    builder.good(muted_channel, count=1)
+
+
+def case_zero_subband(builder):
+    builder.good()
+    builder.good(zero_channel)
+    builder.good()
+
+
+def case_no_tlast(builder):
+    builder.beats += without_tlast(builder.subband())
+    builder.good(count=2)
+
+
+def case_early_tlast(builder):
+    builder.good()
+    builder.beats += early_tlast(builder.subband())
+    builder.good(count=2)
+
+
+def case_restart(builder):
+    builder.beats += truncated(builder.subband(), 61)
+    builder.good(count=2)
+
+
+def case_repeat(builder):
+    builder.good()
+    beats = builder.subband()
+    builder.beats += truncated(beats, 50) + beats
+    builder.good()
+
+
+def case_parallel_layers(builder):
+    builder.good(parallel_layers_channel)
+    builder.good(parallel_users_channel)
+
+
+def all_sweeps(count):
+    return lambda result: all(job.sweeps == count for job in result.jobs)
+
+
+def dropped(count):
+    return lambda result: len(result.dropped) == count
+
+
+def no_drop(result):
+    return not result.dropped
+
+
+# name, seed, EPS, MAX_SWEEPS as written, beats, property the result must have
+CASES = [
+    ('random',                101, 0x0040, 6, case_random,          no_drop),
+    ('workload',              102, 0x0040, 6, case_workload,        no_drop),
+    ('six_sweeps',            103, 0x0000, 6, case_three_random,      all_sweeps(6)),
+    ('full_scale',            104, 0x0040, 6, case_full_scale,      no_drop),
+    ('muted_antenna',         105, 0x0040, 6, case_muted_antenna,   no_drop),
+    ('zero_subband',          106, 0x0040, 6, case_zero_subband,    no_drop),
+    ('eps0_limit1',           107, 0x0000, 1, case_one_random,      all_sweeps(1)),
+    ('limit0',                108, 0x0040, 0, case_one_random,      all_sweeps(1)),
+    ('limit7',                109, 0x0000, 7, case_one_random,      all_sweeps(6)),
+    ('malformed_no_tlast',    110, 0x0040, 6, case_no_tlast,        dropped(1)),
+    ('malformed_early_tlast', 111, 0x0040, 6, case_early_tlast,     dropped(1)),
+    ('malformed_restart',     112, 0x0040, 6, case_restart,         dropped(1)),
+    ('malformed_repeat',      113, 0x0040, 6, case_repeat,          dropped(1)),
+    ('parallel_layers',       114, 0x0040, 6, case_parallel_layers, no_drop),
+]
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+# Every case folder holds:
+#   input.hex     channel beats in stream order, "TUSER TLAST TDATA" a line
+#                 (4, 1 and 32 hex digits, TDATA with bit 127 first)
+#   expected.hex  every weight beat in output order, same format
+#   settings.txt  "EPS <4 hex digits>" and "MAX_SWEEPS <decimal value to write>",
+#                 written to the registers before the first beat
+#   jobs.txt      "subband user sweeps sat model_cycles" a job, in output order
+#   counters.txt  SUBBANDS, JOBS, DROPPED, ERR_SUBBAND (hex) and SAT_JOBS
+#                 once every job has been sent
+# The files are generated, so they carry no comments. Every case has its own
+# fixed seed, and a run rewrites them byte for byte.
+
+
+def beat_line(beat):
+    return '%04x %x %032x\n' % (beat.tuser, beat.tlast, beat.tdata)
+
+
+def write_lines(path, lines):
+    with open(path, 'w', newline='\n') as stream:
+        stream.writelines(lines)
+
+
+def write_case(folder, eps, max_sweeps, beats, result):
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, 'input.hex'), [beat_line(beat) for beat in beats])
+    write_lines(os.path.join(folder, 'expected.hex'), [beat_line(beat) for beat in result.beats])
+    write_lines(os.path.join(folder, 'settings.txt'), ['EPS %04x\n' % eps, 'MAX_SWEEPS %d\n' % max_sweeps])
+    write_lines(os.path.join(folder, 'jobs.txt'),
+                ['%d %d %d %d %d\n' % (job.subband, job.user, job.sweeps, int(job.saturated), job.cycles)
+                 for job in result.jobs])
+    counters = result.counters()
+    write_lines(os.path.join(folder, 'counters.txt'),
+                ['SUBBANDS %d\n' % counters['SUBBANDS'], 'JOBS %d\n' % counters['JOBS'],
+                 'DROPPED %d\n' % counters['DROPPED'], 'ERR_SUBBAND %08x\n' % counters['ERR_SUBBAND'],
+                 'SAT_JOBS %d\n' % counters['SAT_JOBS']])
+
+
+def summary(name, beats, result):
+    histogram = collections.Counter(job.sweeps for job in result.jobs)
+    sweeps = ' '.join('%d:%d' % (count, histogram[count]) for count in sorted(histogram))
+    saturated = [(job.subband, job.user) for job in result.jobs if job.saturated]
+    longest = max((job.cycles for job in result.jobs), default=0)
+    text = ('%-22s in %4d beats  out %4d beats  subbands %d  dropped %d  jobs %3d  '
+            'sweeps %-12s max cycles %d' % (name, len(beats), len(result.beats), len(result.good),
+                                            len(result.dropped), len(result.jobs), sweeps, longest))
+    if saturated:
+        text += '  saturated ' + ' '.join('%d/%d' % job for job in saturated)
+    return text
+
+
+def generate(name, out_dir):
+    for case, seed, eps, max_sweeps, build, holds in CASES:
+        if case != name:
+            continue
+        builder = CaseBuilder(seed)
+        build(builder)
+        result = bdp_stream.run_stream(builder.beats, eps, max_sweeps)
+        if not holds(result):
+            raise RuntimeError('case %s does not have its intended property' % name)
+        write_case(os.path.join(out_dir, name), eps, max_sweeps, builder.beats, result)
+        return summary(name, builder.beats, result)
+    raise KeyError(name)
+
+
+def same_tree(left, right):
+    comparison = filecmp.dircmp(left, right)
+    if comparison.left_only or comparison.right_only:
+        return False
+    _, mismatch, errors = filecmp.cmpfiles(left, right, comparison.common_files, shallow=False)
+    return not mismatch and not errors and all(
+        same_tree(os.path.join(left, sub), os.path.join(right, sub)) for sub in comparison.common_dirs)
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Write the testbench cases from the reference model.')
+    parser.add_argument('cases', nargs='*', help='case names, all by default')
+    parser.add_argument('--out', default=CASES_DIR, help='folder of the case folders')
+    parser.add_argument('--check', action='store_true',
+                        help='regenerate into a temporary folder and compare with --out')
+    args = parser.parse_args()
+    names = args.cases or [case[0] for case in CASES]
+
+    if args.check:
+        with tempfile.TemporaryDirectory() as scratch:
+            for name in names:
+                print(generate(name, scratch))
+            failed = [name for name in names
+                      if not os.path.isdir(os.path.join(args.out, name))
+                      or not same_tree(os.path.join(scratch, name), os.path.join(args.out, name))]
+        for name in failed:
+            print('MISMATCH %s' % name)
+        return 1 if failed else 0
+
+    for name in names:
+        print(generate(name, args.out))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,8 @@
+# ============================================================================
+# conftest.py : puts the reference model on the import path
+# ============================================================================
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, os.pardir, 'model'))
