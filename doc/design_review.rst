@@ -1,0 +1,170 @@
+===========================
+Shiraz-BDP design review
+===========================
+
+Before design work began, the plan now held in *Shiraz-BDP specification*
+was read against *Shiraz-BDP requirements* by readers who had no part in
+writing it. Concrete cases were worked through the plan step by step: area and
+pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's hazards. Its budgets
+were recomputed, and only faults that could be shown with a failing case are
+listed. R1 to R8 come from the first reading and R9 to R12 from a second one.
+Every fix has been taken into the specification or into *Shiraz-BDP
+interface*.
+
+
+1. Findings
+===========
+
+The findings are listed in the table below with the test or run that covers
+each one. Run names without a further note are runs of the top-level
+testbench (*Shiraz-BDP specification*, section 12.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The chain from the cross product to c and sigma holds three table
+       look-ups with their Newton steps and about 12 dependent multiplies.
+       With three-stage multipliers it takes 45 to 48 cycles instead of 25,
+       so a pair costs about 78 cycles and a job of six sweeps 6,050 to 6,120
+       cycles.
+     - high
+     - Each sweep runs three rounds of two disjoint pairs, whose parameter
+       chains run together. ``tile_normrot`` has two-stage multipliers, and
+       the round is budgeted from that depth.
+     - ``six_sweeps`` (job time at most 6,000 cycles), and the reference
+       model's sweep statistics
+     - open
+   * - R2
+     - With 5 cycles from read to lanes and 4 from lanes to write, the
+       update writes of column n fall on the port slots where column n+2
+       must be read. The column period grows from 16 to 21 to 25 cycles and
+       the job to 6,340 to 6,710 cycles.
+     - high
+     - The inner product runs from the column buffer 2n - 9 cycles after the
+       data arrives, so reads and writes interleave at 2n cycles a column
+       with two buffers.
+     - ``six_sweeps`` (job time), and a tile-level count of idle port cycles
+       in the QR phase
+     - open
+   * - R3
+     - At two lanes with 256x64 SRAMs the channel fills all 256 words, and
+       weights written at words 128 to 159 of tile 0 overwrite reflectors 4
+       and 5, which back-application still needs.
+     - medium
+     - The weights are written over the user's own four rows, which are free
+       once B is in the local buffers (words 32u to 32u+31 at four lanes,
+       64u to 64u+63 at two).
+     - Memory map check of the reference model at ``LANES`` 2 and 4, and a
+       bench case at each setting if ``LANES`` is changed
+     - open
+   * - R4
+     - An element 0.25 - 1.0j (Q = 0x8000) conjugated by 16-bit negation
+       stays 0.25 - 1.0j. One element of A is then off by 2.0, and the
+       weights leak into another user's layer.
+     - high
+     - Conjugation is done by the sign of the partial products inside the
+       complex multiply, and no 16-bit operand is negated.
+     - ``corner_values`` (0x8000 in I and Q, bit-exact against the model)
+     - open
+   * - R5
+     - A muted antenna 0 gives a zero pivot in the first column of each
+       tile. The phase computed as the pivot times its reciprocal magnitude
+       is then 0, the reflector maps the column to its negative, and the
+       weights leak into the other users.
+     - high
+     - The phase is 1 when the pivot's squared magnitude is zero, and a
+       column of zero norm gives tau = 0.
+     - ``corner_values`` (muted antenna, all-zero subband)
+     - open
+   * - R6
+     - Ending a bad subband on ``tlast`` drops the next good subband when
+       ``tlast`` is missing. Ending it on the beat count shifts every later
+       subband by the short count. A restart after 61 beats is dropped as
+       the rest of the bad subband.
+     - medium
+     - A bad subband ends at the first of ``tlast``, beat 127, or a beat
+       with row 0 and a new subband number, which opens the next subband. A
+       count of dropped subbands is kept.
+     - ``malformed`` (missing ``tlast``, early ``tlast``, restart after
+       61 beats, each followed by good subbands)
+     - open
+   * - R7
+     - A write of 0 to the 3-bit sweep limit with eps = 0 runs eight sweeps
+       or never ends, depending on the compare. A write of 7 runs seven
+       sweeps.
+     - medium
+     - ``MAX_SWEEPS`` stores 0 as 1 and 7 as 6 and reads back the stored
+       value. The Jacobi phase ends when the sweep count reaches the limit.
+     - ``registers`` (values 0 to 7 written and read back), ``sweep_limits``
+       (limits 0 and 7, eps = 0 with limit 1)
+     - open
+   * - R8
+     - A bank input register beside its SRAM on the same clock tap gives
+       about 25 to 30 ps of data delay, against the SRAM's hold of 55 ps
+       with derating plus 8 ps of uncertainty. Each of the 2,208 SRAM input
+       pins then needs 2 to 6 hold buffers in the 14 um channels.
+     - medium
+     - The SRAM clock pins take their clock about 60 ps ahead of their bank
+       input registers, from an earlier point of the column's branch.
+     - Hold report of the top at the fast corner with the count of hold
+       buffers on SRAM inputs, and the flat timing run
+     - open
+   * - R9
+     - ``cfg_rst_n`` falls just before a ``cfg_clk`` edge on which
+       ``csr_port`` takes a write. The synchronizer output falls at once and
+       misses setup at the synchronous-reset flops, so the request flop can
+       set while the address flops clear, and the core writes the data to
+       another register (the sweep limit, for example).
+     - high
+     - Each reset synchronizer drives two further plain flops, so that
+       assertion is synchronous as well. The held address and data
+       registers of the register port have no reset and load only on a new
+       capture. The minimum reset lengths include the added stages.
+     - ``cfg_reset`` (reset asserted in each cycle of a transfer),
+       ``both_resets``
+     - open
+   * - R10
+     - Norms updated from :math:`t|\gamma|` instead of being recomputed lose
+       accuracy through cancellation in a single rotation when layers are
+       nearly parallel, and the weights are then not of unit norm.
+     - medium
+     - The four norms are recomputed from the stored columns at each Jacobi
+       round and before normalization. The model and the testbench include
+       nearly parallel layers.
+     - ``parallel_layers``
+     - open
+   * - R11
+     - A subband truncated after 50 beats and restarted with the same
+       subband number is taken as one subband, so the good restart is
+       dropped with the truncated one.
+     - medium
+     - A subband also opens on any return to row 0 from another row,
+       whatever its number. A subband aborted within row 0 must end with
+       ``tlast`` before its number is sent again, as stated in *Shiraz-BDP
+       interface*, section 2.1.
+     - ``malformed`` (case ``malformed_repeat``)
+     - open
+   * - R12
+     - A design that sends every subband to group 0 delivers half the
+       required subband rate and still passes the job time goal.
+     - medium
+     - The sustained run also fails when its steady-state output rate is
+       below two subbands per 6,000 cycles. The job time goal is kept.
+     - ``workload`` (output rate, *Shiraz-BDP specification*, section 12.2)
+     - open
+
+2. Status
+=========
+
+A finding stays open until the test or run that covers it exists and passes.
+Later work that changes the architecture is reviewed in the same way, and its
+findings are added to the table.

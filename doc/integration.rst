@@ -1,0 +1,173 @@
+==================================
+Shiraz-BDP integration notes
+==================================
+
+Shiraz-BDP is delivered as the hard macro ``shiraz_bdp`` in ASAP7, which
+contains eight placed copies of the hard macro ``bdp_tile`` and sixteen
+``fakeram_256x128`` SRAMs. An accelerator places two instances, one for each
+100 MHz carrier. The ports, registers and stream formats are specified in
+*Shiraz-BDP interface*, and the design, floorplan and budgets in *Shiraz-BDP
+specification*. The block is not signed off yet.
+
+
+1. Hand-off views
+=================
+
+The hand-off views listed below will be built by make from a clean checkout,
+from the routed layout of each level. At this stage the layout flow goes as
+far as placement. The tile's LEF and its SS and FF Liberty are written from
+the placed tile for the top's floorplan and placement, but they are
+working views, not hand-off views, so none of the views below has been built
+yet.
+
+=============  ==============  ===================================  =========
+View           Level           Corners or modes                     State
+=============  ==============  ===================================  =========
+GDS            ``bdp_tile``    Routed layout                        not built
+LEF            ``bdp_tile``    Abstract of the routed tile          not built
+Liberty        ``bdp_tile``    SS, TT and FF                        not built
+GDS            ``shiraz_bdp``  Routed layout with the tiles         not built
+Netlists       both levels     Final netlists with scan             not built
+SPEF           both levels     SS with maximum RC, FF with          not built
+                               minimum RC, TT
+SDC            both levels     Modes ``func`` and ``shift``         not built
+=============  ==============  ===================================  =========
+
+
+2. Placement and pins
+=====================
+
+The macro is about 520 x 360 um (estimate), with the tiles in two rows of four
+on either side of a central SRAM spine. The pins are placed by interface, as
+listed below.
+
+=============================================  =========================
+Pins                                           Edge
+=============================================  =========================
+``s_axis_chan_*``                              West
+``m_axis_wgt_*``                               East
+``csr_*``, ``scan_*``, ``test_mode``           South, at the middle
+``core_clk``, ``cfg_clk``, resets              South, at the middle
+=============================================  =========================
+
+The channel input budget assumes that the channel estimator sits beside the
+west edge, and the weight output budget assumes that the weight store is
+across the die. The macro routes on M1 to M7, so chip-level routing over it
+must use M8 and above.
+
+
+3. Clocks and resets
+====================
+
+The clocks to be provided are listed below. They are asynchronous to each
+other. The uncertainties in the block's constraints (25 ps for setup on
+``core_clk``, 100 ps for setup on ``cfg_clk`` and 8 ps for hold) must cover
+the jitter of the clocks that the chip provides.
+
+=============  ==================  ==================  =========================
+Clock          Mode ``func``       Mode ``shift``      Use
+=============  ==================  ==================  =========================
+``core_clk``   1.35 GHz, 0.740 ns  100 MHz, 10 ns      Processing, streams
+``cfg_clk``    250 MHz, 4.000 ns   100 MHz, 10 ns      Register port
+=============  ==================  ==================  =========================
+
+``core_clk`` enters at the middle of the south edge and runs to a trunk along
+the spine.
+
+Both resets (``core_rst_n`` and ``cfg_rst_n``) are active low, may be
+asserted at any time without regard to the clocks, and are released through a
+synchronizer in their domain. Each may be asserted alone. Their minimum
+lengths are given in *Shiraz-BDP interface*, section 5, in cycles of their
+own clock, and both clocks must run while a reset is asserted. In mode
+``shift`` the synchronizers are bypassed by ``test_mode`` and the reset pins
+act directly.
+
+
+4. Port timing
+==============
+
+The port budgets below are the parts of the period that the chip may use
+outside the macro, counted from the mean clock arrival at the macro's
+registers. Minimum delays are 0. The constraints drive the inputs with
+``BUFx2_ASAP7_75t_R`` and load the outputs with 10 fF.
+
+==================  ======================================  =========  ==============
+Interface           Ports                                   Clock      Budget
+==================  ======================================  =========  ==============
+Channel input       ``s_axis_chan_tvalid``, ``_tdata``,     core_clk   300 ps
+                    ``_tuser``, ``_tlast`` (input)
+Channel ready       ``s_axis_chan_tready`` (output)         core_clk   300 ps
+Weight output       ``m_axis_wgt_tvalid``, ``_tdata``,      core_clk   370 ps
+                    ``_tuser``, ``_tlast`` (output)
+Weight ready        ``m_axis_wgt_tready`` (input)           core_clk   370 ps
+Register port       ``csr_*`` (input and output)            cfg_clk    1.8 ns
+Test, ``func``      ``scan_en``, ``test_mode``,             core_clk   222 ps
+                    ``scan_in``/``scan_out`` 0 to 16
+Chain 17, ``func``  ``scan_in[17]``, ``scan_out[17]``       cfg_clk    1.2 ns
+Test, ``shift``     Every port                              both       3.0 ns
+==================  ======================================  =========  ==============
+
+In mode ``func`` the test ports take 30% of the period of the clock of their
+chain, and in mode ``shift`` every port takes 30% of the 10 ns period. The register port is
+a four-phase handshake on ``cfg_clk``, and its crossing into ``core_clk`` is
+made inside the macro.
+
+
+5. Power
+========
+
+The supply nets are ``VDD`` and ``VSS``. The macro's grid ends in M7 straps
+across the whole die, which join the M6 supply pins of the tiles and, through
+M5 straps, the M4 rails of the SRAMs. The chip must feed the macro from above,
+onto the M7 straps, at points no more than 40 um apart, because the macro's
+static IR-drop analysis takes its sources at that pitch.
+
+The static IR drop is at most 3% of the supply inside the macro, shared as
+2.0% at the top level and 1.0% inside each tile. The drop of the chip's
+grid up to the M7 straps is outside this budget. The analysis takes each SRAM
+as its Liberty power plus 2 mW, 32 mW in addition for the sixteen SRAMs. SLVT
+cells are at most 35% of the cells of each level.
+
+
+6. Scan and test modes
+======================
+
+The design is full scan with 18 chains, each on one clock, as listed below.
+The chains are stitched after global placement, and ``scan_out`` is 0 until
+they are.
+
+=============  ===========  ====================================================
+Chains         Clock        Registers
+=============  ===========  ====================================================
+0 to 15        core_clk     Tile t on chains 2t and 2t+1
+16             core_clk     The top level's ``core_clk`` registers
+17             cfg_clk      The top level's ``cfg_clk`` registers
+=============  ===========  ====================================================
+
+The test controls must be held as in the table below.
+
+==========  ===========  =============  ==================================
+Mode        ``scan_en``  ``test_mode``  Clocks
+==========  ===========  =============  ==================================
+``func``    0            0              0.740 ns and 4.000 ns
+``shift``   1            1              Both at 10 ns
+==========  ===========  =============  ==================================
+
+The flops of the reset synchronizers are not on a chain. With ``test_mode``
+at 1 the reset pins drive the resets directly.
+
+
+7. Known limitations
+====================
+
+* The block is not routed or signed off yet, and the sizes in these notes
+  are estimates.
+* The kit's ``fakeram_256x128`` is an abstract SRAM with one typical Liberty
+  view and no layout. Timing through the SRAMs uses the typical figures at
+  every corner and is an estimate, the SRAM power is an assumption, and the
+  top-level GDS cannot carry the SRAMs' layout.
+* A core reset aborts a weight job that is partly sent, without ``tlast``.
+  The weight store must discard a job that ends without ``tlast``.
+* A subband that the source aborts within its row 0 must end with ``tlast``
+  before its subband number is sent again, or the restart is taken as part of
+  the aborted subband and dropped.

@@ -1,0 +1,883 @@
+==========================
+Shiraz-BDP specification
+==========================
+
+Shiraz-BDP computes block-diagonalization precoding weights for one 100 MHz
+carrier of a 32T32R massive-MIMO baseband. For each subband it receives the
+16x32 complex channel of four users with four layers each, and returns for
+each user four unit-norm 32-element weight columns that null the other three
+users. The block is built in ASAP7 for 1.35 GHz at the slow corner as eight
+copies of the tile ``bdp_tile`` around a spine of sixteen 256x128 SRAMs, in
+the top level ``shiraz_bdp``, with about 345,000 placed cells. An accelerator
+holds two instances, one per carrier.
+
+Ports, registers and stream formats are specified in *Shiraz-BDP interface*
+and are not repeated here. Figures marked as estimates rest on planned cell
+counts, on the schedule of section 1.2 or on the abstract SRAM model, which has
+a typical view only. They are replaced by measured figures once synthesis and
+layout give them.
+
+
+1. Function
+===========
+
+1.1 Job
+-------
+
+A job is one subband for one user u. The tile uses the 16 channel rows of the
+subband as columns of 32 elements, conjugated, so that column r holds the
+conjugate of row r. The twelve columns of the other three users, in ascending
+row order, form the 32x12 matrix A. The four columns of rows 4u to 4u+3 are the
+user's columns, one for each layer. A job runs the following phases:
+
+1. Householder QR of A. Reflector j (j = 0 to 11) zeroes rows j+1 to 31 of
+   column j and is stored in place of that column. Each reflector is applied
+   to the remaining columns of A and to the four user columns as soon as it is
+   made. After the last step, rows 12 to 31 of the user columns hold the 20x4
+   projection B of the user's channel onto the null space of the other users.
+2. Projection load. B is moved into the tile's local buffers at one common
+   exponent.
+3. Jacobi. Cyclic one-sided complex Jacobi rotations orthogonalize the columns
+   of B. A sweep is three rounds of two disjoint pairs: (0,1) with (2,3), then
+   (0,2) with (1,3), then (0,3) with (1,2). A pair is rotated only when
+   :math:`|b_p^H b_q|^2 > \varepsilon^2 \|b_p\|^2 \|b_q\|^2`, where
+   :math:`\varepsilon` is ``EPS`` / 65536. The phase ends
+   after a sweep in which no pair was rotated, or when the sweep count reaches
+   the sweep limit (1 to 6).
+4. Normalization. Each column of B is scaled to unit norm and placed below
+   12 zero rows.
+5. Back-application. The reflectors are applied to the four columns in reverse
+   order, from 11 down to 0, which gives the weights W (32x4). Column l of W is
+   the weight of layer l.
+
+The product Q of the twelve reflectors is unitary, and its first twelve
+columns span the columns of A. W therefore nulls each row h of the other
+users (hW = 0), and its columns keep the unit norm of the normalized columns
+of B.
+
+1.2 Cycle budget
+----------------
+
+The budget assumes four lanes, one SRAM word (four complex values) per cycle,
+and the worst case of six sweeps. In QR and back-application, rows j to 31 of
+a column occupy n = 8, 7 or 6 words, and each column costs 2n lane cycles,
+n for the inner product with the reflector and n for the update. QR step j
+updates 15 - j columns (the 11 - j remaining columns of A and the four user
+columns), which gives the lane cycles of the QR phase::
+
+    16 (15 + 14 + 13 + 12) + 14 (11 + 10 + 9 + 8) + 12 (7 + 6 + 5 + 4) = 1,660
+
+Back-application updates four columns in each step, 8 (4 x 8 + 4 x 7 + 4 x 6)
+= 672 lane cycles, and reads the 84 words of the reflectors. The phases of a
+job add up as in the table below (estimate).
+
+=====================  ============================================  ======
+Phase                  Work                                          Cycles
+=====================  ============================================  ======
+First norms            Norms of the 16 raw rows, 128 words, and         140
+                       pipeline latency
+QR and user update     1,660 lane cycles, 12 reflector steps of        2,200
+                       about 45 set-up and drain cycles
+Projection load        20 words into the local buffers                   30
+Jacobi                 18 rounds of about 117 cycles                  2,106
+Normalization          four norms, reciprocal square roots, scaling     120
+Back-application       672 lane cycles, 84 reflector reads, 12 step     948
+                       bubbles of 16 cycles
+Result write           hand-over to the bank                             40
+Total                                                                 5,584
+=====================  ============================================  ======
+
+A Jacobi round costs the cycles listed in the next table (estimate). Each
+round recomputes the four norms from the stored columns, because norms
+tracked from :math:`t|\gamma|` lose accuracy for nearly parallel layers
+(*Shiraz-BDP design review*, R10). A squared magnitude takes half of a complex
+multiply, so the 80 elements of B take 10 cycles on four lanes.
+
+=======================================================  ======
+Step                                                     Cycles
+=======================================================  ======
+Two cross products, 10 words on the lanes                    10
+Four norms                                                   10
+Lane and accumulator latency                                  7
+Two parameter chains, one cycle apart on the same units      50
+Two rotations, 20 words of each pair                         40
+Round                                                       117
+=======================================================  ======
+
+The parameter chain of section 3.8 holds four table look-ups, each with its
+Newton step, and 18 dependent multiplies. With the two-stage multipliers of
+``tile_normrot`` and one cycle for each look-up and addition it takes about
+49 cycles, and the second pair's chain runs one cycle behind the first.
+
+At two lanes the lane cycles and the word counts double, and a job takes
+about 9,300 cycles, which misses the 6,000-cycle target. ``LANES`` = 4 is
+therefore required for throughput.
+
+1.3 Throughput
+--------------
+
+Tiles 0 to 3 form group 0 and tiles 4 to 7 form group 1, and tile t serves
+user t mod 4. Subbands go to the two groups alternately, so two subbands are
+processed at once and the block delivers two subbands per job time. A job time
+of at most 6,000 cycles (4.44 us) gives two subbands per 6,000 cycles, about
+450,000 subbands per second. A subband takes 128 input beats and 128 output
+beats, so each stream is busy for about 4% of the cycles.
+
+
+2. Tile
+=======
+
+2.1 Units
+---------
+
+The tile is one clock domain (``core_clk``) and contains the units below.
+
+=========================  ==================================================
+Unit                       Function
+=========================  ==================================================
+``tile_seq``               Phase sequencer, loop counters, SRAM addresses,
+                           sweep and threshold control
+``tile_lane`` (x LANES)    Complex multiply in three pipeline stages, with
+                           operand select for inner product, update and
+                           rotation
+``tile_acc``               Lane sum and four 48-bit complex accumulators,
+                           with add, saturate and clear in one cycle
+``tile_normrot``           Norms, Householder phase and tau, Jacobi c and
+                           sigma, reciprocal and reciprocal square root by
+                           table and one Newton step, in the scalar float of
+                           section 3.4
+``tile_refbuf``            Current reflector (32 complex values, tau and
+                           exponent) in four banks of eight
+``tile_colbuf`` (x2)       Streamed column buffer of 32 complex values
+``tile_wb``                Rounding, saturation, column exponent and packing
+                           to 128 bits
+``tile_memif``             SRAM port registers at the tile edge
+=========================  ==================================================
+
+The tile ports are listed in *Shiraz-BDP interface*, section 6.
+
+2.2 Accumulator loop
+--------------------
+
+The accumulator loop is the critical path of the design. Each cycle it takes
+the sum of the four lane products and must present the full saturated 48-bit
+sum in the cycle after the last term. The lane sum enters the loop in
+carry-save form, so the loop holds one carry-propagate adder, the saturation
+select and the clear multiplexer. No timing exception applies to this loop.
+
+2.3 Column stream
+-----------------
+
+In the QR and back-application phases each column is read from the SRAM into
+a column buffer and written back after its update. The lanes alternate n
+cycles of inner product for one column with n cycles of update for the column
+before it, so a column costs 2n cycles of the lanes and 2n cycles of the SRAM
+port. The read pipeline takes 5 cycles and the update and write-back 4, so the
+inner product runs from the column buffer 2n - 9 cycles after the data
+arrives (7, 5 or 3 cycles). The reads and writes on the port then interleave
+without collision, and a buffer is refilled one cycle after its last update
+read, so two column buffers are enough.
+
+In step j, column j+1 is updated first. Its squared norm over rows j+1 to 31
+accumulates from the rounded values on their way to the SRAM, so the
+parameters of reflector j+1 are computed while step j is still updating the
+other columns.
+
+During the Jacobi phase, B (80 complex values) is held in the two column
+buffers and the reflector buffer, which are idle then, so the serial pair loop
+never waits for the SRAM.
+
+Conjugation is done inside the complex multiply by the sign of each partial
+product, and no 16-bit operand is ever negated, because negating -1.0
+(0x8000) in 16 bits gives -1.0 again.
+
+
+3. Arithmetic
+=============
+
+The arithmetic is defined bit for bit by the reference model
+(``model/bdp_model.py``), and the RTL must match it. This section states what
+the model computes.
+
+3.1 Formats
+-----------
+
+The table below lists the number formats of a job.
+
+=========================  =================================================
+Quantity                   Format
+=========================  =================================================
+Port samples               16-bit two's complement I and Q, Q1.15, for the
+                           channel and the weights
+Column element             16-bit I and Q mantissa q with the column's
+                           exponent e, value :math:`q \cdot 2^{e-15}`
+Column exponent            Integer from -8 to 5, one for each column, held
+                           in tile registers
+Inner product              48-bit I and Q sums of exact products
+Squared norm               Exact unsigned sum of squared mantissas
+Scalar                     Float of section 3.4
+Update scalar              16-bit I and Q mantissas at a base exponent plus
+                           a shift of 0 to 15
+Rotation c and sigma       16-bit, Q1.15
+Normalization scale        15-bit mantissa and a right shift of 0 to 15
+=========================  =================================================
+
+3.2 Column exponents
+--------------------
+
+Before QR the squared norm N of each of the 16 raw rows is summed from its
+Q1.15 elements. The column's exponent is the smallest e from -8 to 5 with
+:math:`N < 2^{28+2e}`, and 5 when there is none. The column's norm is then
+below :math:`2^{e-1}`, which leaves one bit of headroom for the reflector's
+pivot element, whose magnitude can reach twice the norm. The exponents stay
+fixed through QR because a reflection keeps the norm of the rows it acts on.
+B takes one exponent, :math:`e_B`, the largest of the four user columns'
+exponents. The weights are in Q1.15 (exponent 0) from normalization on.
+
+3.3 Rounding and saturation
+---------------------------
+
+Each 16-bit element that is written back (update, exponent change, rotation
+and scaling) is formed exactly from its products, rounded once to nearest with
+ties to even, and saturated to -32768 to 32767. A saturation sets the job's
+saturation flag, which the tile reports on ``job_sat`` and the top counts in
+``SAT_JOBS``. The 48-bit sums saturate on each addition and set the same flag.
+With at most 32 terms of at most :math:`2^{31}` they stay within
+:math:`2^{36}`, so this saturation cannot occur in a job. Scalars converted to
+16 bits (the pivot element, the update scalar, c and sigma) are clamped to the
+16-bit range without setting the flag.
+
+3.4 Scalar float
+----------------
+
+The norm and rotation unit computes in a float with a sign s, an 18-bit
+magnitude m normalized to :math:`[2^{17}, 2^{18})` or zero, and an integer
+exponent k, with value :math:`(-1)^s \cdot m \cdot 2^k`. The model places no
+bound on k, so the RTL's exponent field must hold all exponents that a job
+can produce. Each result is normalized, by a left shift, which is exact, or
+by a right shift, which truncates. The operations are listed below.
+
+=====================  ====================================================
+Operation              Result
+=====================  ====================================================
+Integer to float       Magnitude normalized with truncation, sign kept
+Product                :math:`m_a m_b` normalized with truncation,
+                       exponents added, signs combined
+Sum                    Non-negative operands only. The operand with the
+                       smaller exponent is aligned by a truncating right
+                       shift, then the magnitudes are added and normalized
+Comparison             a > b for non-negative values, by exponent, then by
+                       magnitude
+Float to 16 bits       :math:`m \cdot 2^{k-E+15}` at target exponent E,
+                       rounded to nearest even and clamped
+=====================  ====================================================
+
+3.5 Tables and Newton steps
+---------------------------
+
+The reciprocal square root and the reciprocal each take a seed from a table
+and refine it by one Newton step. The argument :math:`m \cdot 2^k` is taken
+as :math:`F \cdot 2^{K-17}` with :math:`F = m` and :math:`K = k + 17`, so
+that :math:`f = F/2^{17}` lies in [1, 2). For the reciprocal square root an
+odd K is made even by doubling F and reducing K by 1, so f lies in [1, 4).
+A zero argument gives zero. The tables are listed below, where
+:math:`a_i = (i + 128.5)/128` is the middle of step i.
+
+==============  ============================  ============================
+Item            Reciprocal square root        Reciprocal
+==============  ============================  ============================
+Range of f      [1, 4), steps of 1/128        [1, 2), steps of 1/128
+Entries         384 of 16 bits                128 of 17 bits
+Index i         floor(F / 1024) - 128         floor(F / 1024) - 128
+Entry           round(65536 / sqrt(a_i))      round(131072 / a_i)
+==============  ============================  ============================
+
+With s the entry at index i, the Newton steps are computed as below, where
+each division truncates::
+
+    reciprocal square root   p = s^2 / 2^15
+                             q = F p / 2^17
+                             r = s (3 * 2^17 - q) / 2^16
+                             result r * 2^(-18 - K/2)
+
+    reciprocal               q = F s / 2^17
+                             r = s (2^18 - q) / 2^16
+                             result r * 2^(-18 - K), with the argument's sign
+
+3.6 Householder reflector
+-------------------------
+
+Step j takes the squared norm N of column j over rows j to 31 and its pivot
+element :math:`x_j`, with the column at exponent :math:`e_x`. From step 1 on,
+:math:`e_x` is the column's exponent e. Step 0 takes the raw row at
+:math:`e_x = 0`, with the pivot conjugated, and then conjugates column 0 and
+converts it to its exponent e before the pivot element is replaced. The unit
+computes in floats, with N and :math:`|x_j|^2` taken at exponent
+:math:`2e_x - 30` and the parts of :math:`x_j` at :math:`e_x - 15`:
+
+* A zero N gives the pivot element 0 and tau = 0, and the reflector then
+  acts as the identity.
+* The length is :math:`\ell = N \cdot \mathrm{rsqrt}(N)`.
+* A zero :math:`|x_j|^2` gives the phase 1 and :math:`|x_j| = 0`. Otherwise
+  :math:`g = \mathrm{rsqrt}(|x_j|^2)`, :math:`|x_j| = |x_j|^2 \cdot g`, and
+  the phase is :math:`(\mathrm{Re}\,x_j \cdot g, \mathrm{Im}\,x_j \cdot g)`.
+* With :math:`T = \ell + |x_j|`, the new pivot element is phase times T,
+  converted to 16 bits at e, and :math:`\tau = \mathrm{recip}(\ell \cdot T)`.
+
+Rows j+1 to 31 of the column are the rest of the reflector, and rows 0 to
+j-1 are no longer read.
+
+3.7 Reflector update
+--------------------
+
+Reflector j (elements :math:`v_i`, exponent :math:`e_v`, tau) is applied to a
+column x with exponent :math:`e_{in}` before and :math:`e_{out}` after the
+update:
+
+1. :math:`\gamma = \sum_{i=j}^{31} \overline{v_i} x_i` in 48 bits. A raw row
+   enters conjugated at exponent 0.
+2. :math:`c = \tau \cdot \gamma`, I and Q separately as floats, with
+   :math:`\gamma` taken at exponent :math:`e_v + e_{in} - 30`.
+3. The base exponent is :math:`b = e_{out} - e_v + 3`. With E the smallest
+   exponent for which the larger part of c is below :math:`2^E`, the shift is
+   :math:`d = \min(15, \max(0, E - b))`, or 0 for a zero c, and c is
+   converted to 16-bit mantissas at exponent b + d.
+4. For rows i = j to 31,
+   :math:`x_i' = \mathrm{round}\big((x_i \cdot 2^{15 + e_{in} - e_{out}} -
+   c v_i \cdot 2^{3 + d}) / 2^{15}\big)`.
+   Rows above j are unchanged.
+
+In QR, :math:`e_{out}` is the column's fixed exponent, and :math:`e_{in}` is 0
+for a column's first update (from the raw row) and :math:`e_{out}` after it.
+In back-application both are 0. The projection load converts each user column
+from its exponent to :math:`e_B` by step 4 with c = 0.
+
+3.8 Jacobi rotation
+-------------------
+
+At the start of each round the four squared norms :math:`N_0` to :math:`N_3`
+are recomputed as exact sums over the stored columns, and the cross product
+:math:`\gamma = \sum \overline{b_{p,i}} b_{q,i}` (48 bits) of each pair is
+formed from the columns as they stand at the start of the round. The
+parameters are computed in floats with N and :math:`\gamma` at exponent 0,
+since :math:`e_B` cancels:
+
+1. :math:`|\gamma|^2 = \mathrm{Re}\,\gamma \cdot \mathrm{Re}\,\gamma +
+   \mathrm{Im}\,\gamma \cdot \mathrm{Im}\,\gamma`.
+2. With :math:`\varepsilon = \mathtt{EPS} \cdot 2^{-16}`, the pair is rotated
+   only when :math:`|\gamma|^2 > (\varepsilon \cdot \varepsilon) \cdot (N_p
+   \cdot N_q)`. A pair below the threshold is left as it is.
+3. :math:`g = \mathrm{rsqrt}(|\gamma|^2)` and
+   :math:`\zeta = ((N_q - N_p) \cdot 2^{-1}) \cdot g`, where the difference
+   is converted to a float at exponent -1.
+4. :math:`r = (1 + \zeta^2) \cdot \mathrm{rsqrt}(1 + \zeta^2)`.
+5. :math:`t = \mathrm{recip}(|\zeta| + r)` with the sign of
+   :math:`\zeta`, positive for :math:`\zeta = 0`.
+6. :math:`c = \mathrm{rsqrt}(1 + t^2)` and :math:`s = c \cdot t`.
+7. :math:`\sigma = (s \cdot (\mathrm{Re}\,\gamma \cdot g), s \cdot
+   (\mathrm{Im}\,\gamma \cdot g))`.
+
+c and both parts of sigma are converted to 16 bits at exponent 0, and c = 1.0
+clamps to 32767. Each of the 20 rows is then rotated as
+:math:`b_p' = c\,b_p - \overline{\sigma}\,b_q` and
+:math:`b_q' = \sigma\,b_p + c\,b_q`, each output being the exact sum of its
+two products, rounded by 15 bits. The sweep count reported on ``job_sweeps``
+includes the last sweep, also when it rotated no pair.
+
+3.9 Normalization
+-----------------
+
+For each column of B the squared norm N is summed exactly. A zero N gives a
+zero weight column. Otherwise :math:`\mathrm{rsqrt}(N)`, with N at exponent
+:math:`2e_B - 30`, gives the float :math:`m \cdot 2^k`. The scale is the
+15-bit mantissa :math:`M = \lfloor m/8 \rfloor` with the right shift
+:math:`S = -(e_B + k + 2)`, which lies between 0 and 15, and each part of an
+element becomes :math:`\mathrm{round}(2 x M / 2^S)`. The 20 results fill
+rows 12 to 31 below 12 zero rows, in Q1.15.
+
+
+4. Top
+======
+
+4.1 Units
+---------
+
+The top contains the units below, all on ``core_clk`` except the front end of
+the register port.
+
+==================  ========================================================
+Unit                Function
+==================  ========================================================
+``chan_feeder``     Input register and skid buffer of the channel stream,
+                    tag check, broadcast of each subband into one bank of
+                    each of the four tiles of a group
+``job_dispatch``    Bank states, job start and done for each tile, subband
+                    order, group choice
+``bank_port`` (x8)  For each tile, owner multiplexers, bank input and read
+                    registers, and two SRAM wrappers
+``wgt_gather``      Reads finished banks in subband order, output register
+                    and skid buffer of the weight stream
+``csr_port``        ``cfg_clk`` front end of the register port and its
+                    handshake synchronizers
+``csr_regs``        Register file on ``core_clk``
+Wrappers            ``sram_256x128`` around ``fakeram_256x128``,
+                    ``clock_gate`` around the ICG cell, ``sync_2ff`` and
+                    ``reset_sync``
+==================  ========================================================
+
+4.2 Banks and jobs
+------------------
+
+Each tile has two banks, one SRAM each, which serve as ping-pong stores for
+the current and the next job. A bank moves through the states listed below.
+
+=============  ==========================================================
+State          Meaning
+=============  ==========================================================
+free           Holds nothing and can take a subband
+loading        Written by the feeder
+ready          Holds a whole subband that passed the tag check
+active         Owned by the tile for its job
+done           Holds the tile's weights
+unloading      Read by the gather, freed after its last word
+=============  ==========================================================
+
+The feeder accepts the first beat of a subband only when all four tiles of the
+target group have a free bank, and writes each of the 128 words into the four
+banks at once. A tile starts its next job within 16 cycles of finishing the
+previous one when its other bank is ready. The gather unloads done banks in
+subband order, users 0 to 3 within a subband. A subband that fails the tag
+check frees its banks and sends no weights, as stated in *Shiraz-BDP
+interface*, section 2.1.
+
+4.3 Register port
+-----------------
+
+``csr_port`` captures a request on ``cfg_clk`` and passes it to ``core_clk``
+as a level through a two-flop synchronizer, with the write flag, address and
+data held in registers. The acknowledge returns as a level in the same way.
+The held registers have no reset and load only when a new request is
+captured, so that a reset of either domain cannot make an access with part of
+its address or data (*Shiraz-BDP design review*, R9). The crossing of the held registers is bounded by a
+maximum delay of one ``core_clk`` period. ``EPS`` and ``MAX_SWEEPS`` reach a
+tile as ``job_eps`` and ``job_max_sweeps`` and are sampled at ``job_start``.
+
+
+5. Memory
+=========
+
+5.1 SRAM map
+------------
+
+Each bank is one 256x128 SRAM. Word w holds four complex elements in
+the layout of the streams. The table below gives the use of the words in a job
+for user u.
+
+=======================  ==================================================
+Words                    Content
+=======================  ==================================================
+8r to 8r+7               Channel row r (r = 0 to 15), elements 4k to 4k+3
+                         in word 8r+k, as loaded by the feeder
+8q to 8q+7               Reflector j from QR step j on, in place of column
+                         j of A, where q is the j-th row of the other users
+                         in ascending order
+32u+8l+3 to 32u+8l+7     Rows 12 to 31 of user column l after QR, read by
+                         the projection load
+32u+8l to 32u+8l+7       Weight column l, written over the user's own rows
+                         from normalization on, Q1.15
+128 to 255               Not used at four lanes
+=======================  ==================================================
+
+The user's own rows are free once B is in the local buffers, so the weights
+never overwrite a reflector that back-application still needs. Column
+exponents and the twelve tau values stay in the tile. With two lanes and
+256x64 SRAMs a word holds two elements, row r fills words 16r to 16r+15, and
+the weights of user u take words 64u to 64u+63 by the same rule.
+
+5.2 Read pipeline
+-----------------
+
+A tile's SRAM read, from its address register through the spine to its lane
+inputs, may take at most six cycles. The pipeline below uses five, and the
+sixth is kept for distribution inside the tile if the lanes sit far from the
+pins.
+
+=====  ====================================================  ==================
+Cycle  Register                                              Place
+=====  ====================================================  ==================
+0      ``mem_addr``, ``mem_ce``, ``mem_we``, ``mem_wdata``   Tile, at its pins
+1      Bank input register, after the owner multiplexer      Spine, beside the
+                                                             SRAM pins
+2      SRAM array access                                     SRAM
+3      Bank read register, after the bank select             Spine, beside the
+                                                             SRAM pins
+4      ``mem_rdata`` input register                          Tile, at its pins
+5      Lane operand register                                 Tile, at the lanes
+=====  ====================================================  ==================
+
+
+6. Clocks
+=========
+
+6.1 Clocks and modes
+--------------------
+
+The block has two clocks, asynchronous to each other, and two modes, listed
+below.
+
+==========  ==============  ==============  ===========  =============
+Mode        ``core_clk``    ``cfg_clk``     ``scan_en``  ``test_mode``
+==========  ==============  ==============  ===========  =============
+``func``    0.740 ns        4.000 ns        0            0
+``shift``   10.0 ns         10.0 ns         1            1
+==========  ==============  ==============  ===========  =============
+
+In mode ``shift``, ``scan_en`` and ``test_mode`` are set to 1 by case
+analysis. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with
+``scan_en`` on the test enable.
+
+6.2 Clock tree
+--------------
+
+``core_clk`` enters on the south edge at the middle of the die and runs north
+to the centre of the spine. A trunk along the centre strip of the spine taps
+each tile column. Each tap drives the clock pins of the two tiles of its
+column, the four SRAM clock pins and the bank port registers. The tile's
+insertion delay, published in its Liberty, is added to the top's sinks in the
+same column, so that tile registers and bank port registers receive the clock
+within 30 ps of each other at the slow corner.
+
+The SRAM clock pins hang on the register tree but take their clock about
+60 ps ahead of their bank input registers, from an earlier point of the
+column's branch. A bank input register beside its SRAM gives about 25 to 30 ps
+of data delay, against the SRAM's hold of 50 ps, 55 ps with the 10% derate of
+its arcs (section 11), plus 8 ps of uncertainty. Without the offset each of the 138 inputs of each SRAM,
+2,208 pins in all, would need several hold buffers in the 14 um channels. The
+path from the bank input register to the SRAM has several hundred picoseconds
+of setup slack to give, and the SRAM read path gains the same 60 ps. These
+figures rest on the SRAM's typical-only model and are estimates.
+
+``cfg_clk`` has a small tree local to ``csr_port``.
+
+
+7. Resets
+=========
+
+7.1 Behaviour
+-------------
+
+Each reset is asserted asynchronously at its pin and passes through a
+``reset_sync`` in its domain, which has two synchronizing flops with an
+asynchronous reset followed by two plain retiming flops. Assertion and release therefore both
+reach the synchronous-reset flops on clock edges, two edges after assertion
+and four after release. The retiming flops keep an asserting reset out of the
+setup window of the synchronous-reset flops, which could otherwise set a
+request flop while clearing the address flops beside it (*Shiraz-BDP design
+review*, R9). Every other flop has a synchronous reset or none. The
+synchronized ``core_rst_n`` resets the top's ``core_clk`` logic and reaches
+the tiles and bank ports through a registered pipeline of two stages. In mode
+``shift`` the synchronizers are bypassed by ``test_mode`` and the pins drive
+the resets directly.
+
+What each reset does alone is stated in *Shiraz-BDP interface*, section 5. In
+summary, a core reset clears all subbands and jobs in flight and all
+registers, and a register port reset clears only the ``cfg_clk`` side of
+``csr_port``. No port accepts a transfer while the logic behind it is in
+reset. The table below names the signal that holds each port off.
+
+=================  ===============================  ============================
+Port               Held off during                  By
+=================  ===============================  ============================
+Channel input      Core reset, until the release    ``s_axis_chan_tready`` at 0
+                   reaches the last pipeline stage
+Weight output      Core reset, as above             ``m_axis_wgt_tvalid`` at 0
+Register port      Core reset, as above             ``csr_ack`` at 0, request
+                                                    waits
+Register port      Register port reset              ``csr_ack`` at 0, request
+                                                    ignored
+=================  ===============================  ============================
+
+7.2 Minimum lengths
+-------------------
+
+The minimum lengths stated in *Shiraz-BDP interface*, section 5, cover the
+clocks, pipelines and handshakes that each reset must clear. The core reset must
+last long enough for the cleared acknowledge level to reach ``csr_port`` and
+for its response to reach the core side before the core leaves reset. The
+derivation is given below in ``core_clk`` cycles of 0.740 ns.
+
+===========================  ======  ==============================================
+``core_rst_n``               Cycles  Basis
+===========================  ======  ==============================================
+Synchronizer and retiming         4  Two synchronizing and two retiming flops
+Pipeline to the tiles             2  Two registered stages
+Handshake turn                   20  Acknowledge level through the ``cfg_clk``
+                                     synchronizer, 2 edges and up to 1 period of
+                                     phase (12.0 ns), and request level back
+                                     through the ``core_clk`` synchronizer
+                                     (2.2 ns), 14.2 ns in all
+Sum                              26
+Minimum length                   32  6 cycles (4.4 ns) of margin
+===========================  ======  ==============================================
+
+A register port reset must last until the request level, cleared at its
+start, has been seen low by the ``core_clk`` side. Its derivation is given
+below in ``cfg_clk`` cycles of 4.0 ns.
+
+===========================  ======  ==============================================
+``cfg_rst_n``                Cycles  Basis
+===========================  ======  ==============================================
+Synchronizer and retiming         4  Two synchronizing and two retiming flops
+Request level seen low            1  Through the ``core_clk`` synchronizer, 2 edges
+                                     and up to 1 period of phase, 2.2 ns
+Sum                               5
+Minimum length                    8  3 cycles (12 ns) of margin
+===========================  ======  ==============================================
+
+Both clocks must run while a reset is asserted, because the synchronizers
+release on clock edges and the lengths are counted in clock cycles.
+
+
+8. Test
+=======
+
+The design is full scan. Flops are swapped for scan flops after the
+floorplan and stitched by location after global placement, with one clock
+domain for each chain. The flops of the reset synchronizers have an
+asynchronous reset, stay out of scan and are bypassed by ``test_mode``. No
+chain ends on the first stage of a synchronizer. The chains are assigned as
+listed below.
+
+=============  ===========  ==================================================
+Chains         Clock        Registers
+=============  ===========  ==================================================
+0 to 15        core_clk     Tile t, on chains 2t and 2t+1 (tile ports
+                            ``scan_in[1:0]`` and ``scan_out[1:0]``)
+16             core_clk     The top's ``core_clk`` registers
+17             cfg_clk      The top's ``cfg_clk`` registers
+=============  ===========  ==================================================
+
+A tile holds about 6,100 flops, so each of its chains is about 3,050 flops
+long (estimate). The top's chain lengths follow from its first synthesis.
+
+
+9. Floorplan
+============
+
+9.1 Tile
+--------
+
+The tile is 3:2, with all ports on its long south edge, which faces the
+spine, on M5 and M3. The memory pins take the middle half of that edge, above
+the bank port channel, with ``core_clk`` at its centre. Job control takes the
+west quarter and test the east quarter. The memory interface and the
+sequencer lie along the pin edge, the lanes and accumulators in the middle,
+with the buffers between them and the norm and rotation unit beside the
+accumulators. The size is derived below from about 40,000 placed cells with
+6,100 flops (estimate).
+
+===============  ======================================  =================
+Item             Basis                                   Value
+===============  ======================================  =================
+Scan flops       6,100 x 0.365 um2 (``SDFHx1``)          2,225 um2
+Other cells      33,900 x about 0.11 um2                 3,745 um2
+Cell area        Sum                                     5,970 um2
+Core area        Cell area at 66% utilization            9,045 um2
+Core             3:2, on the row and site grid           117 x 78 um
+Tile outline     Core and a margin of 1.08 um            about 119 x 80 um
+===============  ======================================  =================
+
+The memory port has 266 pins in the middle half of the edge, about 58 um.
+Shared between M3 and M5, that is one pin every 0.44 um on each layer, which
+is 12 M3 or 9 M5 tracks.
+
+9.2 Top
+-------
+
+The top has the upper tile row (R0, pins facing south), the spine, and the
+lower tile row (MX, pins facing north). The spine holds an upper SRAM row, a
+centre strip of about 18 um and a lower SRAM row. Each tile's two SRAMs stand
+upright as a pair below or above it, MY and R0, with their pins facing a
+channel of about 14 um between them that holds the tile's bank port. The
+lower SRAM row is mirrored in y, so that the SRAMs' control pins face their
+tile. The centre strip carries the feeder and gather buses, the clock trunk,
+the dispatcher and the register file. ``chan_feeder`` sits at the west end of
+the spine beside the channel input pins on the west edge, and ``wgt_gather``
+at its east end beside the weight pins on the east edge. The register, scan,
+clock and reset pins are on the south edge at the middle, and their nets cross
+the lower tiles on M7. The feeder's broadcast and the gather's read bus are
+pipelined along the spine, with a register stage about every 150 um.
+
+The die size is derived in the table below (estimate).
+
+===============  ======================================  ==================
+Item             Basis                                   Value
+===============  ======================================  ==================
+SRAM             ``fakeram_256x128``, pins on the west   16.72 x 84 um
+                 edge in M4
+SRAM pair        Two SRAMs and the 14 um bank port       47.4 um wide
+                 channel
+Width            4 tiles of 119 um, 3 channels of 8 um   500 um
+Height           2 tile rows of 80 um, 2 SRAM rows of    346 um
+                 84 um, the 18 um centre strip
+Die              Room at the edges for pins and the      about 520 x 360 um
+                 feeder and gather ends
+===============  ======================================  ==================
+
+The channels between tiles are 8 um, within the 10 um limit of the
+specification. The die height is set by the SRAMs, so the spine holds far
+more area than the top-level logic of about 25,000 cells needs (estimate).
+
+
+10. Power and routing
+=====================
+
+The tile routes on M1 to M6 and keeps one third of its M6 tracks free for top
+buses that cross it. Its grid uses the M1 rails, M5 straps and M6 straps, and
+its supply pins are the M6 straps. The top routes on M1 to M7. Its grid adds
+M5 straps over the SRAMs to reach their M4 rails, and M7 straps across the
+whole die that join the tiles' M6 pins. The chip feeds the top from above, so
+the sources of the top's analysis are points on the M7 straps at a 40 um
+pitch. The supply nets are ``VDD`` and ``VSS``.
+
+The static IR drop is at most 3% of the supply. Drops inside the tile and at
+the top add, so the limit is shared as 1.0% inside the tile and 2.0% at the
+top. The top's analysis takes each SRAM as its Liberty power plus 2 mW.
+SLVT cells are at most 35% of the cells of each level.
+
+
+11. Timing budgets
+==================
+
+Setup is met at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and
+fast corners, in both modes, with 5% on-chip variation as early and late
+derates, on the flat layout across the hierarchy. The uncertainty is 25 ps
+for setup on ``core_clk``, 100 ps for setup on ``cfg_clk`` and 8 ps for hold.
+
+The port budgets of the top, counted from the mean clock arrival at the
+registers, are listed below. Minimum delays are 0. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` and outputs drive 10 fF. The last column is the part
+of the period left inside the block after the budget and the setup
+uncertainty, before derating.
+
+==================  ====================================  =========  =======  ========
+Interface           Ports                                 Clock      Budget   Inside
+==================  ====================================  =========  =======  ========
+Channel input       ``s_axis_chan_tvalid``, ``_tdata``,   core_clk   300 ps   415 ps
+                    ``_tuser``, ``_tlast`` (input)
+Channel ready       ``s_axis_chan_tready`` (output)       core_clk   300 ps   415 ps
+Weight output       ``m_axis_wgt_tvalid``, ``_tdata``,    core_clk   370 ps   345 ps
+                    ``_tuser``, ``_tlast`` (output)
+Weight ready        ``m_axis_wgt_tready`` (input)         core_clk   370 ps   345 ps
+Register port       ``csr_*`` (input and output)          cfg_clk    1.8 ns   2.1 ns
+Test, ``func``      ``scan_en``, ``test_mode``,           core_clk   222 ps   493 ps
+                    ``scan_in``/``scan_out`` 0 to 16
+Chain 17, ``func``  ``scan_in[17]``, ``scan_out[17]``     cfg_clk    1.2 ns   2.7 ns
+Test, ``shift``     Every port                            both       3.0 ns   6.9 ns
+==================  ====================================  =========  =======  ========
+
+In mode ``func`` the test ports take 30% of the period of the clock of their
+chain, and in mode ``shift`` every port takes 30% of the 10 ns period. The
+SRAM has one Liberty view for all corners, so its arcs carry a derate of 10%,
+early and late, twice the standard one, in place of the missing slow and fast
+views.
+
+At the tile boundary, the top's side of each path gets 60% of the period
+(444 ps) and the tile's side 40% (296 ps). Each tile port is registered
+inside the tile within about 10 um of its pin, and the top-side registers on
+these paths sit in the bank port or the dispatcher. The register port
+crossing is bounded by a maximum delay (section 4.3), and each timing
+exception carries its reason in the constraints.
+
+
+12. Verification
+================
+
+12.1 Job time
+-------------
+
+The figure ``job_cycles`` is measured at the ports, in ``core_clk`` cycles,
+by the following rules:
+
+* A job's channel is loaded in the cycle in which its subband's last beat is
+  accepted.
+* A job completes in the cycle in which its first weight beat is accepted.
+* Jobs are assigned to tiles from the port-visible order. Subbands accepted
+  whole alternate between the groups, and the job of user u in group g runs
+  on tile 4g + u.
+* A job's time runs from the later of its channel being loaded and the
+  completion of the previous job on the same tile, to its completion.
+  After a core reset, no job before the reset counts as a previous job.
+
+Every run in which some tile completes two jobs prints ``FIGURE job_cycles N``,
+where N is the longest job time in that run. The sign-off goal is
+``bench_max_job_cycles`` at most 6,000 over all runs. Stalls of the weight
+stream count in a job's time. The job time expected from the budget of
+section 1.2 is below (estimate).
+
+=============  ======  ===================================================
+Part           Cycles  Basis
+=============  ======  ===================================================
+Job             5,584  Six sweeps, section 1.2
+Job start          16  After the previous job or the bank becoming ready
+Weight port       102  Up to three earlier jobs of the same subband
+                       (96 beats) and the gather's read pipeline
+Total           5,702
+=============  ======  ===================================================
+
+12.2 Output rate
+----------------
+
+The job time alone would pass a design that sends every subband to one group
+and delivers half the required rate (*Shiraz-BDP design review*, R12). The
+sustained run therefore also checks the rate. Subbands are numbered from 0 in
+the order in which they are accepted whole, so group g holds subbands g, g+2,
+g+4 and so on. A subband completes when the last beat of its user-3 job is
+accepted. For each group g, let L be the group's last completed subband and D
+the cycles from the completion of subband g to the completion of subband L.
+Then 2D / (L - g) must be at most 6,000 cycles. The run must complete at
+least four subbands.
+
+12.3 Bench runs
+---------------
+
+The top-level testbench compares each weight beat with the reference model
+bit for bit. It also checks in real arithmetic that each nonzero weight
+column w is of unit norm within :math:`|\|w\| - 1| \le 10^{-3}`, and that
+:math:`|h w|^2 / \|h\|^2` is at most -40 dB for each nonzero row h of the
+other three users. A weight column is zero only where the user's projected
+column is zero, as for an all-zero subband. The runs are listed below.
+
+====================  ==========================================================
+Run                   Content
+====================  ==========================================================
+``workload``          Eight random subbands back to back, job time, output
+                      rate, activity for power
+``backpressure``      Random gaps on the channel stream and random ``tready``
+                      on the weight stream
+``six_sweeps``        ``EPS`` = 0, so that the jobs run six sweeps, with at
+                      least three subbands, so that a tile completes two jobs
+                      and the run prints its job time
+``corner_values``     -1.0 (0x8000) in I and Q of channel elements, a muted
+                      antenna, an all-zero subband
+``sweep_limits``      ``MAX_SWEEPS`` written as 0 and 7, a job with ``EPS`` = 0
+                      and limit 1
+``malformed``         Missing ``tlast``, early ``tlast``, restart in mid-subband,
+                      restart of the same number after 50 beats
+                      (``malformed_repeat``), each followed by good subbands
+``registers``         All registers, reset values, ignored writes, ``CLEAR``
+``core_reset``        Core reset alone in mid-traffic, access in the first
+                      cycle after it
+``cfg_reset``         Register port reset alone, asserted in each cycle of a
+                      transfer, access in the first cycle after it
+``both_resets``       Both resets at their minimum length from a random start
+                      state
+``parallel_layers``   Nearly parallel layers of one user and nearly parallel
+                      users
+====================  ==========================================================
+
+Scripts of the project cover a scan shift through every chain, a
+four-state simulation in which no control output is unknown after reset, flat
+timing across the hierarchy with the accumulator loop of each tile at both
+corners, the SLVT share, utilization, skew at the port registers and insertion
+delay.
