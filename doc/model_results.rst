@@ -44,12 +44,12 @@ any set saturated.
 ===================  ======  =====  ===  ===  ===  ===  ===  ====
 Set                  EPS     Users  1    2    3    4    5    6
 ===================  ======  =====  ===  ===  ===  ===  ===  ====
-random               0x0040  0-3    0    0    600  599  1    0
+random               0x0040  0-3    0    0    596  603  1    0
 random               0x0000  0-3    0    0    0    0    0    1200
 parallel layers      0x0040  2      0    0    0    0    0    100
-parallel layers      0x0040  0 1 3  0    0    152  148  0    0
+parallel layers      0x0040  0 1 3  0    0    140  160  0    0
 parallel users       0x0040  0 1    0    0    0    0    0    200
-parallel users       0x0040  2 3    0    0    94   106  0    0
+parallel users       0x0040  2 3    0    0    84   116  0    0
 ===================  ======  =====  ===  ===  ===  ===  ===  ====
 
 With ``EPS`` = 0 every job runs to the limit, which is what the six-sweep test
@@ -68,12 +68,12 @@ results are listed in the table below.
 Set                  EPS     Users  Nulling   Nulling   Unit norm   Orthog.     Orthog.
                                     worst     median    worst       worst       median
 ===================  ======  =====  ========  ========  ==========  ==========  ==========
-random               0x0040  0-3    -65.1 dB  -81.6 dB  1.50e-04    1.03e-03    1.40e-04
-random               0x0000  0-3    -66.2 dB  -81.6 dB  1.77e-04    4.43e-04    9.82e-05
-parallel layers      0x0040  2      -66.6 dB  -81.6 dB  1.30e-04    8.21e-02    1.69e-02
-parallel layers      0x0040  0 1 3  -66.9 dB  -81.8 dB  3.73e-03    5.01e-03    5.68e-04
-parallel users       0x0040  0 1    -66.5 dB  -81.5 dB  1.35e-04    1.16e-01    2.00e-02
-parallel users       0x0040  2 3    -67.4 dB  -81.9 dB  4.78e-03    5.94e-03    8.10e-04
+random               0x0040  0-3    -65.9 dB  -81.6 dB  1.44e-04    1.05e-03    1.39e-04
+random               0x0000  0-3    -65.8 dB  -81.6 dB  1.69e-04    3.95e-04    9.77e-05
+parallel layers      0x0040  2      -66.5 dB  -81.6 dB  1.29e-04    9.34e-02    1.69e-02
+parallel layers      0x0040  0 1 3  -66.2 dB  -81.7 dB  1.34e-04    1.09e-03    1.40e-04
+parallel users       0x0040  0 1    -66.6 dB  -81.5 dB  1.34e-04    1.16e-01    1.97e-02
+parallel users       0x0040  2 3    -65.2 dB  -82.0 dB  1.38e-04    1.00e-03    1.38e-04
 ===================  ======  =====  ========  ========  ==========  ==========  ==========
 
 The nulling depth is at least 65 dB in every set, because it depends only on
@@ -88,10 +88,13 @@ six sweeps and ends with an orthogonality error of up to 0.12. The same holds
 for a user whose rows nearly repeat another user's, because that user's B is
 50 dB below its rows.
 
-Jobs whose other users contain nearly dependent rows show unit-norm errors up
-to 4.8e-3. Their late reflectors are formed from residuals far below the
-column exponent, which is fixed by the whole column's norm, so the rounded
-pivot makes the reflector slightly non-unitary.
+Jobs whose other users contain nearly dependent rows form their late
+reflectors from residuals far below the column exponent, which is fixed by the
+whole column's norm, so the rounded pivot keeps only a few bits. With tau taken
+from the ideal length these jobs showed unit-norm errors up to 4.8e-3. Tau is
+therefore taken from the squared norm of the reflector as stored, which keeps
+every reflector an exact reflection and brings these jobs to the random set's
+1.4e-4.
 
 4. Reciprocal and reciprocal square root
 ========================================
@@ -139,7 +142,7 @@ Sweeps    1       2       3       4       5       6
 Cycles    3,829   4,180   4,531   4,882   5,233   5,584
 ========  ======  ======  ======  ======  ======  ======
 
-The random set at ``EPS`` = 0x0040 averages 4,707 cycles a job, and six
+The random set at ``EPS`` = 0x0040 averages 4,708 cycles a job, and six
 sweeps leave 416 cycles of margin against the 6,000-cycle target. These are
 planned figures, not measurements. The constants sit together at the top of
 ``model/bdp_cycles.py`` and are to be fitted to the schedule that the
@@ -175,6 +178,8 @@ enters B below 2^28 at its own exponent, so the four columns together stay
 below 2^30 only up to rounding, and Jacobi can gather all four into one
 column. The run builds eight channels in which user 0's four rows are copies
 of one row at the top of exponent 3, each turned by its own phase, and the
-other users use only the other half of the antennas. Seeds 1 and 2 reach
-2^30 x 1.000001 and 2^30 x 1.000069, and the model stops on its range
-assertion there. The arithmetic contract does not yet define this case.
+other users use only the other half of the antennas. Such a column can
+exceed 2^30 by rounding, which would need a shift of 16. The scale mantissa is
+then halved and the shift held at 15. In this run the largest squared norm
+reached was 2^30 x 0.999997 (seed 4), so the halving was not exercised here;
+the unit bench of the norm and rotation unit drives it directly.

@@ -321,8 +321,16 @@ computes in floats, with N and :math:`|x_j|^2` taken at exponent
 * A zero :math:`|x_j|^2` gives the phase 1 and :math:`|x_j| = 0`. Otherwise
   :math:`g = \mathrm{rsqrt}(|x_j|^2)`, :math:`|x_j| = |x_j|^2 \cdot g`, and
   the phase is :math:`(\mathrm{Re}\,x_j \cdot g, \mathrm{Im}\,x_j \cdot g)`.
-* With :math:`T = \ell + |x_j|`, the new pivot element is phase times T,
-  converted to 16 bits at e, and :math:`\tau = \mathrm{recip}(\ell \cdot T)`.
+* With :math:`T = \ell + |x_j|`, the new pivot element :math:`v_0` is phase
+  times T, converted to 16 bits at e.
+* tau is two over the squared norm of the reflector as stored:
+  :math:`\tau = 2\,\mathrm{recip}\big((N - |x_j|^2) + |v_0|^2\big)`, with
+  :math:`N - |x_j|^2` an exact integer at exponent :math:`2e_x - 30` and
+  :math:`|v_0|^2` an exact integer at :math:`2e - 30`, added as floats. The
+  reflector is then a reflection also when the rounded :math:`v_0` keeps only a
+  few bits, which happens when a column of A is nearly a combination of the
+  columns before it. Taking tau from the ideal :math:`\ell \cdot T` instead
+  gave unit-norm errors up to 1.7e-3 on the nearly parallel layers case.
 
 Rows j+1 to 31 of the column are the rest of the reflector, and rows 0 to
 j-1 are no longer read.

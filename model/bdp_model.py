@@ -251,7 +251,13 @@ def householder(norm, pivot, exp_x, exp_col):
         phase_im = fmul(from_int(pivot[1], exp_x - 15), inverse)
     total = fadd_positive(length, pivot_abs)
     v0 = (to_fixed16(fmul(phase_re, total), exp_col), to_fixed16(fmul(phase_im, total), exp_col))
-    tau = frecip(fmul(length, total))
+
+    # tau = 2 / ||v||^2 from the stored v, rounded v0 included, so that the
+    # reflector stays exactly a reflection when few bits of v0 are left.
+    rest = from_int(norm - pivot_sq, 2 * exp_x - 30)
+    head = from_int(v0[0] * v0[0] + v0[1] * v0[1], 2 * exp_col - 30)
+    inverse = frecip(fadd_positive(rest, head))
+    tau = Float(inverse.sign, inverse.mag, inverse.exp + 1)
     return v0, tau
 
 
