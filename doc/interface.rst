@@ -99,7 +99,9 @@ again.
 is 0 and the feeder is between subbands, and at the first beat of a subband
 until every tile of the target group has a free bank. Once the first beat of a
 subband has been accepted, the feeder accepts the rest of the subband at one
-beat per cycle. Subbands are given to tile group 0 (tiles 0 to 3) and group 1
+beat per cycle. After a beat that can end a subband (beat 127, a beat with
+``tlast``, or a beat that breaks the tag check) ``tready`` falls for a few
+cycles while the feeder closes the subband and chooses the next group. Subbands are given to tile group 0 (tiles 0 to 3) and group 1
 (tiles 4 to 7) alternately in arrival order. A dropped subband does not count
 in the alternation, so the next subband goes to the group that the dropped one
 had.
@@ -132,7 +134,7 @@ Address      Name              Access  Reset         Function
 0x004        ``CTRL``          RW      0x00000000    Bit 0 ``ENABLE``: accept new subbands.
                                                      Bit 1 ``CLEAR``: write 1 to clear the four
                                                      counters; reads 0
-0x008        ``STATUS``        RO      0x00000000    Bits 7:0 tile busy, one bit a tile.
+0x008        ``STATUS``        RO      0x00000400    Bits 7:0 tile busy, one bit a tile.
                                                      Bit 8 feeder inside a subband.
                                                      Bit 9 weight output inside a job.
                                                      Bit 10 idle: no subband held in any bank

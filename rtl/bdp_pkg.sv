@@ -33,4 +33,46 @@ package bdp_pkg;
   parameter logic [31:0] ID_VALUE       = 32'h5B0D_0100;
   parameter logic [15:0] EPS_RESET      = 16'h0040;
 
+  // Top level
+  parameter int          COLUMNS          = 4;
+  parameter int          JOB_BEATS        = 32;
+  parameter int          WGT_SLOT_BITS    = 4;
+  parameter int          WGT_FIFO_DEPTH   = 1 << WGT_SLOT_BITS;
+  parameter logic [2:0]  MAX_SWEEPS_RESET = 3'd6;
+
+  // Bank states
+  parameter logic [2:0]  BANK_FREE        = 3'd0;
+  parameter logic [2:0]  BANK_LOADING     = 3'd1;
+  parameter logic [2:0]  BANK_READY       = 3'd2;
+  parameter logic [2:0]  BANK_ACTIVE      = 3'd3;
+  parameter logic [2:0]  BANK_DONE        = 3'd4;
+  parameter logic [2:0]  BANK_UNLOADING   = 3'd5;
+
+  // Bank owners
+  parameter logic [1:0]  OWNER_NONE       = 2'd0;
+  parameter logic [1:0]  OWNER_FEEDER     = 2'd1;
+  parameter logic [1:0]  OWNER_TILE       = 2'd2;
+  parameter logic [1:0]  OWNER_GATHER     = 2'd3;
+
+  // Tile datapath
+  parameter int          BUFFERS          = 4;
+  parameter int          PROD_BITS        = 33;
+  parameter int          WIDE_BITS        = 52;
+  parameter int          NORM_BITS        = 40;
+  parameter int          REFLECTORS       = 12;
+
+  // Lane operand sources
+  parameter logic [2:0]  SRC_ZERO         = 3'd0;
+  parameter logic [2:0]  SRC_KONST        = 3'd1;
+  parameter logic [2:0]  SRC_READ         = 3'd2;
+  parameter logic [2:0]  SRC_BUF0         = 3'd4;
+  parameter logic [2:0]  SRC_BUF1         = 3'd5;
+  parameter logic [2:0]  SRC_BUF2         = 3'd6;
+  parameter logic [2:0]  SRC_BUF3         = 3'd7;
+
+  // First term of the lane write-back sum
+  parameter logic [1:0]  X_ZERO           = 2'd0;
+  parameter logic [1:0]  X_ELEM           = 2'd1;
+  parameter logic [1:0]  X_PREV           = 2'd2;
+
 endpackage
