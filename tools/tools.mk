@@ -1,0 +1,94 @@
+# ============================================================================
+# tools.mk : commands that run synthesis, layout, simulation and equivalence
+# ============================================================================
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# ----------------------------------------------------------------------------
+# Programs
+# ----------------------------------------------------------------------------
+
+SYNTH_TOOL := gatesyn
+PNR        := laypnr
+SIM_TOOL   := poppy
+EQUIV_TOOL := eqcheck
+
+SRAM_MODEL := tests/models/fakeram_256x128.sv
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(call synthesize,TOP,SDC,OUT,BLACKBOXES,FILES)
+# The run record makes any SDC command that fails end the run with an error.
+define synthesize
+$(SYNTH_TOOL) --run-record $(3)/synth_record.json $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) \
+  $(addprefix -blackbox ,$(4)) $(5) > $(3)/synth.log 2>&1 \
+  || { tail -20 $(3)/synth.log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+
+# $(call lint,TOP,FILES,OUT)
+# The kit's cell models hold primitives that lint can't build, so the one
+# cell that the RTL instantiates is declared by its ports alone.
+define lint
+@mkdir -p $(3)
+@printf 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);\nendmodule\n' > $(3)/cells.v
+$(SYNTH_TOOL) lint --top $(1) --rules chip --empty-blackboxes --ours $(SRAM_MODEL) --ours $(3)/cells.v $(2)
+endef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# $(call simulate,TOP,FILES,PLUSARGS,SEED): four-state run, exits 1 on $error
+define simulate
+$(SIM_TOOL) sim --top $(1) --seed $(4) --threads 4 -v $(CELL_MODELS) $(2) $(3)
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+LIB_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS  := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+              $(firstword $(wildcard $(LIB_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
+            $(LIB_NLDM)/fakeram_256x128.lib
+comma    := ,
+space    := $(subst x,,x x)
+quoted    = $(subst $(space),$(comma)$(space),$(strip $(foreach word,$(1),'$(word)')))
+
+# $(call prove,TOP,WORK,NETLIST,STAGES,CLOCKS,BLACKBOXES,FILES)
+# The checker refuses paths through links and inputs in its own folder, so
+# WORK is a real path and the inputs are copied one folder below it. The
+# RTL's unassigned values (x) may take any value in the netlist.
+define prove
+rm -rf $(2) && mkdir -p $(2)/in
+$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) $(addprefix --blackbox ,$(6)) \
+  -o $(2)/in/reference.v --findings $(2)/in/reference.findings $(7) > $(2)/reference.log 2>&1 \
+  || { tail -20 $(2)/reference.log; exit 1; }
+cp $(3) $(2)/in/netlist.v
+cp -r $(4) $(2)/in/stages
+{ echo "input_paths:"; \
+  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+  echo "verilog_design1_top: '$(1)'"; \
+  echo "verilog_design2_top: '$(1)'"; \
+  echo "liberty_files: [$(call quoted,$(SS_LIBS))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: dont_care"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$(call quoted,$(5))]"; \
+  $(if $(word 2,$(5)),echo "control_rule: off";) \
+  echo "constants: {scan_en: 0, test_mode: 0}"; \
+  echo "hints: ['in/stages']"; \
+  echo "budget_wall_s: 1500"; \
+  echo "log_file: 'equiv.log'"; } > $(2)/job.yaml
+cd $(2) && $(EQUIV_TOOL) --config job.yaml > equiv.out 2>&1 || { tail -5 equiv.out; exit 1; }
+@grep -h "Verdict" $(2)/equiv.out | tail -1
+endef
