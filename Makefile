@@ -1,0 +1,145 @@
+# ============================================================================
+# Makefile : Shiraz-BDP build, checks and sign-off
+# ============================================================================
+
+SHELL  := /bin/bash
+PYTHON ?= python3
+ROOT   := $(CURDIR)
+BUILD  := $(ROOT)/build
+LEVELS := bdp_tile shiraz_bdp
+
+# Machine share: layout and checks on 4 threads, synthesis on 8 (tools/synth.tcl)
+THREADS := 4
+SIGNOFF := signoff run -j $(THREADS)
+
+# Groups that CI and 'make check' run; mutants join once the bench passes
+CHECK_GROUPS    := lock,design,bench
+MUTANTS_IN_CHECK ?=
+CHECK_ONLY       = $(CHECK_GROUPS)$(if $(MUTANTS_IN_CHECK),$(comma)mutants)
+
+.PRECIOUS: $(BUILD)/%/synth.hash
+
+.PHONY: all model design design-check lint synth equiv place early check signoff ci sim clean FORCE
+FORCE:
+
+all: synth
+
+# ----------------------------------------------------------------------------
+# Sources and constraints by level
+# ----------------------------------------------------------------------------
+
+RTL_bdp_tile   = $(shell $(PYTHON) scripts/design_files.py --files bdp_tile)
+RTL_shiraz_bdp = $(shell $(PYTHON) scripts/design_files.py --files shiraz_bdp)
+
+SDC_bdp_tile   := $(ROOT)/constraints/bdp_tile_func.sdc
+SDC_shiraz_bdp := $(ROOT)/constraints/shiraz_bdp_func.sdc
+
+# The top is synthesized with the tile as a black box
+BLACKBOXES_bdp_tile   :=
+BLACKBOXES_shiraz_bdp := bdp_tile
+
+include tools/tools.mk
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Model and design descriptions
+# ----------------------------------------------------------------------------
+
+# Test vectors from the reference model
+model:
+	@if [ -f model/gen_cases.py ]; then $(PYTHON) model/gen_cases.py; \
+	else echo "model: model/gen_cases.py is missing"; exit 1; fi
+
+# design.json and designs/bdp_tile.json follow the files under rtl/ and tb/
+design:
+	$(PYTHON) scripts/design_files.py
+
+design-check:
+	$(PYTHON) scripts/design_files.py --check
+
+lint:
+	$(call lint,bdp_tile,$(RTL_bdp_tile),$(BUILD)/lint)
+	$(call lint,shiraz_bdp,$(RTL_shiraz_bdp),$(BUILD)/lint)
+
+# One bench run in the simulator: make sim TEST=registers SEED=3
+TEST ?= workload
+SEED ?= 1
+sim:
+	$(call simulate,shiraz_bdp_tb,$(RTL_shiraz_bdp) $(SRAM_MODEL) tb/shiraz_bdp_tb.sv,+test=$(TEST),$(SEED))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# A level is synthesized again only when the content of an input changes:
+# the hash file keeps its date while the sums stay the same.
+$(BUILD)/%/synth.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(RTL_$*) $(SDC_$*) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk; \
+	   echo "$(BLACKBOXES_$*)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
+	@echo "synthesis: $*"
+	@$(call synthesize,$*,$(SDC_$*),$(@D),$(BLACKBOXES_$*),$(RTL_$*))
+
+$(BUILD)/synth_cells.txt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v) scripts/cell_report.py
+	$(PYTHON) scripts/cell_report.py $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level)/synth.v) | tee $@.new
+	@mv $@.new $@
+
+synth: $(BUILD)/synth_cells.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# Each synthesized netlist against its RTL, in functional mode
+EQUIV_DIR := $(realpath $(BUILD))
+
+equiv: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+	$(call prove,bdp_tile,$(EQUIV_DIR)/bdp_tile/equiv,$(BUILD)/bdp_tile/synth.v,$(BUILD)/bdp_tile/synth_stages,core_clk,,$(RTL_bdp_tile))
+	$(call prove,shiraz_bdp,$(EQUIV_DIR)/shiraz_bdp/equiv,$(BUILD)/shiraz_bdp/synth.v,$(BUILD)/shiraz_bdp/synth_stages,core_clk cfg_clk,bdp_tile,$(RTL_shiraz_bdp))
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+
+# Constraints and taps of each placed level, before routing
+early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
+	@status=0; for level in $(LEVELS); do \
+	  $(SIGNOFF) signoff/$$level.toml --early $(BUILD)/$$level/placed.def \
+	    --out $(BUILD)/signoff-early/$$level || status=1; \
+	done; exit $$status
+
+# Bench and design descriptions of both levels
+check:
+	@status=0; for level in $(LEVELS); do \
+	  $(SIGNOFF) signoff/$$level.toml --only $(CHECK_ONLY) \
+	    --out $(BUILD)/signoff-check/$$level || status=1; \
+	done; exit $$status
+
+# Every check of both levels, the tile first, on the finished layouts
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds)
+	$(SIGNOFF) signoff/bdp_tile.toml
+	$(SIGNOFF) signoff/shiraz_bdp.toml
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Each step runs even when an earlier one failed, so that one landing
+# shows every failure. Equivalence and placement need synthesis, and early
+# needs placement.
+CI_STEPS := design-check check synth equiv place early $(if $(wildcard flow/check_floorplan.py),check-floorplan)
+
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "==== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/synth_cells.txt \
+	  $(BUILD)/signoff-check $(BUILD)/signoff-early
