@@ -81,6 +81,7 @@ module tile_normrot (
   localparam logic [2:0] EXP_EPS    = 3'd2;
   localparam logic [2:0] EXP_DOUBLE = 3'd3;
   localparam logic [2:0] EXP_SINGLE = 3'd4;
+  localparam logic [2:0] EXP_COLUMN = 3'd5;
 
   localparam logic [2:0] MUL_A_CONV = 3'd0;
   localparam logic [2:0] MUL_A_MUL  = 3'd1;
@@ -169,6 +170,8 @@ module tile_normrot (
   // tap, which gives norm_p beside norm_q for their difference.
 
   logic [47:0]       ring [8];
+  logic              v0_insert;
+  logic [15:0]       fix_value;
   logic [15:0]       pivot_abs_re;
   logic [15:0]       pivot_abs_im;
   logic [15:0]       eps_q;
@@ -195,6 +198,10 @@ module tile_normrot (
     end else begin
       for (int entry = 0; entry < 8; entry++) begin
         ring[entry] <= ring[(entry+1)%8];
+      end
+      // The rounded v0 magnitudes are put at the tap for their exact squares
+      if (v0_insert) begin
+        ring[2] <= {32'b0, fix_value};
       end
     end
   end
@@ -247,6 +254,8 @@ module tile_normrot (
   logic       seed_sign_x_d;
   logic [1:0] add_a_sel;
   logic [1:0] add_a_sel_d;
+  logic       add_b_conv;
+  logic       add_b_conv_d;
   logic       fix_issue;
   logic       fix_issue_d;
   logic [2:0] fix_dest;
@@ -263,6 +272,8 @@ module tile_normrot (
   logic [2:0] write_add_d;
   logic       square_write;
   logic       square_write_d;
+  logic       square_add;
+  logic       square_add_d;
   logic       phase_one;
   logic       phase_one_d;
   logic       tau_write;
@@ -273,8 +284,9 @@ module tile_normrot (
   logic       rotate_write_d;
   logic       last_d;
 
-  // Register use, Householder: 0 norm, length, total; 1 pivot re, phase re;
-  // 2 pivot square, inverse, phase im; 3 inverse norm, pivot im.
+  // Register use, Householder: 0 norm, total; 1 pivot re, phase re;
+  // 2 pivot square, inverse, phase im; 3 inverse norm, pivot im; 4 norm
+  // less pivot square.
   // Jacobi: 0 cross re, u re; 1 cross im, u im; 2 norm q, cross square,
   // sine; 3 norm product; 4 inverse, one plus, tangent; 5 zeta.
   always_comb begin
@@ -294,6 +306,7 @@ module tile_normrot (
     seed_recip_d = 1'b0;
     seed_sign_x_d = 1'b0;
     add_a_sel_d = ADD_A_ONE;
+    add_b_conv_d = 1'b0;
     fix_issue_d = 1'b0;
     fix_dest_d = DEST_COS;
     read_x_d = 3'd0;
@@ -302,6 +315,7 @@ module tile_normrot (
     write_mul_d = NONE;
     write_add_d = NONE;
     square_write_d = 1'b0;
+    square_add_d = 1'b0;
     phase_one_d = 1'b0;
     tau_write_d = 1'b0;
     scale_write_d = 1'b0;
@@ -343,10 +357,15 @@ module tile_normrot (
         mul_b_sel_d = MUL_B_TABLE;
         mul_correct_d = 1'b1;
         write_conv_d = 3'd1;
+        square_add_d = 1'b1;
       end
 
-      // rsqrt of pivot square
+      // norm less pivot square, rsqrt of pivot square
       {OP_HH, 5'd3}: begin
+        conv_a_sel_d = CONV_A_SQUARE;
+        conv_b_sel_d = CONV_B_TAP;
+        conv_subtract_d = 1'b1;
+        conv_exp_sel_d = EXP_DOUBLE;
         seed_src_d = SEED_CONV;
         mul_a_sel_d = MUL_A_CORR;
         mul_b_sel_d = MUL_B_SEED;
@@ -358,6 +377,7 @@ module tile_normrot (
         mul_a_sel_d = MUL_A_FRAC;
         mul_b_sel_d = MUL_B_TABLE;
         mul_correct_d = 1'b1;
+        write_conv_d = 3'd4;
         write_mul_d = 3'd3;
       end
 
@@ -393,54 +413,30 @@ module tile_normrot (
         mul_b_sel_d = MUL_B_Y;
         read_x_d = 3'd1;
         read_y_d = 3'd2;
-        write_mul_d = 3'd0;
       end
 
-      // length times total
+      // phase im
       {OP_HH, 5'd9}: begin
         mul_a_sel_d = MUL_A_X;
-        mul_b_sel_d = MUL_B_ADD;
-        read_x_d = 3'd0;
+        mul_b_sel_d = MUL_B_Y;
+        read_x_d = 3'd3;
+        read_y_d = 3'd2;
         write_add_d = 3'd0;
         write_mul_d = 3'd1;
         phase_one_d = 1'b1;
       end
 
-      // tau, phase im
-      {OP_HH, 5'd10}: begin
-        seed_src_d = SEED_MUL;
-        seed_recip_d = 1'b1;
-        mul_a_sel_d = MUL_A_X;
-        mul_b_sel_d = MUL_B_Y;
-        read_x_d = 3'd3;
-        read_y_d = 3'd2;
-      end
-
-      {OP_HH, 5'd11}: begin
-        mul_a_sel_d = MUL_A_FRAC;
-        mul_b_sel_d = MUL_B_TABLE;
-        mul_correct_d = 1'b1;
-        mul_recip_d = 1'b1;
-        write_mul_d = 3'd2;
-      end
-
-      {OP_HH, 5'd12}: begin
-        mul_a_sel_d = MUL_A_CORR;
-        mul_b_sel_d = MUL_B_SEED;
-        mul_refine_d = 1'b1;
-      end
-
       // v0 re
-      {OP_HH, 5'd13}: begin
+      {OP_HH, 5'd10}: begin
         mul_a_sel_d = MUL_A_X;
         mul_b_sel_d = MUL_B_Y;
         read_x_d = 3'd1;
         read_y_d = 3'd0;
-        tau_write_d = 1'b1;
+        write_mul_d = 3'd2;
       end
 
       // v0 im
-      {OP_HH, 5'd14}: begin
+      {OP_HH, 5'd11}: begin
         mul_a_sel_d = MUL_A_X;
         mul_b_sel_d = MUL_B_Y;
         read_x_d = 3'd2;
@@ -449,9 +445,58 @@ module tile_normrot (
         fix_dest_d = DEST_V0_RE;
       end
 
-      {OP_HH, 5'd15}: begin
+      // v0 re squared
+      {OP_HH, 5'd12}: begin
+        mul_a_sel_d = MUL_A_TAP;
+        mul_b_sel_d = MUL_B_TAP;
+        mul_exact_d = 1'b1;
         fix_issue_d = 1'b1;
         fix_dest_d = DEST_V0_IM;
+      end
+
+      // v0 im squared
+      {OP_HH, 5'd13}: begin
+        mul_a_sel_d = MUL_A_TAP;
+        mul_b_sel_d = MUL_B_TAP;
+        mul_exact_d = 1'b1;
+        square_write_d = 1'b1;
+      end
+
+      // v0 square
+      {OP_HH, 5'd14}: begin
+        conv_a_sel_d = CONV_A_SQUARE;
+        conv_b_sel_d = CONV_B_MUL;
+        conv_exp_sel_d = EXP_COLUMN;
+      end
+
+      // squared norm of the reflector
+      {OP_HH, 5'd15}: begin
+        add_a_sel_d = ADD_A_X;
+        add_b_conv_d = 1'b1;
+        read_x_d = 3'd4;
+      end
+
+      // tau
+      {OP_HH, 5'd16}: begin
+        seed_src_d = SEED_ADD;
+        seed_recip_d = 1'b1;
+      end
+
+      {OP_HH, 5'd17}: begin
+        mul_a_sel_d = MUL_A_FRAC;
+        mul_b_sel_d = MUL_B_TABLE;
+        mul_correct_d = 1'b1;
+        mul_recip_d = 1'b1;
+      end
+
+      {OP_HH, 5'd18}: begin
+        mul_a_sel_d = MUL_A_CORR;
+        mul_b_sel_d = MUL_B_SEED;
+        mul_refine_d = 1'b1;
+      end
+
+      {OP_HH, 5'd19}: begin
+        tau_write_d = 1'b1;
         last_d = 1'b1;
       end
 
@@ -710,6 +755,7 @@ module tile_normrot (
     seed_recip <= seed_recip_d;
     seed_sign_x <= seed_sign_x_d;
     add_a_sel <= add_a_sel_d;
+    add_b_conv <= add_b_conv_d;
     fix_issue <= fix_issue_d;
     fix_dest <= fix_dest_d;
     read_x_pick <= REGISTERS'(1) << read_x_d;
@@ -718,6 +764,7 @@ module tile_normrot (
     write_mul <= write_mul_d;
     write_add <= write_add_d;
     square_write <= square_write_d;
+    square_add <= square_add_d;
     phase_one <= phase_one_d;
     tau_write <= tau_write_d;
     scale_write <= scale_write_d;
@@ -834,12 +881,16 @@ module tile_normrot (
     prev_exp[1] <= prev_exp[0];
   end
 
-  // Exact square of the pivot real part, Householder only
+  // Exact squares, Householder only. The imaginary pivot square is added
+  // in, because the norm less the whole pivot square is converted later.
   logic [31:0] square_q;
 
   always_ff @(posedge clk) begin
     if (square_write && !thread) begin
       square_q <= mul_word;
+    end
+    if (square_add && !thread) begin
+      square_q <= square_q + mul_word;
     end
   end
 
@@ -881,6 +932,7 @@ module tile_normrot (
       EXP_EPS:    conv_offset = -10'sd16;
       EXP_DOUBLE: conv_offset = 10'(2 * exp_q) - 10'sd30;
       EXP_SINGLE: conv_offset = 10'(exp_q) - 10'sd15;
+      EXP_COLUMN: conv_offset = 10'(2 * exp_col_q) - 10'sd30;
       default:    conv_offset = '0;
     endcase
   end
@@ -1041,6 +1093,8 @@ module tile_normrot (
 
   logic [17:0]       add_a_mag;
   logic signed [9:0] add_a_exp;
+  logic [17:0]       add_b_mag;
+  logic signed [9:0] add_b_exp;
 
   // Every sum in the programs is of non-negative values, so signs are dropped
   always_comb begin
@@ -1060,12 +1114,15 @@ module tile_normrot (
     endcase
   end
 
+  assign add_b_mag = add_b_conv ? conv_mag : mul_mag;
+  assign add_b_exp = add_b_conv ? conv_exp : mul_exp;
+
   tile_float_add u_add (
     .clk     (clk),
     .a_mag   (add_a_mag),
     .a_exp   (add_a_exp),
-    .b_mag   (mul_mag),
-    .b_exp   (mul_exp),
+    .b_mag   (add_b_mag),
+    .b_exp   (add_b_exp),
     .sum_mag (add_mag),
     .sum_exp (add_exp)
   );
@@ -1076,13 +1133,13 @@ module tile_normrot (
 
   logic signed [11:0] fix_distance;
   logic               fix_valid_q;
+  logic               fix_absolute_q;
   logic [2:0]         fix_dest_q;
   logic               fix_thread_q;
   logic               fix_sign_q;
   logic [17:0]        fix_mag_q;
   logic               fix_saturate_q;
   logic [4:0]         fix_shift_q;
-  logic [15:0]        fix_value;
 
   assign fix_distance = (op_q == OP_HH ? 12'(exp_col_q) : 12'sd0) - 12'sd15 - 12'(mul_exp);
 
@@ -1095,6 +1152,7 @@ module tile_normrot (
   end
 
   always_ff @(posedge clk) begin
+    fix_absolute_q <= op_q == OP_HH;
     fix_dest_q <= fix_dest;
     fix_thread_q <= thread;
     fix_sign_q <= mul_sign;
@@ -1107,9 +1165,14 @@ module tile_normrot (
     .sign     (fix_sign_q),
     .mag      (fix_mag_q),
     .saturate (fix_saturate_q),
+    .absolute (fix_absolute_q),
     .shift    (fix_shift_q),
     .value    (fix_value)
   );
+
+  // v0 is rounded to its magnitude for the squares, and the sign is put
+  // back when tau is written
+  assign v0_insert = fix_valid_q && fix_absolute_q;
 
   // ==========================================================================
   // Outputs
@@ -1120,12 +1183,23 @@ module tile_normrot (
 
   assign fix_rotate = fix_thread_q ? jac_rotate1 : jac_rotate0;
 
+  logic v0_negative_re;
+  logic v0_negative_im;
+
   always_ff @(posedge clk) begin
     if (fix_valid_q && fix_dest_q == DEST_V0_RE) begin
       hh_v0_re <= norm_zero_q ? '0 : fix_value;
+      v0_negative_re <= fix_sign_q;
     end
     if (fix_valid_q && fix_dest_q == DEST_V0_IM) begin
       hh_v0_im <= norm_zero_q ? '0 : fix_value;
+      v0_negative_im <= fix_sign_q;
+    end
+    if (tau_write && !thread && v0_negative_re) begin
+      hh_v0_re <= 16'(-hh_v0_re);
+    end
+    if (tau_write && !thread && v0_negative_im) begin
+      hh_v0_im <= 16'(-hh_v0_im);
     end
     if (fix_valid_q && fix_dest_q == DEST_COS && !fix_thread_q) begin
       jac_cos0 <= fix_rotate ? fix_value : '0;
@@ -1147,10 +1221,11 @@ module tile_normrot (
     end
   end
 
+  // tau is twice the reciprocal, and a zero norm gives a zero tau
   always_ff @(posedge clk) begin
     if (tau_write && !thread) begin
-      hh_tau_mag <= mul_mag;
-      hh_tau_exp <= mul_exp;
+      hh_tau_mag <= norm_zero_q ? '0 : mul_mag;
+      hh_tau_exp <= norm_zero_q ? '0 : mul_exp + 10'sd1;
     end
   end
 
@@ -1192,7 +1267,7 @@ module tile_normrot (
   logic jac_finish;
   logic nrm_finish;
 
-  assign hh_finish = fix_valid_q && fix_dest_q == DEST_V0_IM;
+  assign hh_finish = tau_write && !thread;
   assign jac_finish = fix_valid_q && fix_dest_q == DEST_SIN_IM && fix_thread_q;
   assign nrm_finish = scale_write && !thread;
 

@@ -211,6 +211,7 @@ module tile_normrot_upd (
     .sign     (round_re_sign_q),
     .mag      (round_re_mag_q),
     .saturate (saturate_re_q),
+    .absolute (1'b0),
     .shift    (shift_re_q),
     .value    (rounded_re)
   );
@@ -219,6 +220,7 @@ module tile_normrot_upd (
     .sign     (round_im_sign_q),
     .mag      (round_im_mag_q),
     .saturate (saturate_im_q),
+    .absolute (1'b0),
     .shift    (shift_im_q),
     .value    (rounded_im)
   );
