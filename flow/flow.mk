@@ -1,0 +1,132 @@
+# ============================================================================
+# flow.mk : layout stages of the tile and the top
+# ============================================================================
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR    := $(abspath $(FLOW_DIR)/..)
+THREADS     ?= 8
+PYTHON      ?= python3
+VIEWER      ?= openroad
+IMAGE_DIR   ?= $(ROOT_DIR)/doc/images
+
+BUILD_bdp_tile     ?= $(ROOT_DIR)/build/bdp_tile
+NETLIST_bdp_tile   ?= $(ROOT_DIR)/build/bdp_tile/synth.v
+SDC_bdp_tile       ?= $(ROOT_DIR)/constraints/bdp_tile_func.sdc
+VIEW_SDC_bdp_tile  ?= $(ROOT_DIR)/constraints/bdp_tile_views.sdc
+BUILD_shiraz_bdp   ?= $(ROOT_DIR)/build/shiraz_bdp
+NETLIST_shiraz_bdp ?= $(ROOT_DIR)/build/shiraz_bdp/synth.v
+SDC_shiraz_bdp     ?= $(ROOT_DIR)/constraints/shiraz_bdp_func.sdc
+TILE_VIEWS         ?= $(BUILD_bdp_tile)/views
+
+COMMON_TCL := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scan.tcl
+
+# The layout program comes from the tool settings when this file is used
+# on its own.
+ifndef PNR
+include $(ROOT_DIR)/tools/tools.mk
+endif
+
+.PHONY: floorplan place views images check-floorplan FORCE \
+        floorplan-bdp_tile place-bdp_tile floorplan-shiraz_bdp place-shiraz_bdp
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stage rule
+# ----------------------------------------------------------------------------
+
+# A stage reruns only when the content of one of its inputs changed: the
+# hash file keeps its date while the hashes stay the same.
+# $(call layout_stage,LEVEL,STAGE,INPUTS,EXTRA_ENV)
+define layout_stage
+$(BUILD_$(1))/$(2).hash: $(3) FORCE
+	@mkdir -p $$(@D)/logs
+	@{ sha256sum $(3); echo "$(4)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+# A failed stage loses its database, so that the next call runs it again.
+$(BUILD_$(1))/$(2).odb: $(BUILD_$(1))/$(2).hash
+	@echo "layout: $(1) $(2)"
+	@start=$$$$(date +%s); cd $(BUILD_$(1)) && \
+	  env FLOW_DIR=$(FLOW_DIR) LEVEL=$(1) RESULTS=$(BUILD_$(1)) THREADS=$(THREADS) \
+	  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) $(4) \
+	  $(PNR) -exit $(FLOW_DIR)/$(1)/$(2).tcl > logs/$(2).log 2>&1 \
+	  || { rm -f $$@; tail -20 logs/$(2).log; exit 1; }; \
+	  echo "layout: $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+
+TILE_TCL := $(COMMON_TCL) $(FLOW_DIR)/bdp_tile/setup.tcl
+TILE     := $(BUILD_bdp_tile)
+
+$(eval $(call layout_stage,bdp_tile,floorplan,$(TILE_TCL) $(FLOW_DIR)/bdp_tile/floorplan.tcl $(NETLIST_bdp_tile) $(SDC_bdp_tile)))
+$(eval $(call layout_stage,bdp_tile,pdn,$(TILE_TCL) $(FLOW_DIR)/bdp_tile/pdn.tcl $(TILE)/floorplan.odb))
+$(eval $(call layout_stage,bdp_tile,place,$(TILE_TCL) $(FLOW_DIR)/bdp_tile/place.tcl $(TILE)/pdn.odb $(SDC_bdp_tile)))
+
+# Each corner's view is written in a session of its own, so that no
+# corner's delays leak into another's.
+VIEW_INPUTS := $(COMMON_TCL) $(FLOW_DIR)/bdp_tile/views.tcl $(TILE)/place.odb $(SDC_bdp_tile) $(VIEW_SDC_bdp_tile)
+
+$(TILE_VIEWS)/views.hash: $(VIEW_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(VIEW_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TILE_VIEWS)/views.done: $(TILE_VIEWS)/views.hash
+	@mkdir -p $(@D) $(TILE)/logs
+	@rm -f $@
+	@for corner in SS TT FF; do \
+	  echo "layout: bdp_tile views $$corner"; \
+	  cd $(TILE) && env FLOW_DIR=$(FLOW_DIR) LEVEL=bdp_tile RESULTS=$(TILE) THREADS=$(THREADS) \
+	    VIEW_SDC=$(VIEW_SDC_bdp_tile) VIEWS=$(TILE_VIEWS) CORNER=$$corner \
+	    $(PNR) -exit $(FLOW_DIR)/bdp_tile/views.tcl > logs/views_$$corner.log 2>&1 \
+	    || { tail -20 logs/views_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+$(TILE_VIEWS)/bdp_tile.lef $(TILE_VIEWS)/bdp_tile_SS.lib $(TILE_VIEWS)/bdp_tile_TT.lib \
+  $(TILE_VIEWS)/bdp_tile_FF.lib: $(TILE_VIEWS)/views.done ;
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+TOP_TCL := $(COMMON_TCL) $(FLOW_DIR)/shiraz_bdp/setup.tcl
+TOP     := $(BUILD_shiraz_bdp)
+TOP_ENV := TILE_VIEWS=$(TILE_VIEWS)
+
+$(eval $(call layout_stage,shiraz_bdp,floorplan,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/floorplan.tcl $(NETLIST_shiraz_bdp) $(SDC_shiraz_bdp) $(TILE_VIEWS)/bdp_tile.lef $(TILE_VIEWS)/bdp_tile_SS.lib,$(TOP_ENV)))
+$(eval $(call layout_stage,shiraz_bdp,pdn,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/pdn.tcl $(TOP)/floorplan.odb,$(TOP_ENV)))
+$(eval $(call layout_stage,shiraz_bdp,place,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/place.tcl $(TOP)/pdn.odb $(SDC_shiraz_bdp) $(TILE_VIEWS)/bdp_tile_SS.lib,$(TOP_ENV)))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+floorplan: $(TILE)/floorplan.odb $(TOP)/floorplan.odb
+place: $(TILE)/place.odb $(TOP)/place.odb
+views: $(TILE_VIEWS)/views.done
+
+floorplan-bdp_tile: $(TILE)/floorplan.odb
+place-bdp_tile: $(TILE)/place.odb
+floorplan-shiraz_bdp: $(TOP)/floorplan.odb
+place-shiraz_bdp: $(TOP)/place.odb
+
+# Pictures of the placed levels, drawn from the DEF by the open viewer
+images: $(IMAGE_DIR)/bdp_tile_placed.png $(IMAGE_DIR)/shiraz_bdp_placed.png
+
+$(IMAGE_DIR)/bdp_tile_placed.png: $(TILE)/place.odb $(FLOW_DIR)/picture.tcl
+$(IMAGE_DIR)/shiraz_bdp_placed.png: $(TOP)/place.odb $(FLOW_DIR)/picture.tcl
+
+$(IMAGE_DIR)/%_placed.png:
+	@mkdir -p $(@D)
+	cd $(BUILD_$*) && QT_QPA_PLATFORM=offscreen env FLOW_DIR=$(FLOW_DIR) LEVEL=$* \
+	  RESULTS=$(BUILD_$*) TILE_VIEWS=$(TILE_VIEWS) IMAGE=$@ \
+	  $(VIEWER) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > logs/picture.log 2>&1
+
+# Placed design against the floorplan and scan targets
+check-floorplan: $(TILE)/place.odb $(TOP)/place.odb
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py bdp_tile $(TILE)/placed.def --floorplan-def $(TILE)/floorplan.def
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py shiraz_bdp $(TOP)/placed.def --tile-lef $(TILE_VIEWS)/bdp_tile.lef

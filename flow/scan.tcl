@@ -1,0 +1,180 @@
+# ============================================================================
+# scan.tcl : scan flop swap and chain stitching by location
+# ============================================================================
+
+# Each DFFHQNxN becomes SDFHxN of the same threshold voltage. Both have QN
+# only, so every chain inverts. Flops with an asynchronous reset have no
+# scan twin and stay out of scan, as do those matching an exclude pattern
+# (the reset synchronizers' retiming flops).
+proc scan_swap {enable_port {exclude {}}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [[$block findBTerm $enable_port] getNet]
+  set swapped 0
+  set left {}
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+      if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+        lappend left "[$inst getName] ($master_name)"
+      }
+      continue
+    }
+    set name [$inst getName]
+    set skip 0
+    foreach pattern $exclude {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      lappend kept $name
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    incr swapped
+  }
+  foreach item $left {
+    if {![string match *DFFASRHQN* $item]} {
+      utl::error FLW 10 "flop without a scan twin: $item"
+    }
+  }
+  puts "scan: $swapped flops swapped, [llength $left] asynchronous and [llength $kept] excluded flops left out"
+  return $swapped
+}
+
+# Scan flops clocked by the given clock, in a serpentine over columns of
+# band microns, so that each link is short. The columns start on the side
+# of the die nearer the first scan input.
+proc scan_order {clock band in_port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {int($band * $dbu)}]
+  set die [$block getDieArea]
+  set pin_box [[lindex [[$block findBTerm $in_port] getBPins] 0] getBBox]
+  set from_east [expr {[$pin_box xMin] > ([$die xMin] + [$die xMax]) / 2}]
+  set items {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set column [expr {[$box xMin] / $step}]
+    if {$from_east} {
+      set column [expr {-$column}]
+    }
+    set y [$box yMin]
+    if {$column % 2} {
+      set y [expr {-$y}]
+    }
+    lappend items [list $column $y $inst]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $items]] {
+    lappend sorted [lindex $item 2]
+  }
+  return $sorted
+}
+
+# Hook a list of scan flops between a scan input and a scan output port.
+# The output port loses its constant driver.
+proc scan_link {flops in_port out_port} {
+  set block [ord::get_db_block]
+  set in_net [[$block findBTerm $in_port] getNet]
+  set previous $in_net
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_[$inst getName]_qn"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  set out_term [$block findBTerm $out_port]
+  set old_net [$out_term getNet]
+  $out_term disconnect
+  $out_term connect $previous
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set loads 0
+    set drivers {}
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach tie $drivers {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+
+proc pin_distance {inst port} {
+  set box [$inst getBBox]
+  set pin [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  return [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
+}
+
+proc nearest_flop {flops port {avoid ""}} {
+  set best ""
+  foreach inst $flops {
+    if {$avoid ne "" && [string match $avoid [$inst getName]]} {
+      continue
+    }
+    if {$best eq "" || [pin_distance $inst $port] < [pin_distance $best $port]} {
+      set best $inst
+    }
+  }
+  return $best
+}
+
+# Split the flops of one clock into chains of near equal length. Each
+# chain starts on the flop nearest its scan input and ends on the one
+# nearest its scan output, which keeps both port paths short. The long
+# links this leaves inside a chain have the whole period. A chain never
+# ends on a flop whose name matches avoid_end (the first stage of a
+# synchronizer), since that would put a crossing on scan out.
+proc scan_stitch {clock band in_ports out_ports {avoid_end {}}} {
+  set flops [scan_order $clock $band [lindex $in_ports 0]]
+  set ends {}
+  foreach in_port $in_ports out_port $out_ports {
+    set first [nearest_flop $flops $in_port]
+    set flops [lsearch -all -inline -not -exact $flops $first]
+    set last [nearest_flop $flops $out_port $avoid_end]
+    set flops [lsearch -all -inline -not -exact $flops $last]
+    lappend ends [list $first $last]
+  }
+
+  set count [llength $in_ports]
+  set total [llength $flops]
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set end [expr {($chain + 1) * $total / $count}]
+    lassign [lindex $ends $chain] first last
+    set members [concat [list $first] [lrange $flops $start [expr {$end - 1}]] [list $last]]
+    set start $end
+    scan_link $members [lindex $in_ports $chain] [lindex $out_ports $chain]
+    puts "scan: chain [lindex $in_ports $chain] on $clock, [llength $members] flops"
+  }
+}

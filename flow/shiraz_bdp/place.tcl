@@ -1,0 +1,50 @@
+# ============================================================================
+# place.tcl : top placement, scan chains and placed timing
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/shiraz_bdp/setup.tcl
+
+read_libraries SS [tile_files SS]
+load_stage pdn
+read_constraints $::env(SDC)
+set_parasitics_model
+set_dont_use $dont_use_cells
+set_layers
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 15 belong to the tiles. The top has one chain a clock, and
+# neither ends on the first stage of a synchronizer.
+scan_stitch core_clk $scan_band {scan_in[16]} {scan_out[16]} *sync*stage_1*
+scan_stitch cfg_clk  $scan_band {scan_in[17]} {scan_out[17]} *sync*stage_1*
+check_constraints
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage global
+repair_design
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros {R0 MX MY R180}
+
+estimate_parasitics -placement
+check_supplies
+save_stage place
+write_def $results/placed.def
+report_stage place
+report_congestion place
