@@ -8,6 +8,7 @@
     "rtl/lib/sync_2ff.sv",
     "rtl/tile/bdp_tile.sv",
     "rtl/tile/tile_acc.sv",
+    "rtl/tile/tile_booth.sv",
     "rtl/tile/tile_colbuf.sv",
     "rtl/tile/tile_csa_tree.sv",
     "rtl/tile/tile_float_add.sv",
@@ -23,9 +24,9 @@
     "rtl/tile/tile_normrot_rsqrt_table.sv",
     "rtl/tile/tile_normrot_seed.sv",
     "rtl/tile/tile_normrot_upd.sv",
+    "rtl/tile/tile_norms.sv",
     "rtl/tile/tile_refbuf.sv",
     "rtl/tile/tile_seq.sv",
-    "rtl/tile/tile_sqnorm.sv",
     "rtl/tile/tile_wb.sv",
     "rtl/top/bank_port.sv",
     "rtl/top/chan_feeder.sv",

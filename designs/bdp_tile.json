@@ -5,6 +5,7 @@
     "rtl/lib/clock_gate.sv",
     "rtl/tile/bdp_tile.sv",
     "rtl/tile/tile_acc.sv",
+    "rtl/tile/tile_booth.sv",
     "rtl/tile/tile_colbuf.sv",
     "rtl/tile/tile_csa_tree.sv",
     "rtl/tile/tile_float_add.sv",
@@ -20,9 +21,9 @@
     "rtl/tile/tile_normrot_rsqrt_table.sv",
     "rtl/tile/tile_normrot_seed.sv",
     "rtl/tile/tile_normrot_upd.sv",
+    "rtl/tile/tile_norms.sv",
     "rtl/tile/tile_refbuf.sv",
     "rtl/tile/tile_seq.sv",
-    "rtl/tile/tile_sqnorm.sv",
     "rtl/tile/tile_wb.sv"
   ],
   "clocks": [

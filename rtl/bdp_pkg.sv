@@ -56,14 +56,14 @@ package bdp_pkg;
 
   // Tile datapath
   parameter int          BUFFERS          = 4;
-  parameter int          PROD_BITS        = 33;
+  parameter int          PRODUCT_BITS     = 33;
   parameter int          WIDE_BITS        = 52;
   parameter int          NORM_BITS        = 40;
   parameter int          REFLECTORS       = 12;
 
   // Lane operand sources
   parameter logic [2:0]  SRC_ZERO         = 3'd0;
-  parameter logic [2:0]  SRC_KONST        = 3'd1;
+  parameter logic [2:0]  SRC_BROADCAST    = 3'd1;
   parameter logic [2:0]  SRC_READ         = 3'd2;
   parameter logic [2:0]  SRC_BUF0         = 3'd4;
   parameter logic [2:0]  SRC_BUF1         = 3'd5;
@@ -72,7 +72,7 @@ package bdp_pkg;
 
   // First term of the lane write-back sum
   parameter logic [1:0]  X_ZERO           = 2'd0;
-  parameter logic [1:0]  X_ELEM           = 2'd1;
-  parameter logic [1:0]  X_PREV           = 2'd2;
+  parameter logic [1:0]  X_ELEMENT        = 2'd1;
+  parameter logic [1:0]  X_PREVIOUS       = 2'd2;
 
 endpackage
