@@ -19,7 +19,7 @@ CHECK_ONLY       = $(CHECK_GROUPS)$(if $(MUTANTS_IN_CHECK),$(comma)mutants)
 
 .PRECIOUS: $(BUILD)/%/synth.hash
 
-.PHONY: all model design design-check lint synth equiv place early check signoff ci sim clean FORCE
+.PHONY: all model design design-check lint unit synth equiv place early check signoff ci sim clean FORCE
 FORCE:
 
 all: synth
@@ -56,6 +56,13 @@ design:
 
 design-check:
 	$(PYTHON) scripts/design_files.py --check
+
+# Unit tests: reference model, norm unit against the model, tile against the model
+unit:
+	$(PYTHON) -m pytest tests/model -q
+	$(PYTHON) model/gen_cases.py --check
+	sh tests/normrot/run.sh 20000 1
+	sh tests/tile/run.sh 60 1
 
 lint:
 	$(call lint,bdp_tile,$(RTL_bdp_tile),$(BUILD)/lint)
@@ -130,7 +137,7 @@ signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)
 # Each step runs even when an earlier one failed, so that one landing
 # shows every failure. Equivalence and placement need synthesis, and early
 # needs placement.
-CI_STEPS := design-check check synth equiv place early $(if $(wildcard flow/check_floorplan.py),check-floorplan)
+CI_STEPS := design-check unit check synth equiv place early $(if $(wildcard flow/check_floorplan.py),check-floorplan)
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
