@@ -2,15 +2,14 @@
 Shiraz-BDP design review
 ===========================
 
-Before design work began, the plan now held in *Shiraz-BDP specification*
-was read against *Shiraz-BDP requirements* by readers who had no part in
-writing it. Concrete cases were worked through the plan step by step: area and
-pin counts against the floorplan, timing budgets across boundaries and
-corners, the clock and power plans, and the design's hazards. Its budgets
-were recomputed, and only faults that could be shown with a failing case are
-listed. R1 to R8 come from the first reading and R9 to R12 from a second one.
-Every fix has been taken into the specification or into *Shiraz-BDP
-interface*.
+Before design work began, the plan now held in *Shiraz-BDP specification* was
+read against *Shiraz-BDP requirements*. Concrete cases were worked through the
+plan step by step: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+hazards. Its budgets were recomputed, and only faults that could be shown with
+a failing case are listed. R1 to R8 come from the first reading and R9 to R12
+from a second one. Every fix has been taken into the specification or into
+*Shiraz-BDP interface*.
 
 
 1. Findings
@@ -38,20 +37,21 @@ testbench (*Shiraz-BDP specification*, section 12.3).
        cycles.
      - high
      - Each sweep runs three rounds of two disjoint pairs, whose parameter
-       chains run together. ``tile_normrot`` has two-stage multipliers, and
-       the round is budgeted from that depth.
+       chains alternate cycle by cycle through the units of ``tile_normrot``,
+       each of 2-cycle latency, so both pairs finish in about the time of
+       one.
      - ``six_sweeps`` (job time at most 6,000 cycles), and the reference
        model's sweep statistics
-     - open
+     - closed
    * - R2
      - With 5 cycles from read to lanes and 4 from lanes to write, the
        update writes of column n fall on the port slots where column n+2
        must be read. The column period grows from 16 to 21 to 25 cycles and
        the job to 6,340 to 6,710 cycles.
      - high
-     - The inner product runs from the column buffer 2n - 9 cycles after the
-       data arrives, so reads and writes interleave at 2n cycles a column
-       with two buffers.
+     - Each column takes a fixed slot of 16 cycles. Its reads fall in
+       cycles 8 to 15 and the update writes of the slot before in cycles 1
+       to 8, so reads and writes never meet on the port.
      - ``six_sweeps`` (job time), and a tile-level count of idle port cycles
        in the QR phase
      - open
@@ -74,7 +74,7 @@ testbench (*Shiraz-BDP specification*, section 12.3).
      - Conjugation is done by the sign of the partial products inside the
        complex multiply, and no 16-bit operand is negated.
      - ``corner_values`` (0x8000 in I and Q, bit-exact against the model)
-     - open
+     - closed
    * - R5
      - A muted antenna 0 gives a zero pivot in the first column of each
        tile. The phase computed as the pivot times its reciprocal magnitude
@@ -84,7 +84,7 @@ testbench (*Shiraz-BDP specification*, section 12.3).
      - The phase is 1 when the pivot's squared magnitude is zero, and a
        column of zero norm gives tau = 0.
      - ``corner_values`` (muted antenna, all-zero subband)
-     - open
+     - closed
    * - R6
      - Ending a bad subband on ``tlast`` drops the next good subband when
        ``tlast`` is missing. Ending it on the beat count shifts every later
@@ -96,7 +96,7 @@ testbench (*Shiraz-BDP specification*, section 12.3).
        count of dropped subbands is kept.
      - ``malformed`` (missing ``tlast``, early ``tlast``, restart after
        61 beats, each followed by good subbands)
-     - open
+     - closed
    * - R7
      - A write of 0 to the 3-bit sweep limit with eps = 0 runs eight sweeps
        or never ends, depending on the compare. A write of 7 runs seven
@@ -106,7 +106,7 @@ testbench (*Shiraz-BDP specification*, section 12.3).
        value. The Jacobi phase ends when the sweep count reaches the limit.
      - ``registers`` (values 0 to 7 written and read back), ``sweep_limits``
        (limits 0 and 7, eps = 0 with limit 1)
-     - open
+     - closed
    * - R8
      - A bank input register beside its SRAM on the same clock tap gives
        about 25 to 30 ps of data delay, against the SRAM's hold of 55 ps
@@ -131,17 +131,18 @@ testbench (*Shiraz-BDP specification*, section 12.3).
        capture. The minimum reset lengths include the added stages.
      - ``cfg_reset`` (reset asserted in each cycle of a transfer),
        ``both_resets``
-     - open
+     - closed
    * - R10
      - Norms updated from :math:`t|\gamma|` instead of being recomputed lose
        accuracy through cancellation in a single rotation when layers are
        nearly parallel, and the weights are then not of unit norm.
      - medium
-     - The four norms are recomputed from the stored columns at each Jacobi
-       round and before normalization. The model and the testbench include
+     - ``tile_norms`` recomputes the exact norms of B from the words written
+       back after the projection load and after every rotation, and tau is
+       taken from the stored reflector. The model and the testbench include
        nearly parallel layers.
      - ``parallel_layers``
-     - open
+     - closed
    * - R11
      - A subband truncated after 50 beats and restarted with the same
        subband number is taken as one subband, so the good restart is
@@ -152,7 +153,7 @@ testbench (*Shiraz-BDP specification*, section 12.3).
        ``tlast`` before its number is sent again, as stated in *Shiraz-BDP
        interface*, section 2.1.
      - ``malformed`` (case ``malformed_repeat``)
-     - open
+     - closed
    * - R12
      - A design that sends every subband to group 0 delivers half the
        required subband rate and still passes the job time goal.
@@ -160,11 +161,38 @@ testbench (*Shiraz-BDP specification*, section 12.3).
      - The sustained run also fails when its steady-state output rate is
        below two subbands per 6,000 cycles. The job time goal is kept.
      - ``workload`` (output rate, *Shiraz-BDP specification*, section 12.2)
-     - open
+     - closed
 
 2. Status
 =========
 
 A finding stays open until the test or run that covers it exists and passes.
 Later work that changes the architecture is reviewed in the same way, and its
-findings are added to the table.
+findings are added to the table. The status at commit dcb6234 is given below
+with the evidence for each finding. All eleven runs of the top-level
+testbench pass at that commit.
+
+======  ======  ==============================================================
+ID      Status  Evidence
+======  ======  ==============================================================
+R1      closed  ``six_sweeps`` measures a job time of 5,550 cycles, within
+                6,000.
+R2      open    The fixed 16-cycle slot rules out a collision by construction,
+                and ``six_sweeps`` passes. The tile bench compares weights and
+                job cycles with the model but counts no idle port cycles, so
+                the covering check does not exist yet.
+R3      open    The RTL is built at four lanes only. The memory map check of
+                the reference model covers two lanes, and no bench case runs
+                at two lanes.
+R4      closed  ``corner_values``
+R5      closed  ``corner_values``
+R6      closed  ``malformed``
+R7      closed  ``sweep_limits`` and ``registers``
+R8      open    The clock tree is not built, so there is no hold report of the
+                top at the fast corner.
+R9      closed  ``cfg_reset`` and ``both_resets``
+R10     closed  ``parallel_layers``, with every weight column of unit norm
+                within 1e-3 after tau was taken from the stored reflector.
+R11     closed  ``malformed``, case ``malformed_repeat``
+R12     closed  ``workload``, including its output rate check
+======  ======  ==============================================================

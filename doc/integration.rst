@@ -37,9 +37,9 @@ SDC            both levels     Modes ``func`` and ``shift``         not built
 2. Placement and pins
 =====================
 
-The macro is about 520 x 360 um (estimate), with the tiles in two rows of four
-on either side of a central SRAM spine. The pins are placed by interface, as
-listed below.
+The macro is 640.656 x 407.430 um (run ``top_place_first``), with the tiles in
+two rows of four on either side of a central SRAM spine. The pins are placed
+by interface, as listed below.
 
 =============================================  =========================
 Pins                                           Edge
@@ -112,6 +112,9 @@ chain, and in mode ``shift`` every port takes 30% of the 10 ns period. The regis
 a four-phase handshake on ``cfg_clk``, and its crossing into ``core_clk`` is
 made inside the macro.
 
+Between subbands ``s_axis_chan_tready`` falls for about 3 cycles while the
+feeder closes the subband and chooses the next group.
+
 
 5. Power
 ========
@@ -126,7 +129,8 @@ The static IR drop is at most 3% of the supply inside the macro, shared as
 2.0% at the top level and 1.0% inside each tile. The drop of the chip's
 grid up to the M7 straps is outside this budget. The analysis takes each SRAM
 as its Liberty power plus 2 mW, 32 mW in addition for the sixteen SRAMs. SLVT
-cells are at most 35% of the cells of each level.
+cells are at most 35% of the cells of each level, and at placement they are
+17.8% of the tile and 6.4% of the top.
 
 
 6. Scan and test modes
@@ -134,7 +138,8 @@ cells are at most 35% of the cells of each level.
 
 The design is full scan with 18 chains, each on one clock, as listed below.
 The chains are stitched after global placement, and ``scan_out`` is 0 until
-they are.
+they are. Each tile chain holds about 6,700 flops, and in run
+``top_place_first`` chain 16 holds 8,885 and chain 17 holds 63.
 
 =============  ===========  ====================================================
 Chains         Clock        Registers
@@ -160,8 +165,9 @@ at 1 the reset pins drive the resets directly.
 7. Known limitations
 ====================
 
-* The block is not routed or signed off yet, and the sizes in these notes
-  are estimates.
+* The block is placed but not routed or signed off yet. The die size is that
+  of the placed layout, and the timing rests on ideal clocks, because no clock
+  tree is built yet.
 * The kit's ``fakeram_256x128`` is an abstract SRAM with one typical Liberty
   view and no layout. Timing through the SRAMs uses the typical figures at
   every corner and is an estimate, the SRAM power is an assumption, and the

@@ -8,14 +8,13 @@ carrier of a 32T32R massive-MIMO baseband. For each subband it receives the
 each user four unit-norm 32-element weight columns that null the other three
 users. The block is built in ASAP7 for 1.35 GHz at the slow corner as eight
 copies of the tile ``bdp_tile`` around a spine of sixteen 256x128 SRAMs, in
-the top level ``shiraz_bdp``, with about 345,000 placed cells. An accelerator
-holds two instances, one per carrier.
+the top level ``shiraz_bdp``, with about 533,600 placed cells (section 9.3).
+An accelerator holds two instances, one per carrier.
 
 Ports, registers and stream formats are specified in *Shiraz-BDP interface*
-and are not repeated here. Figures marked as estimates rest on planned cell
-counts, on the schedule of section 1.2 or on the abstract SRAM model, which has
-a typical view only. They are replaced by measured figures once synthesis and
-layout give them.
+and are not repeated here. A measured figure names the run or the commit that
+produced it. Figures marked as estimates rest on the abstract SRAM model,
+which has a typical view only, or on a layout that has no clock tree yet.
 
 
 1. Function
@@ -58,60 +57,63 @@ of B.
 1.2 Cycle budget
 ----------------
 
-The budget assumes four lanes, one SRAM word (four complex values) per cycle,
-and the worst case of six sweeps. In QR and back-application, rows j to 31 of
-a column occupy n = 8, 7 or 6 words, and each column costs 2n lane cycles,
-n for the inner product with the reflector and n for the update. QR step j
-updates 15 - j columns (the 11 - j remaining columns of A and the four user
-columns), which gives the lane cycles of the QR phase::
+The tile has four lanes and moves one SRAM word (four complex values) per
+cycle. QR and back-application process one column in a fixed slot of 16
+cycles. In cycles 0 to 7 of a slot the lanes form the inner product of one
+column with the reflector, and in cycles 8 to 15 they read the next column and
+update the column before it. The update writes reach the SRAM pins in cycles
+1 to 8 of the following slot, between the reads. A slot always covers the 8
+words of a column, and the rows above j are masked.
 
-    16 (15 + 14 + 13 + 12) + 14 (11 + 10 + 9 + 8) + 12 (7 + 6 + 5 + 4) = 1,660
+A column period of 2n cycles (n = 8, 7 or 6 words) cannot be used,
+because the update scalar can arrive up to 8 cycles after its inner product
+is complete. QR step j fills 15 - j slots (the 11 - j remaining columns of A
+and the four user columns), 114 slots or 1,824 cycles in all, against 1,660
+lane cycles at 2n. Back-application fills 48 slots, 768 cycles, against 672.
 
-Back-application updates four columns in each step, 8 (4 x 8 + 4 x 7 + 4 x 6)
-= 672 lane cycles, and reads the 84 words of the reflectors. The phases of a
-job add up as in the table below (estimate).
+The phases of a worst-case job (``EPS`` = 0, six sweeps, every pair rotating)
+take the cycles below, measured in simulation of the tile at commit dcb6234.
+The first column holds the norm and rotation unit at the latencies that the
+sequencer allows, and the second uses the unit as built (section 2.6). The
+start row includes the port registers of ``job_start`` and ``job_done``.
 
-=====================  ============================================  ======
-Phase                  Work                                          Cycles
-=====================  ============================================  ======
-First norms            Norms of the 16 raw rows, 128 words, and         140
-                       pipeline latency
-QR and user update     1,660 lane cycles, 12 reflector steps of        2,200
-                       about 45 set-up and drain cycles
-Projection load        20 words into the local buffers                   30
-Jacobi                 18 rounds of about 117 cycles                  2,106
-Normalization          four norms, reciprocal square roots, scaling     120
-Back-application       672 lane cycles, 84 reflector reads, 12 step     948
-                       bubbles of 16 cycles
-Result write           hand-over to the bank                             40
-Total                                                                 5,584
-=====================  ============================================  ======
+=====================  ===========================================  =======  ========
+Phase                  Work                                         Allowed  As built
+=====================  ===========================================  =======  ========
+Start and first norms  Norms of the 16 raw rows, 128 words, and         131       131
+                       the column exponents
+QR and user update     114 slots, reflector set-up and drain          1,936     1,936
+Projection load        20 words into the buffers at :math:`e_B`          49        49
+Jacobi                 18 rounds of 127 or 123 cycles                 2,286     2,214
+Normalization          Four scales, 8 words written for each            115        91
+                       column
+Back-application       48 slots, reflector reads                        992       992
+Finish                 Last writes and ``job_done``                      11        11
+Total                                                                 5,520     5,424
+=====================  ===========================================  =======  ========
 
-A Jacobi round costs the cycles listed in the next table (estimate). Each
-round recomputes the four norms from the stored columns, because norms
-tracked from :math:`t|\gamma|` lose accuracy for nearly parallel layers
-(*Shiraz-BDP design review*, R10). A squared magnitude takes half of a complex
-multiply, so the 80 elements of B take 10 cycles on four lanes.
+A job on random channels with ``EPS`` at its reset value takes about 4,270
+cycles on the tile (estimate).
+
+A Jacobi round with the unit as built takes the cycles listed in the next
+table. The round spends no cycles on norms, because ``tile_norms`` forms the
+exact norms of B from the words written back by the projection load and by
+every rotation (*Shiraz-BDP design review*, R10).
 
 =======================================================  ======
 Step                                                     Cycles
 =======================================================  ======
 Two cross products, 10 words on the lanes                    10
-Four norms                                                   10
-Lane and accumulator latency                                  7
-Two parameter chains, one cycle apart on the same units      50
-Two rotations, 20 words of each pair                         40
-Round                                                       117
+Parameters of both pairs in ``tile_normrot``                 56
+Two rotations of 5 words each, four products a word          40
+Lane, accumulator and write-back latency                     17
+Round                                                       123
 =======================================================  ======
 
-The parameter chain of section 3.8 holds four table look-ups, each with its
-Newton step, and 18 dependent multiplies. With the two-stage multipliers of
-``tile_normrot`` and one cycle for each look-up and addition it takes about
-49 cycles, and the second pair's chain runs one cycle behind the first.
-
-At two lanes the lane cycles and the word counts double, and a job takes
-about 9,300 cycles, which misses the 6,000-cycle target. ``LANES`` = 4 is
-therefore required for throughput.
+At two lanes the lane cycles and the word counts double, and a job would take
+over 9,000 cycles (estimate), which misses the 6,000-cycle target.
+``LANES`` = 4 is therefore required for throughput, and the RTL is built at
+four lanes only.
 
 1.3 Throughput
 --------------
@@ -135,61 +137,127 @@ The tile is one clock domain (``core_clk``) and contains the units below.
 =========================  ==================================================
 Unit                       Function
 =========================  ==================================================
-``tile_seq``               Phase sequencer, loop counters, SRAM addresses,
-                           sweep and threshold control
-``tile_lane`` (x LANES)    Complex multiply in three pipeline stages, with
-                           operand select for inner product, update and
-                           rotation
-``tile_acc``               Lane sum and four 48-bit complex accumulators,
-                           with add, saturate and clear in one cycle
-``tile_normrot``           Norms, Householder phase and tau, Jacobi c and
-                           sigma, reciprocal and reciprocal square root by
-                           table and one Newton step, in the scalar float of
-                           section 3.4
-``tile_refbuf``            Current reflector (32 complex values, tau and
-                           exponent) in four banks of eight
+``tile_seq``               Phase sequencer, column slots, loop counters, SRAM
+                           addresses, sweep and threshold control, and the
+                           v0, tau and exponent registers of the reflectors
+``tile_lane`` (x LANES)    Complex multiply in three stages and the first two
+                           stages of the update (section 2.2)
+``tile_acc``               Lane sum and two 48-bit complex accumulators, with
+                           add, saturate and clear in one cycle
+``tile_norms``             Squared norms of the words written back, in four
+                           40-bit accumulators (section 2.5)
+``tile_normrot``           Householder v0 and tau, Jacobi c and sigma,
+                           normalization scale and update scalar, in the
+                           scalar float of section 3.4 (section 2.6)
+``tile_refbuf`` (x2)       Reflector buffer of 32 complex values, four banks
+                           of 8 entries, one bank for each lane
 ``tile_colbuf`` (x2)       Streamed column buffer of 32 complex values
-``tile_wb``                Rounding, saturation, column exponent and packing
-                           to 128 bits
+``tile_wb``                Rounding, saturation and packing to 128 bits
 ``tile_memif``             SRAM port registers at the tile edge
 =========================  ==================================================
 
-The tile ports are listed in *Shiraz-BDP interface*, section 6.
+The Booth multiplier and the carry-save tree (``tile_booth``,
+``tile_csa_tree``) are used inside the lanes, ``tile_acc`` and ``tile_norms``.
+The tile ports are listed in *Shiraz-BDP interface*, section 6. ``job_busy``
+falls in the cycle in which ``job_done`` is asserted.
 
-2.2 Accumulator loop
+2.2 Lane pipeline
+-----------------
+
+A lane carries one complex element of a word through the stages listed below.
+An operation issued in cycle 0 reaches the SRAM pins in cycle 9.
+
+=========  ==============  ================================================
+Stage      Unit            Work
+=========  ==============  ================================================
+Issue      ``tile_seq``    Issue register with the word, operand selects
+                           and controls
+Operand    ``tile_lane``   Operand register, from a buffer or the read data
+M1         ``tile_lane``   Four radix-4 Booth products in carry-save form
+M2         ``tile_lane``   Complex combine and 33-bit add
+M3         ``tile_lane``   Product register, to the accumulators and W1
+W1         ``tile_lane``   Both shifts of the update (section 3.7, step 4)
+                           and the operand select
+W2         ``tile_lane``   52-bit add
+W3         ``tile_wb``     Round to nearest even and saturate
+Write      ``tile_memif``  ``mem_wdata`` register at the pins
+=========  ==============  ================================================
+
+Conjugation is done in M1 by flipping the Booth digits, and no 16-bit operand
+is ever negated, because negating -1.0 (0x8000) in 16 bits gives -1.0 again.
+
+2.3 Accumulator loop
 --------------------
 
 The accumulator loop is the critical path of the design. Each cycle it takes
 the sum of the four lane products and must present the full saturated 48-bit
-sum in the cycle after the last term. The lane sum enters the loop in
-carry-save form, so the loop holds one carry-propagate adder, the saturation
-select and the clear multiplexer. No timing exception applies to this loop.
+sum in the cycle after the last term. The lane sum is registered in
+carry-save form, so the loop holds the clear mask, one 3:2 level, a 49-bit
+carry-propagate adder and the saturation select. No timing exception applies
+to this loop. Two complex accumulators are enough, one for each Jacobi pair,
+because the norms come from ``tile_norms``.
 
-2.3 Column stream
+2.4 Column stream
 -----------------
 
 In the QR and back-application phases each column is read from the SRAM into
-a column buffer and written back after its update. The lanes alternate n
-cycles of inner product for one column with n cycles of update for the column
-before it, so a column costs 2n cycles of the lanes and 2n cycles of the SRAM
-port. The read pipeline takes 5 cycles and the update and write-back 4, so the
-inner product runs from the column buffer 2n - 9 cycles after the data
-arrives (7, 5 or 3 cycles). The reads and writes on the port then interleave
-without collision, and a buffer is refilled one cycle after its last update
-read, so two column buffers are enough.
+a column buffer in one slot (section 1.2), and its inner product runs from
+that buffer in the next slot. The two column buffers alternate from slot to
+slot. A read reaches the lane operand register 5 cycles after its request
+when it feeds the lanes directly and 6 cycles when it passes through a
+buffer. Reads and writes on the SRAM port fall in separate cycles of the slot
+and never meet.
 
-In step j, column j+1 is updated first. Its squared norm over rows j+1 to 31
-accumulates from the rounded values on their way to the SRAM, so the
-parameters of reflector j+1 are computed while step j is still updating the
-other columns.
+In step j, column j+1 is updated first, and its update is captured straight
+into the second reflector buffer, so the next step needs no reload of the
+reflector from the SRAM. Its squared norm over rows j+1 to 31 comes from
+``tile_norms`` as the update is written, so the parameters of reflector j+1
+are computed while step j still updates the other columns. The v0 and tau of
+the 12 reflectors are kept in tile registers, and v0 is not written to the
+SRAM.
 
-During the Jacobi phase, B (80 complex values) is held in the two column
-buffers and the reflector buffer, which are idle then, so the serial pair loop
-never waits for the SRAM.
+During the Jacobi phase, column l of B is held in buffer l (the two column
+buffers and the two reflector buffers, which are idle then), so the pair
+loop never waits for the SRAM.
 
-Conjugation is done inside the complex multiply by the sign of each partial
-product, and no 16-bit operand is ever negated, because negating -1.0
-(0x8000) in 16 bits gives -1.0 again.
+2.5 Norms
+---------
+
+``tile_norms`` forms the eight Booth squares of each word written back (I
+and Q of four elements), adds them in carry-save form and accumulates the sum
+in one of four 40-bit accumulators. In QR it gives the pivot norm of column
+j+1 as its step-j update is written. After the projection load and after
+every rotation it gives the exact norms of the columns of B, which the next
+Jacobi round and the normalization use.
+
+2.6 Norm and rotation unit
+--------------------------
+
+``tile_normrot`` has one shared 48-bit converter, one 19x18 multiplier, the
+seed tables, one float adder and one rounder, each with a latency of 2
+cycles, driven by a registered program. The two Jacobi pairs alternate cycle
+by cycle through the same program, so both finish in about the time of one.
+The update scalar has its own pipeline (normalizer, 18x18 two-stage
+multiplier, shift choice and two rounders) and can run during a Householder
+computation. The unit takes tau from the stored reflector (section 3.6).
+
+The latencies are listed below. The sequencer waits for the first three,
+and the 16-cycle slot requires the update scalar within 8 cycles.
+
+==========================  ========  =======
+Operation                   As built  Allowed
+==========================  ========  =======
+Householder v0 and tau            40       40
+Jacobi, both pairs                56       60
+Normalization scale               10       16
+Update scalar                      8        8
+==========================  ========  =======
+
+The step-0 pivot is the conjugate of a raw element. When its imaginary part
+is -1.0 (0x8000), which cannot be negated in 16 bits, the raw element is
+passed to the unit and v0 is conjugated on return. Such a column has a pivot
+of magnitude at least 1.0 and an exponent of at least 2, far from the clamp
+of v0, so both ways give the same v0.
 
 
 3. Arithmetic
@@ -452,8 +520,8 @@ unloading      Read by the gather, freed after its last word
 
 The feeder accepts the first beat of a subband only when all four tiles of the
 target group have a free bank, and writes each of the 128 words into the four
-banks at once. A tile starts its next job within 16 cycles of finishing the
-previous one when its other bank is ready. The gather unloads done banks in
+banks at once. The next ``job_start`` reaches a tile 2 cycles after its
+``job_done`` when its other bank is ready. The gather unloads done banks in
 subband order, users 0 to 3 within a subband. A subband that fails the tag
 check frees its banks and sends no weights, as stated in *Shiraz-BDP
 interface*, section 2.1.
@@ -469,6 +537,24 @@ captured, so that a reset of either domain cannot make an access with part of
 its address or data (*Shiraz-BDP design review*, R9). The crossing of the held registers is bounded by a
 maximum delay of one ``core_clk`` period. ``EPS`` and ``MAX_SWEEPS`` reach a
 tile as ``job_eps`` and ``job_max_sweeps`` and are sampled at ``job_start``.
+
+4.4 Latencies
+-------------
+
+The feeder's broadcast and the gather's read bus have one register stage for
+each tile column, on the request and on the return. The gather holds a
+16-entry output buffer ahead of the skid buffer of the weight stream. The
+latencies of the top are listed below in ``core_clk`` cycles, where c is the
+tile column (0 to 3).
+
+===============================================  ===========================
+Path                                             Cycles
+===============================================  ===========================
+Channel beat accepted to bank write              4 + c (4 to 7)
+Gather read request to weight beat               13 - 2c (13, 11, 9, 7)
+``job_done`` to first weight beat of the job     17
+``s_axis_chan_tready`` at 0 between subbands     About 3
+===============================================  ===========================
 
 
 5. Memory
@@ -486,9 +572,9 @@ Words                    Content
 =======================  ==================================================
 8r to 8r+7               Channel row r (r = 0 to 15), elements 4k to 4k+3
                          in word 8r+k, as loaded by the feeder
-8q to 8q+7               Reflector j from QR step j on, in place of column
-                         j of A, where q is the j-th row of the other users
-                         in ascending order
+8q to 8q+7               Rows j+1 to 31 of reflector j from QR step j on,
+                         in place of column j of A, where q is the j-th row
+                         of the other users in ascending order
 32u+8l+3 to 32u+8l+7     Rows 12 to 31 of user column l after QR, read by
                          the projection load
 32u+8l to 32u+8l+7       Weight column l, written over the user's own rows
@@ -497,18 +583,17 @@ Words                    Content
 =======================  ==================================================
 
 The user's own rows are free once B is in the local buffers, so the weights
-never overwrite a reflector that back-application still needs. Column
-exponents and the twelve tau values stay in the tile. With two lanes and
-256x64 SRAMs a word holds two elements, row r fills words 16r to 16r+15, and
-the weights of user u take words 64u to 64u+63 by the same rule.
+never overwrite a reflector that back-application still needs. The column
+exponents and the twelve v0 and tau values stay in tile registers. With two
+lanes and 256x64 SRAMs a word holds two elements, row r fills words 16r to
+16r+15, and the weights of user u take words 64u to 64u+63 by the same rule.
 
 5.2 Read pipeline
 -----------------
 
 A tile's SRAM read, from its address register through the spine to its lane
-inputs, may take at most six cycles. The pipeline below uses five, and the
-sixth is kept for distribution inside the tile if the lanes sit far from the
-pins.
+inputs, may take at most six cycles. The pipeline below uses five when the
+read feeds the lanes directly, and six when it passes through a buffer.
 
 =====  ====================================================  ==================
 Cycle  Register                                              Place
@@ -583,7 +668,7 @@ setup window of the synchronous-reset flops, which could otherwise set a
 request flop while clearing the address flops beside it (*Shiraz-BDP design
 review*, R9). Every other flop has a synchronous reset or none. The
 synchronized ``core_rst_n`` resets the top's ``core_clk`` logic and reaches
-the tiles and bank ports through a registered pipeline of two stages. In mode
+the tiles and bank ports through a pipeline of two plain flops. In mode
 ``shift`` the synchronizers are bypassed by ``test_mode`` and the pins drive
 the resets directly.
 
@@ -642,8 +727,10 @@ Sum                               5
 Minimum length                    8  3 cycles (12 ns) of margin
 ===========================  ======  ==============================================
 
-Both clocks must run while a reset is asserted, because the synchronizers
-release on clock edges and the lengths are counted in clock cycles.
+As built, the design needs about 22 ``core_clk`` cycles and 8 ``cfg_clk``
+cycles of reset (estimate), within the minimum lengths above. Both clocks must
+run while a reset is asserted, because the synchronizers release on clock
+edges and the lengths are counted in clock cycles.
 
 
 8. Test
@@ -665,8 +752,9 @@ Chains         Clock        Registers
 17             cfg_clk      The top's ``cfg_clk`` registers
 =============  ===========  ==================================================
 
-A tile holds about 6,100 flops, so each of its chains is about 3,050 flops
-long (estimate). The top's chain lengths follow from its first synthesis.
+A tile holds 13,414 flops after the first synthesis (commit 349e042), so each
+of its chains is about 6,700 flops long. In run ``top_place_first`` chain 16
+holds 8,885 flops and chain 17 holds 63.
 
 
 9. Floorplan
@@ -681,23 +769,26 @@ the bank port channel, with ``core_clk`` at its centre. Job control takes the
 west quarter and test the east quarter. The memory interface and the
 sequencer lie along the pin edge, the lanes and accumulators in the middle,
 with the buffers between them and the norm and rotation unit beside the
-accumulators. The size is derived below from about 40,000 placed cells with
-6,100 flops (estimate).
+accumulators. The size is derived below from the cell area of the first
+synthesis (commit 349e042) with scan flops. The plan's outline of 117 x 78 um
+assumed 5,970 um2 of cells.
 
-===============  ======================================  =================
+===============  ======================================  ====================
 Item             Basis                                   Value
-===============  ======================================  =================
-Scan flops       6,100 x 0.365 um2 (``SDFHx1``)          2,225 um2
-Other cells      33,900 x about 0.11 um2                 3,745 um2
-Cell area        Sum                                     5,970 um2
-Core area        Cell area at 66% utilization            9,045 um2
-Core             3:2, on the row and site grid           117 x 78 um
-Tile outline     Core and a margin of 1.08 um            about 119 x 80 um
-===============  ======================================  =================
+===============  ======================================  ====================
+Synthesis        58,948 cells with 13,414 registers      9,067 um2
+Scan flops       13,414 x 0.0729 um2 added by the swap   978 um2
+Cell area        Sum                                     10,045 um2
+Core area        Cell area at 66% utilization            15,220 um2
+Core             3:2, 374 rows, width a multiple of      150.768 x 100.980 um
+                 0.432 um
+Tile outline     Core and a margin of 1.08 um            152.928 x 103.140 um
+===============  ======================================  ====================
 
-The memory port has 266 pins in the middle half of the edge, about 58 um.
-Shared between M3 and M5, that is one pin every 0.44 um on each layer, which
-is 12 M3 or 9 M5 tracks.
+The placed tile of run ``tile_place_ports_pinned`` holds 62,837 cells with
+10,344 um2, 67.9% of the core. The memory port has 266 pins in the middle
+half of the edge, about 76 um. Shared between M3 and M5, that is one pin
+every 0.57 um on each layer, which is 16 M3 or 12 M5 tracks.
 
 9.2 Top
 -------
@@ -716,25 +807,48 @@ clock and reset pins are on the south edge at the middle, and their nets cross
 the lower tiles on M7. The feeder's broadcast and the gather's read bus are
 pipelined along the spine, with a register stage about every 150 um.
 
-The die size is derived in the table below (estimate).
+The die size is derived in the table below, as in run ``top_place_first``.
 
-===============  ======================================  ==================
+===============  ======================================  ====================
 Item             Basis                                   Value
-===============  ======================================  ==================
+===============  ======================================  ====================
 SRAM             ``fakeram_256x128``, pins on the west   16.72 x 84 um
                  edge in M4
 SRAM pair        Two SRAMs and the 14 um bank port       47.4 um wide
                  channel
-Width            4 tiles of 119 um, 3 channels of 8 um   500 um
-Height           2 tile rows of 80 um, 2 SRAM rows of    346 um
-                 84 um, the 18 um centre strip
-Die              Room at the edges for pins and the      about 520 x 360 um
-                 feeder and gather ends
-===============  ======================================  ==================
+Width            4 tiles of 152.928 um, 3 channels of    640.656 um
+                 8.208 um, margins of 2.16 um
+Height           2 tile rows of 103.140 um, 2 SRAM       407.430 um
+                 rows of 84 um, the 18 um centre
+                 strip, 2 gaps of 5.4 um, margins of
+                 2.16 um, on the 0.27 um row grid
+Die              Width and height                        640.656 x 407.430 um
+===============  ======================================  ====================
 
-The channels between tiles are 8 um, within the 10 um limit of the
-specification. The die height is set by the SRAMs, so the spine holds far
-more area than the top-level logic of about 25,000 cells needs (estimate).
+The channels between tiles are 8.208 um, 8 um rounded up so that the tile
+columns step on the 0.432 um grid, within the 10 um limit of the
+specification. The top's own logic of 30,893 placed cells and 5,278 um2 fills
+a small part of the spine and the channels.
+
+9.3 Cell counts
+---------------
+
+The cell counts of the first synthesis (commit 349e042) and of placement
+(runs ``tile_place_ports_pinned`` and ``top_place_first``) are listed below.
+
+=========================  ===========  =========  ===========  ===========
+Level                      Synthesized  Registers  Cell area    Placed
+=========================  ===========  =========  ===========  ===========
+``bdp_tile`` (one copy)         58,948     13,414    9,067 um2       62,837
+``shiraz_bdp`` own logic        22,633      8,956    3,857 um2       30,893
+Whole design                   494,217    116,268                   533,589
+Plan                                                                345,000
+=========================  ===========  =========  ===========  ===========
+
+The tile is 1.5 times the planned 40,000 cells, mostly in registers (13,414
+against 6,100), and the whole design is 55% over the plan. Two lanes would
+come nearer the plan but miss the job time of section 1.2 (*First synthesis
+and the lane count*, section 1).
 
 
 10. Power and routing
@@ -751,7 +865,9 @@ pitch. The supply nets are ``VDD`` and ``VSS``.
 The static IR drop is at most 3% of the supply. Drops inside the tile and at
 the top add, so the limit is shared as 1.0% inside the tile and 2.0% at the
 top. The top's analysis takes each SRAM as its Liberty power plus 2 mW.
-SLVT cells are at most 35% of the cells of each level.
+SLVT cells are at most 35% of the cells of each level. At placement they
+are 17.8% of the tile (run ``tile_place_ports_pinned``) and 6.4% of the top
+(run ``top_place_first``).
 
 
 11. Timing budgets
@@ -797,6 +913,18 @@ these paths sit in the bank port or the dispatcher. The register port
 crossing is bounded by a maximum delay (section 4.3), and each timing
 exception carries its reason in the constraints.
 
+At placement the worst setup slack must be no worse than -37 ps (5% of the
+period). The placed figures are listed below, at SS with scan flops, 5%
+on-chip variation, the uncertainties above and ideal clocks. They are
+estimates until the clock tree is built.
+
+==============  ===========================  ========  ========
+Level           Run                          WNS       TNS
+==============  ===========================  ========  ========
+``bdp_tile``    ``tile_place_ports_pinned``  +9.1 ps   0 ps
+``shiraz_bdp``  ``top_place_first``          +9.4 ps   0 ps
+==============  ===========================  ========  ========
+
 
 12. Verification
 ================
@@ -820,18 +948,18 @@ by the following rules:
 Every run in which some tile completes two jobs prints ``FIGURE job_cycles N``,
 where N is the longest job time in that run. The sign-off goal is
 ``bench_max_job_cycles`` at most 6,000 over all runs. Stalls of the weight
-stream count in a job's time. The job time expected from the budget of
-section 1.2 is below (estimate).
+stream count in a job's time. Around the tile's job of at most 5,424 cycles
+(section 1.2), the top adds the bank write of the last channel beat, the
+start of the job and the weight port (section 4.4), where a job can wait
+behind up to three earlier jobs of the same subband (96 beats). The figures
+measured at commit dcb6234 are listed below.
 
-=============  ======  ===================================================
-Part           Cycles  Basis
-=============  ======  ===================================================
-Job             5,584  Six sweeps, section 1.2
-Job start          16  After the previous job or the bank becoming ready
-Weight port       102  Up to three earlier jobs of the same subband
-                       (96 beats) and the gather's read pipeline
-Total           5,702
-=============  ======  ===================================================
+================  ==============  ===================================
+Run               ``job_cycles``  Content
+================  ==============  ===================================
+``six_sweeps``             5,550  Six sweeps, ``EPS`` = 0
+``workload``               4,578  Eight random subbands
+================  ==============  ===================================
 
 12.2 Output rate
 ----------------
@@ -883,6 +1011,9 @@ Run                   Content
 ``parallel_layers``   Nearly parallel layers of one user and nearly parallel
                       users
 ====================  ==========================================================
+
+All eleven runs pass at commit dcb6234. The bench checks of the sign-off
+command pass as well, 14 of 14 for the tile and 15 of 15 for the top.
 
 Scripts of the project cover a scan shift through every chain, a
 four-state simulation in which no control output is unknown after reset, flat
