@@ -10,11 +10,12 @@ LEVELS := bdp_tile shiraz_bdp
 
 # Machine share: layout and checks on 4 threads, synthesis on 8 (tools/synth.tcl)
 THREADS := 4
-SIGNOFF := signoff run -j $(THREADS)
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF := signoff run -j $(SIGNOFF_THREADS)
 
 # Groups that CI and 'make check' run; mutants join once the bench passes
 CHECK_GROUPS    := lock,design,bench
-MUTANTS_IN_CHECK ?=
+MUTANTS_IN_CHECK ?= 1
 CHECK_ONLY       = $(CHECK_GROUPS)$(if $(MUTANTS_IN_CHECK),$(comma)mutants)
 
 .PRECIOUS: $(BUILD)/%/synth.hash
