@@ -1001,7 +1001,9 @@ Run                   Content
 ``malformed``         Missing ``tlast``, early ``tlast``, restart in mid-subband,
                       restart of the same number after 50 beats
                       (``malformed_repeat``), each followed by good subbands
-``registers``         All registers, reset values, ignored writes, ``CLEAR``
+``registers``         All registers, reset values, ignored writes, ``CLEAR``,
+                      then two subbands whose users sit on separate antennas
+                      (``split_users``)
 ``core_reset``        Core reset alone in mid-traffic, access in the first
                       cycle after it
 ``cfg_reset``         Register port reset alone, asserted in each cycle of a

@@ -85,6 +85,56 @@ def parallel_users_channel(rng, first=0, second=1):
     return channel
 
 
+def split_channel(rng, user, split=12, scale=0.06):
+    """The user's rows on antennas split and up, the other rows below split.
+
+    Every layer of the user gets the same column exponent, so that the
+    projection holds the user's rows exactly.
+    """
+    channel = random_channel(rng)
+    std = scale * 32768
+    for row in range(bdp_model.ROWS):
+        inside = row // bdp_model.LAYERS == user
+        for antenna in range(bdp_model.ANTENNAS):
+            if inside == (antenna < split):
+                channel[row][antenna] = (0, 0)
+            elif inside:
+                channel[row][antenna] = gaussian_element(rng, std)
+    return channel
+
+
+def near_orthogonal_channel(rng, user=1, split=12, scale=0.06):
+    """Layers 0 and 1 of the user are orthogonal but for one unit.
+
+    Their cross product is then tiny beside their norm difference, so with
+    EPS at 0 the first rotation of the pair has a zeta above 2**17.
+    """
+    channel = split_channel(rng, user, split, scale)
+    first = user * bdp_model.LAYERS
+    for antenna in range(split, bdp_model.ANTENNAS, 2):
+        strong = channel[first][antenna]
+        weak = channel[first + 1][antenna]
+        weak = (weak[0] // 2, weak[1] // 2) if antenna > split else (1, -1)
+        channel[first][antenna + 1] = strong
+        channel[first + 1][antenna] = weak
+        channel[first + 1][antenna + 1] = (-weak[0], -weak[1])
+    real, imag = channel[first][split]
+    channel[first][split] = (real + 1, imag)
+    return channel
+
+
+def peak_channel(rng, user=0, split=12, scale=0.06, antenna=14, peak=7000):
+    """One large imaginary part in layer 0 of the user.
+
+    The projection holds its conjugate, -7000, whose bits 13:11 are 100 and
+    give a Booth digit of -2 in the squares of the norm unit.
+    """
+    channel = split_channel(rng, user, split, scale)
+    first = user * bdp_model.LAYERS
+    channel[first][antenna] = (channel[first][antenna][0], peak)
+    return channel
+
+
 # ----------------------------------------------------------------------------
 # Malformed subbands
 # ----------------------------------------------------------------------------
@@ -186,6 +236,11 @@ def case_parallel_layers(builder):
     builder.good(parallel_users_channel)
 
 
+def case_split_users(builder):
+    builder.good(peak_channel)
+    builder.good(near_orthogonal_channel)
+
+
 def all_sweeps(count):
     return lambda result: all(job.sweeps == count for job in result.jobs)
 
@@ -214,6 +269,7 @@ CASES = [
     ('malformed_restart',     112, 0x0040, 6, case_restart,         dropped(1)),
     ('malformed_repeat',      113, 0x0040, 6, case_repeat,          dropped(1)),
     ('parallel_layers',       114, 0x0040, 6, case_parallel_layers, no_drop),
+    ('split_users',           115, 0x0000, 1, case_split_users,     all_sweeps(1)),
 ]
 
 

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Placement of the finished RTL, dcb6234
-=====================================
+======================================
 
 Runs ``tile_place_dcb6234`` and ``top_place_dcb6234`` place both levels
 from the netlists of commit dcb6234, the first with the finished tile

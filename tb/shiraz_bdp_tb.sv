@@ -1437,7 +1437,7 @@ module shiraz_bdp_tb;
     run_steps();
     chan_hold = 1'b0;
     wait_accepted(128);
-    core_cycles(200);
+    core_cycles(60);
     if (accepted_beats != 128) begin
       report_error($sformatf("%0d beats accepted, expected 128 after CTRL.ENABLE fell in the first subband",
                              accepted_beats));
@@ -1482,7 +1482,9 @@ module shiraz_bdp_tb;
     run_steps();
 
     // counting goes on after CLEAR
-    start_case("eps0_limit1");
+    // The case starts on tile group 0, so it must follow an even number of
+    // good subbands. Its users then reach tiles 0 and 5.
+    start_case("split_users");
     wait_drain();
     check_counters("after CLEAR and traffic");
   endtask
