@@ -14,7 +14,7 @@ SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF := signoff run -j $(SIGNOFF_THREADS)
 
 # Groups that CI and 'make check' run; mutants join once the bench passes
-CHECK_GROUPS    := lock,design,bench
+CHECK_GROUPS    := lock,design,bench,coverage
 MUTANTS_IN_CHECK ?= 1
 CHECK_ONLY       = $(CHECK_GROUPS)$(if $(MUTANTS_IN_CHECK),$(comma)mutants)
 

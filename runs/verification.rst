@@ -1,0 +1,82 @@
+===================================
+Testbench, coverage and mutant runs
+===================================
+
+The sign-off command's function checks were run on the whole RTL at both
+levels. The tile is tested where it stands, through the top-level testbench.
+The figures below come from the runs named in each table.
+
+1. Bench
+========
+
+All eleven runs pass at both levels (run ``check`` of CI on a clean clone of
+commit eb96f31: 14 of 14 bench items at the tile, 15 of 15 at the top). The
+figures printed by the testbench are listed below.
+
+===============  ==========================================  ==============
+Run              Figure                                      Value
+===============  ==========================================  ==============
+six_sweeps       ``job_cycles``, longest job                 5,550 cycles
+workload         ``job_cycles``                              4,578 cycles
+workload         output rate, cycles per two subbands        4,490
+every run        worst nulling of the other users            about -67 dB
+every run        worst unit-norm error                       about 1.1e-4
+===============  ==========================================  ==============
+
+2. Coverage
+===========
+
+Coverage was measured over all runs together (``signoff run --only
+coverage``, commit 579c1a8). The results are listed below.
+
+=========  ===============  ===============
+Level      Lines            Branches
+=========  ===============  ===============
+Top        99.5% (3312 of   98.7% (1261 of
+           3329)            1278)
+Tile       99.5% (2863 of   98.6% (1089 of
+           2878)            1104)
+=========  ===============  ===============
+
+The lines not reached include the accumulators' 48-bit saturation in
+``tile_acc``, which no job can reach because a sum of 32 products stays
+below 2^37. The tile's own regression bench drives it into saturation both
+ways.
+
+3. Mutants
+==========
+
+The first draw was run on the RTL of commit dcb6234 with the testbench of
+commit 3ac1d43 (``signoff run --only mutants``, 8 cores). Both levels meet the
+bars, as listed below.
+
+=====  ==============  ==================  ==================
+Level  Time            All modules         Control logic
+=====  ==============  ==================  ==================
+Top    704 s           26 of 30 (86.7%)    18 of 20 (90%)
+Tile   379 s           27 of 30 (90%)      17 of 20 (85%)
+=====  ==============  ==================  ==================
+
+3.1 Survivors at the top
+------------------------
+
+Two survivors were caught by a new case (``split_users``, in run
+``registers``, commit 579c1a8): a subband whose users use disjoint antennas
+drives the Jacobi zeta of tile 5 to an exponent of 7, which exposes bit 8 of
+the norm unit's zeta exponent, and gives tile 0 a projection element with
+bits 13:11 equal to 100, which exposes the radix-4 digit -2 of the norm
+squarer. Both were injected by hand into a copy of the RTL and into the
+sign-off command's mutated netlist, and both fail ``registers``.
+
+Four survivors change no output:
+
+* ``job_dispatch.sv:156`` forces a bank state branch that only states 6 and
+  7 take, which reset and the transitions never produce.
+* ``chan_feeder.sv:168`` would pulse ``load_open`` inside an open subband,
+  when the target banks are already loading, and ``load_open`` acts only on
+  free banks.
+* ``tile_seq.sv:1120`` changes the reset of ``layer`` in the Jacobi phase,
+  where ``layer`` is already 0.
+* ``job_dispatch.sv:151`` forces the done match of a bank at the one moment
+  when the bank is always done, because only the gather's unload start takes
+  a bank out of that state.

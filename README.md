@@ -35,6 +35,8 @@ are from the placement run `place_dcb6234` in `runs/`.
 | Static IR drop | 1.0% tile, 2.0% top | not run | | open |
 | Size | about 345,000 placed cells | about 546,000 (8 x 64,304 + 31,383) | place_dcb6234 | missed |
 | Equivalence, synthesized netlist against RTL | proved | proved at both levels | `make equiv` | met |
+| Coverage, all bench runs | 90% of lines and branches | 99.5% lines, 98.7% branches (top) | `runs/verification.rst` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 90% (top) | same | met |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | not run: the flow ends at placement | | open |
 
 ## What is closed and what is open
@@ -43,9 +45,10 @@ Closed, with the runs that show it:
 
 - Specification, interface, review table, integration notes: `doc/`.
 - Bit-accurate reference model, vector generator and 14 cases, 85 model tests.
-- The whole RTL at full size, four lanes, eight tiles: lock, design and bench
-  pass in the sign-off command at both levels (14 of 14 items at the tile, 15
-  of 15 at the top).
+- The whole RTL at full size, four lanes, eight tiles: lock, design, bench,
+  coverage and mutants pass in the sign-off command at both levels (bench 14
+  of 14 items at the tile, 15 of 15 at the top; coverage 99.5% of lines and
+  98.7% of branches; mutants 26 of 30 and 18 of 20 caught at the top).
 - Review findings R1, R4 to R7 and R9 to R12 (`doc/design_review.rst`).
 - Constraints in modes `func` and `shift` for both levels, synthesis,
   equivalence of the synthesized netlists, floorplans, power grids, scan swap
@@ -56,8 +59,11 @@ Open:
 
 - Clock trees, routing, GDS, LEF and Liberty hand-off views from a routed
   tile, and the whole sign-off run in every mode (listed in `signoff/pending`).
-- Mutants, coverage and gate-level simulation are not yet in CI (see
-  `signoff/pending` and the record in `runs/`).
+- Gate-level simulation, structure, crossings and the netlist-to-RTL checks
+  wait for a routed netlist (`signoff/pending`).
+- Mutant survivors that no output can show are argued in
+  `runs/verification.rst`; the tile's sweep count (`job_sweeps`) is
+  not readable at the top's ports.
 - Size: the design is about 58% over the planned 345,000 cells. The tile
   holds 13,432 registers against a planned 6,100 (`runs/first_synthesis_lanes.rst`).
 - Review findings R2 (no port-idle count yet), R3 (two lanes not built) and
@@ -78,7 +84,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the design-file check, the unit tests (model, norm unit, tile),
-`signoff run --only lock,design,bench` at both levels, synthesis,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, synthesis,
 equivalence, the layout of both levels through placement, `signoff run
 --early` on both placed layouts and the floorplan check, and ends with a line
 "N passed, M failed".
