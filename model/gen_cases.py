@@ -135,6 +135,24 @@ def peak_channel(rng, user=0, split=12, scale=0.06, antenna=14, peak=7000):
     return channel
 
 
+def lone_element_channel(rng, user=0, imag=14150, antenna=14, split=12, scale=0.06):
+    """Layer 0 of the user is one imaginary element that its other layers lack.
+
+    The weight of that layer is the element scaled to unit magnitude, and the
+    scale rounds it just beyond full scale. An element of 14150 becomes -32768
+    after the conjugate and one of -14150 becomes 32767, both saturated. Pairs
+    with layer 0 have a zero cross product, so only the second pair of each
+    round rotates.
+    """
+    channel = split_channel(rng, user, split, scale)
+    first = user * bdp_model.LAYERS
+    channel[first] = [(0, 0)] * bdp_model.ANTENNAS
+    channel[first][antenna] = (0, imag)
+    for layer in range(1, bdp_model.LAYERS):
+        channel[first + layer][antenna] = (0, 0)
+    return channel
+
+
 # ----------------------------------------------------------------------------
 # Malformed subbands
 # ----------------------------------------------------------------------------
@@ -241,6 +259,11 @@ def case_split_users(builder):
     builder.good(near_orthogonal_channel)
 
 
+def case_saturation(builder):
+    builder.good(lambda rng: lone_element_channel(rng, user=0, imag=14150))
+    builder.good(lambda rng: lone_element_channel(rng, user=2, imag=-14150))
+
+
 def all_sweeps(count):
     return lambda result: all(job.sweeps == count for job in result.jobs)
 
@@ -251,6 +274,10 @@ def dropped(count):
 
 def no_drop(result):
     return not result.dropped
+
+
+def saturated_users(*users):
+    return lambda result: tuple(job.user for job in result.jobs if job.saturated) == users
 
 
 # name, seed, EPS, MAX_SWEEPS as written, beats, property the result must have
@@ -270,6 +297,7 @@ CASES = [
     ('malformed_repeat',      113, 0x0040, 6, case_repeat,          dropped(1)),
     ('parallel_layers',       114, 0x0040, 6, case_parallel_layers, no_drop),
     ('split_users',           115, 0x0000, 1, case_split_users,     all_sweeps(1)),
+    ('saturation',            116, 0x0040, 6, case_saturation,      saturated_users(0, 2)),
 ]
 
 

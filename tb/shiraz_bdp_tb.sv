@@ -1781,8 +1781,11 @@ module shiraz_bdp_tb;
       "six_sweeps": fork
         run_list('{"six_sweeps"});
       join
+      // The saturating subbands go first, so that the next jobs on their
+      // tiles run clean and a saturation flag kept from a previous job
+      // shows in SAT_JOBS.
       "corner_values": fork
-        run_list('{"full_scale", "muted_antenna", "zero_subband"});
+        run_list('{"saturation", "full_scale", "muted_antenna", "zero_subband"});
       join
       "sweep_limits": fork
         run_sweep_limits();
