@@ -18,8 +18,10 @@ The design is placed at both levels, not routed, and **not signed off**.
 ## Targets and results
 
 The table gives the specification's targets against the measured results.
-Figures come from commit dcb6234 (RTL) and the runs named; the flow figures
-are from the placement run `place_dcb6234` in `runs/`.
+The RTL has not changed since commit dcb6234. The flow figures are from the
+placement run `place_dcb6234` on that commit, and the bench, coverage and
+mutant figures from `make check` on commit 8af8f02, which adds test cases
+only (`runs/`).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -35,8 +37,8 @@ are from the placement run `place_dcb6234` in `runs/`.
 | Static IR drop | 1.0% tile, 2.0% top | not run | | open |
 | Size | about 345,000 placed cells | about 546,000 (8 x 64,304 + 31,383) | place_dcb6234 | missed |
 | Equivalence, synthesized netlist against RTL | proved | proved at both levels | `make equiv` | met |
-| Coverage, all bench runs | 90% of lines and branches | 99.5% lines, 98.7% branches (top) | `runs/verification.rst` | met |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 90% (top) | same | met |
+| Coverage, all bench runs | 90% of lines and branches | 99.5% lines, 98.7% branches (both levels) | `runs/verification.rst`, commit 8af8f02 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% (both levels) | same | met |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | not run: the flow ends at placement | | open |
 
 ## What is closed and what is open
@@ -48,7 +50,7 @@ Closed, with the runs that show it:
 - The whole RTL at full size, four lanes, eight tiles: lock, design, bench,
   coverage and mutants pass in the sign-off command at both levels (bench 14
   of 14 items at the tile, 15 of 15 at the top; coverage 99.5% of lines and
-  98.7% of branches; mutants 26 of 30 and 18 of 20 caught at the top).
+  98.7% of branches; mutants 28 of 30 and 18 of 20 caught at each level).
 - Review findings R1, R4 to R7 and R9 to R12 (`doc/design_review.rst`).
 - Constraints in modes `func` and `shift` for both levels, synthesis,
   equivalence of the synthesized netlists, floorplans, power grids, scan swap
