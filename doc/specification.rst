@@ -995,9 +995,9 @@ Run                   Content
                       least three subbands, so that a tile completes two jobs
                       and the run prints its job time
 ``corner_values``     One-element user layers whose weights saturate at both
-                      signs, then clean jobs on the same tiles
-                      (``saturation``), -1.0 (0x8000) in I and Q of channel
-                      elements, a muted antenna, an all-zero subband
+                      signs in I and Q in every lane, then clean jobs on the
+                      same tiles (``saturation``), -1.0 (0x8000) in I and Q of
+                      channel elements, a muted antenna, an all-zero subband
 ``sweep_limits``      ``MAX_SWEEPS`` written as 0 and 7, a job with ``EPS`` = 0
                       and limit 1
 ``malformed``         Missing ``tlast``, early ``tlast``, restart in mid-subband,

@@ -135,21 +135,26 @@ def peak_channel(rng, user=0, split=12, scale=0.06, antenna=14, peak=7000):
     return channel
 
 
-def lone_element_channel(rng, user=0, imag=14150, antenna=14, split=12, scale=0.06):
-    """Layer 0 of the user is one imaginary element that its other layers lack.
+def lone_element_channel(rng, lone, split=12):
+    """Every layer of a user in lone is one element that all other rows lack.
 
-    The weight of that layer is the element scaled to unit magnitude, and the
-    scale rounds it just beyond full scale. An element of 14150 becomes -32768
-    after the conjugate and one of -14150 becomes 32767, both saturated. Pairs
-    with layer 0 have a zero cross product, so only the second pair of each
-    round rotates.
+    lone maps a user to its first antenna and element, and layer l sits on
+    the first antenna plus l, so that the four layers use the four lanes.
+    The other users are random below split. Each weight is its element
+    conjugated and scaled to unit magnitude, and the scale rounds it just
+    beyond full scale. A part of 14150 or -14150 then saturates at -32768
+    or 32767, after the conjugate for the imaginary part. All cross products
+    are zero, so these jobs do not rotate.
     """
-    channel = split_channel(rng, user, split, scale)
-    first = user * bdp_model.LAYERS
-    channel[first] = [(0, 0)] * bdp_model.ANTENNAS
-    channel[first][antenna] = (0, imag)
-    for layer in range(1, bdp_model.LAYERS):
-        channel[first + layer][antenna] = (0, 0)
+    channel = random_channel(rng)
+    for row in range(bdp_model.ROWS):
+        user = row // bdp_model.LAYERS
+        if user in lone:
+            first, element = lone[user]
+            channel[row] = [(0, 0)] * bdp_model.ANTENNAS
+            channel[row][first + row % bdp_model.LAYERS] = element
+        else:
+            channel[row][split:] = [(0, 0)] * (bdp_model.ANTENNAS - split)
     return channel
 
 
@@ -260,8 +265,8 @@ def case_split_users(builder):
 
 
 def case_saturation(builder):
-    builder.good(lambda rng: lone_element_channel(rng, user=0, imag=14150))
-    builder.good(lambda rng: lone_element_channel(rng, user=2, imag=-14150))
+    builder.good(lambda rng: lone_element_channel(rng, {0: (12, (0, 14150)), 1: (16, (-14150, 0))}))
+    builder.good(lambda rng: lone_element_channel(rng, {2: (12, (0, -14150)), 3: (16, (14150, 0))}))
 
 
 def all_sweeps(count):
@@ -297,7 +302,7 @@ CASES = [
     ('malformed_repeat',      113, 0x0040, 6, case_repeat,          dropped(1)),
     ('parallel_layers',       114, 0x0040, 6, case_parallel_layers, no_drop),
     ('split_users',           115, 0x0000, 1, case_split_users,     all_sweeps(1)),
-    ('saturation',            116, 0x0040, 6, case_saturation,      saturated_users(0, 2)),
+    ('saturation',            116, 0x0040, 6, case_saturation,      saturated_users(0, 1, 2, 3)),
 ]
 
 

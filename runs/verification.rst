@@ -62,8 +62,9 @@ Tile   27 of 30 (90%)      17 of 20 (85%)      28 of 30 (93.3%)    18 of 20 (90%
 
 At 8af8f02 the top's four survivors and the tile's survivors 26, 97 and 106
 are those argued below. The tile's survivor 10 (negative saturation of the
-imaginary part) is still drawn in a lane that the ``saturation`` case does not
-saturate.
+imaginary part) was drawn in a lane that the ``saturation`` case did not
+saturate then. The case now saturates I and Q at both signs in all four
+lanes (section 3.2).
 
 3.1 Survivors at the top
 ------------------------
@@ -94,8 +95,10 @@ Four survivors change no output:
 
 Three survivors were caught by a new case (``saturation``, played first in
 run ``corner_values``, commit 8af8f02): two subbands whose weights saturate,
-negative on tile 0 and positive on tile 6, followed by clean jobs on the same
-tiles. It shows the negative saturation value of the write-back (-32768, not
+followed by clean jobs on the same tiles. In its final form each layer of
+four users is a lone element on its own antenna, so that the normalized
+weights saturate negative and positive, in I and in Q, in each of the four
+lanes (tiles 0, 1, 6 and 7). It shows the negative saturation value of the write-back (-32768, not
 -32767), the clearing of the job's saturation flag at a job start
 (``SAT_JOBS`` is now checked at 2) and the end of the Jacobi phase after a
 sweep in which only the second pair of each round rotates. Each was injected
