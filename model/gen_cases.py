@@ -135,7 +135,7 @@ def peak_channel(rng, user=0, split=12, scale=0.06, antenna=14, peak=7000):
     return channel
 
 
-def lone_element_channel(rng, lone, split=12):
+def lone_element_channel(rng, lone, split=12, apart=None):
     """Every layer of a user in lone is one element that all other rows lack.
 
     lone maps a user to its first antenna and element, and layer l sits on
@@ -145,6 +145,12 @@ def lone_element_channel(rng, lone, split=12):
     beyond full scale. A part of 14150 or -14150 then saturates at -32768
     or 32767, after the conjugate for the imaginary part. All cross products
     are zero, so these jobs do not rotate.
+
+    The user apart, if given, is random on antennas 20 to 31 alone, with
+    layer 0 on antennas 20 to 23 and layers 1 to 3 on 24 to 31. Layer 0's
+    cross products are then exactly zero, so in every Jacobi round only the
+    pair without column 0 can rotate, and a sweep rotates through that pair
+    alone.
     """
     channel = random_channel(rng)
     for row in range(bdp_model.ROWS):
@@ -153,6 +159,11 @@ def lone_element_channel(rng, lone, split=12):
             first, element = lone[user]
             channel[row] = [(0, 0)] * bdp_model.ANTENNAS
             channel[row][first + row % bdp_model.LAYERS] = element
+        elif user == apart:
+            layer = row % bdp_model.LAYERS
+            start, end = (20, 24) if layer == 0 else (24, 32)
+            channel[row] = [element if start <= antenna < end else (0, 0)
+                            for antenna, element in enumerate(channel[row])]
         else:
             channel[row][split:] = [(0, 0)] * (bdp_model.ANTENNAS - split)
     return channel
@@ -265,7 +276,7 @@ def case_split_users(builder):
 
 
 def case_saturation(builder):
-    builder.good(lambda rng: lone_element_channel(rng, {0: (12, (0, 14150)), 1: (16, (-14150, 0))}))
+    builder.good(lambda rng: lone_element_channel(rng, {0: (12, (0, 14150)), 1: (16, (-14150, 0))}, apart=2))
     builder.good(lambda rng: lone_element_channel(rng, {2: (12, (0, -14150)), 3: (16, (14150, 0))}))
 
 

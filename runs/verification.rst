@@ -98,7 +98,10 @@ run ``corner_values``, commit 8af8f02): two subbands whose weights saturate,
 followed by clean jobs on the same tiles. In its final form each layer of
 four users is a lone element on its own antenna, so that the normalized
 weights saturate negative and positive, in I and in Q, in each of the four
-lanes (tiles 0, 1, 6 and 7). It shows the negative saturation value of the write-back (-32768, not
+lanes (tiles 0, 1, 6 and 7). A fifth user (tile 2) has layer 0 on antennas
+apart from its other layers, so that only the second pair of each round
+rotates; the model runs three sweeps there, and one with the sweep end taken
+from the first pair alone. It shows the negative saturation value of the write-back (-32768, not
 -32767), the clearing of the job's saturation flag at a job start
 (``SAT_JOBS`` is now checked at 2) and the end of the Jacobi phase after a
 sweep in which only the second pair of each round rotates. Each was injected
