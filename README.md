@@ -70,6 +70,9 @@ Open:
   holds 13,432 registers against a planned 6,100 (`runs/first_synthesis_lanes.rst`).
 - Review findings R2 (no port-idle count yet), R3 (two lanes not built) and
   R8 (SRAM hold at the fast corner needs the clock tree).
+- The eleven bench runs take 26 to 29 s of simulation on an idle machine and
+  up to 44 s under load, against the 40 s that the sign-off command asks for
+  all runs together. They need trimming before more stimulus is added.
 - Orthogonality of the weight columns is only about 0.1 when a user's layers
   are nearly parallel (`doc/model_results.rst`, section 3). Unit norm and
   nulling hold there.
@@ -89,7 +92,8 @@ It runs the design-file check, the unit tests (model, norm unit, tile),
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, synthesis,
 equivalence, the layout of both levels through placement, `signoff run
 --early` on both placed layouts and the floorplan check, and ends with a line
-"N passed, M failed".
+"N passed, M failed". On a clean clone it takes about 32 minutes on this
+machine's 15 cores.
 
 Other targets: `make model` (vectors), `make synth`, `make place`,
 `make images`, `make check`, `make signoff` (whole sign-off, needs a routed
