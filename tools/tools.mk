@@ -63,16 +63,17 @@ comma    := ,
 space    := $(subst x,,x x)
 quoted    = $(subst $(space),$(comma)$(space),$(strip $(foreach word,$(1),'$(word)')))
 
-# $(call prove,TOP,WORK,NETLIST,STAGES,CLOCKS,BLACKBOXES,FILES)
+# $(call prove,TOP,WORK,NETLIST,STAGES,CLOCKS,BLACKBOXES,FILES,REMOVED_OUTPUTS)
 # The checker refuses paths through links and inputs in its own folder, so
 # WORK is a real path and the inputs are copied one folder below it. The
-# RTL's unassigned values (x) may take any value in the netlist.
+# RTL's unassigned values (x) may take any value in the netlist. Outputs
+# that layout gives a new meaning (scan outputs) are left out of both.
 define prove
 rm -rf $(2) && mkdir -p $(2)/in
-$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) $(addprefix --blackbox ,$(6)) \
+$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) $(addprefix --blackbox ,$(6)) $(addprefix --remove-port ,$(8)) \
   -o $(2)/in/reference.v --findings $(2)/in/reference.findings $(7) > $(2)/reference.log 2>&1 \
   || { tail -20 $(2)/reference.log; exit 1; }
-cp $(3) $(2)/in/netlist.v
+$(if $(8),$(PYTHON) scripts/strip_ports.py $(3) $(1) $(8) -o $(2)/in/netlist.v,cp $(3) $(2)/in/netlist.v)
 cp -r $(4) $(2)/in/stages
 { echo "input_paths:"; \
   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
@@ -92,3 +93,12 @@ cp -r $(4) $(2)/in/stages
 cd $(2) && $(EQUIV_TOOL) --config job.yaml > equiv.out 2>&1 || { tail -5 equiv.out; exit 1; }
 @grep -h "Verdict" $(2)/equiv.out | tail -1
 endef
+
+# ----------------------------------------------------------------------------
+# Layout hooks
+# ----------------------------------------------------------------------------
+
+# Steps that use the layout program's own commands, sourced by the flow at
+# the points named after them
+FLOW_HOOKS       := $(TOOLS_DIR)/hooks
+HOOKS_post_route := $(wildcard $(FLOW_HOOKS)/post_route.tcl)

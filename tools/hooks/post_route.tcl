@@ -1,0 +1,15 @@
+# ============================================================================
+# post_route.tcl : after detailed routing (laypnr)
+# ============================================================================
+
+# finish_route mends the markers that detailed_route left and opens wire
+# loops; it returns the count that remains.
+set markers_left [finish_route]
+puts "post_route: $markers_left router markers left"
+
+# Setup and hold on extracted wires, rerouting each round; hold is
+# repaired to a margin that covers the flat timing's few ps inside a block
+repair_routed_timing -setup_margin 0 -hold_margin 5 \
+  -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+set markers_left [finish_route]
+puts "post_route: $markers_left router markers left after timing repair"
