@@ -20,7 +20,7 @@ CHECK_ONLY       = $(CHECK_GROUPS)$(if $(MUTANTS_IN_CHECK),$(comma)mutants)
 
 .PRECIOUS: $(BUILD)/%/synth.hash
 
-.PHONY: all model design design-check lint unit synth equiv place early check signoff ci sim clean FORCE
+.PHONY: all model design design-check lint unit synth equiv equiv-final place early check signoff ci sim clean FORCE
 FORCE:
 
 all: synth
@@ -113,6 +113,11 @@ equiv: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 # ----------------------------------------------------------------------------
 
 # Constraints and taps of each placed level, before routing
+# The last netlist of the layout flow against the RTL, at both levels
+equiv-final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
+	$(call prove,bdp_tile,$(EQUIV_DIR)/bdp_tile/equiv_final,$(BUILD)/bdp_tile/final.v,$(BUILD)/bdp_tile/synth_stages,core_clk,,$(RTL_bdp_tile),scan_out)
+	$(call prove,shiraz_bdp,$(EQUIV_DIR)/shiraz_bdp/equiv_final,$(BUILD)/shiraz_bdp/final.v,$(BUILD)/shiraz_bdp/synth_stages,core_clk cfg_clk,bdp_tile,$(RTL_shiraz_bdp),scan_out)
+
 early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 	@status=0; for level in $(LEVELS); do \
 	  $(SIGNOFF) signoff/$$level.toml --early $(BUILD)/$$level/placed.def \

@@ -84,8 +84,13 @@ proc read_constraints {sdc} {
   utl::teeStringBegin
   read_sdc $sdc
   set log [utl::teeStringEnd]
-  set faults [regexp -all -inline -line {^.*\[(WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $log]
+  set faults [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $log]
+
+  # Timing the SDC's own queries can bring up library notes on arcs that
+  # a corner's Liberty lacks; those are no faults of the SDC.
+  set faults [lsearch -all -inline -not -regexp $faults {STA-(1122|1140)}]
   if {[llength $faults] > 0} {
+    puts [join [lrange $faults 0 9] \n]
     utl::error FLW 1 "constraints $sdc: [llength $faults] lines match nothing or fail"
   }
 }
@@ -548,4 +553,63 @@ proc release_port_registers {} {
       $inst setPlacementStatus PLACED
     }
   }
+}
+
+# ----------------------------------------------------------------------------
+# Corners, hooks and final outputs
+# ----------------------------------------------------------------------------
+
+# Liberty of several corners in one session, for repairs that need the
+# slow corner's setup and the fast corner's hold together. block_libs is a
+# dict of corner to hardened-block views.
+proc read_corner_libraries {corners {block_libs {}}} {
+  global sram_lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+    read_liberty -corner $corner $sram_lib
+    if {[dict exists $block_libs $corner]} {
+      foreach file [dict get $block_libs $corner] {
+        read_liberty -corner $corner $file
+      }
+    }
+  }
+}
+
+# Steps that only the installed layout program offers are kept apart, in
+# the tool settings' hook folder, and run where the flow names a hook.
+proc run_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    return
+  }
+  set file $::env(FLOW_HOOKS)/$name.tcl
+  if {[file exists $file]} {
+    puts "hook: $name"
+    uplevel #0 [list source $file]
+  }
+}
+
+# Clock tree figures of the stage: latency from the clock port to every
+# register clock pin (late, rising), as min, mean and max over the loaded
+# corners.
+proc report_clock_latency_figures {stage clock} {
+  global reports
+  set values {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  if {[llength $values] == 0} {
+    utl::error FLW 5 "no register clock pins on $clock"
+  }
+  set values [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set handle [open $reports/$stage.metrics a]
+  puts $handle [format "%-12s %.1f" latency_min [lindex $values 0]]
+  puts $handle [format "%-12s %.1f" latency_mean $mean]
+  puts $handle [format "%-12s %.1f" latency_max [lindex $values end]]
+  close $handle
+  puts [format "stage %s: %s latency %.1f to %.1f, mean %.1f" $stage $clock \
+    [lindex $values 0] [lindex $values end] $mean]
 }

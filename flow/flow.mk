@@ -26,7 +26,7 @@ ifndef PNR
 include $(ROOT_DIR)/tools/tools.mk
 endif
 
-.PHONY: floorplan place views images check-floorplan FORCE \
+.PHONY: floorplan place views layout layout-bdp_tile layout-shiraz_bdp images check-floorplan FORCE \
         floorplan-bdp_tile place-bdp_tile floorplan-shiraz_bdp place-shiraz_bdp
 FORCE:
 
@@ -48,8 +48,8 @@ $(BUILD_$(1))/$(2).odb: $(BUILD_$(1))/$(2).hash
 	@echo "layout: $(1) $(2)"
 	@start=$$$$(date +%s); cd $(BUILD_$(1)) && \
 	  env FLOW_DIR=$(FLOW_DIR) LEVEL=$(1) RESULTS=$(BUILD_$(1)) THREADS=$(THREADS) \
-	  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) $(4) \
-	  $(PNR) -exit $(FLOW_DIR)/$(1)/$(2).tcl > logs/$(2).log 2>&1 \
+	  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) FLOW_HOOKS=$(FLOW_HOOKS) $(4) \
+	  $(PNR) -exit $$(firstword $$(wildcard $(FLOW_DIR)/$(1)/$(2).tcl) $(FLOW_DIR)/$(2).tcl) > logs/$(2).log 2>&1 \
 	  || { rm -f $$@; tail -20 logs/$(2).log; exit 1; }; \
 	  echo "layout: $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s"
 endef
@@ -64,10 +64,37 @@ TILE     := $(BUILD_bdp_tile)
 $(eval $(call layout_stage,bdp_tile,floorplan,$(TILE_TCL) $(FLOW_DIR)/bdp_tile/floorplan.tcl $(NETLIST_bdp_tile) $(SDC_bdp_tile)))
 $(eval $(call layout_stage,bdp_tile,pdn,$(TILE_TCL) $(FLOW_DIR)/bdp_tile/pdn.tcl $(TILE)/floorplan.odb))
 $(eval $(call layout_stage,bdp_tile,place,$(TILE_TCL) $(FLOW_DIR)/bdp_tile/place.tcl $(TILE)/pdn.odb $(SDC_bdp_tile)))
+$(eval $(call layout_stage,bdp_tile,cts,$(TILE_TCL) $(FLOW_DIR)/bdp_tile/cts.tcl $(TILE)/place.odb $(SDC_bdp_tile)))
+$(eval $(call layout_stage,bdp_tile,grt,$(TILE_TCL) $(FLOW_DIR)/grt.tcl $(TILE)/cts.odb $(SDC_bdp_tile)))
+$(eval $(call layout_stage,bdp_tile,route,$(TILE_TCL) $(FLOW_DIR)/route.tcl $(TILE)/grt.odb $(SDC_bdp_tile) $(HOOKS_post_route)))
+$(eval $(call layout_stage,bdp_tile,final,$(TILE_TCL) $(FLOW_DIR)/final.tcl $(TILE)/route.odb $(SDC_bdp_tile)))
+
+$(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb ;
+
+# GDS of a level: the routed DEF with the cells' layouts
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+KIT_LEFS     := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+KIT_GDS      := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+
+# $(call merge_gds,LEVEL,EXTRA_LEFS,EXTRA_GDS,ALLOW_EMPTY)
+define merge_gds
+$(BUILD_$(1))/final.gds: $(BUILD_$(1))/final.odb $(FLOW_DIR)/gds.py $(3)
+	@echo "layout: $(1) gds"
+	@$(GDS_PYTHON) $(FLOW_DIR)/gds.py --def $(BUILD_$(1))/final.def --tech $(KLAYOUT_TECH) \
+	  $(addprefix --lef ,$(KIT_LEFS) $(2)) $(addprefix --gds ,$(KIT_GDS) $(3)) \
+	  $(if $(4),--allow-empty '$(4)') --top $(1) -o $$@.new > $(BUILD_$(1))/logs/gds.log 2>&1 \
+	  || { tail -5 $(BUILD_$(1))/logs/gds.log; exit 1; }
+	@mv $$@.new $$@
+endef
+
+$(eval $(call merge_gds,bdp_tile,,,))
 
 # Each corner's view is written in a session of its own, so that no
 # corner's delays leak into another's.
-VIEW_INPUTS := $(COMMON_TCL) $(FLOW_DIR)/bdp_tile/views.tcl $(TILE)/place.odb $(SDC_bdp_tile) $(VIEW_SDC_bdp_tile)
+VIEW_INPUTS := $(TILE_TCL) $(FLOW_DIR)/bdp_tile/views.tcl $(TILE)/final.odb $(TILE)/final.spef $(SDC_bdp_tile) $(VIEW_SDC_bdp_tile)
 
 $(TILE_VIEWS)/views.hash: $(VIEW_INPUTS) FORCE
 	@mkdir -p $(@D)
@@ -96,10 +123,20 @@ $(TILE_VIEWS)/bdp_tile.lef $(TILE_VIEWS)/bdp_tile_SS.lib $(TILE_VIEWS)/bdp_tile_
 TOP_TCL := $(COMMON_TCL) $(FLOW_DIR)/shiraz_bdp/setup.tcl
 TOP     := $(BUILD_shiraz_bdp)
 TOP_ENV := TILE_VIEWS=$(TILE_VIEWS)
+TILE_LIBS := $(TILE_VIEWS)/bdp_tile_SS.lib $(TILE_VIEWS)/bdp_tile_FF.lib
 
 $(eval $(call layout_stage,shiraz_bdp,floorplan,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/floorplan.tcl $(NETLIST_shiraz_bdp) $(SDC_shiraz_bdp) $(TILE_VIEWS)/bdp_tile.lef $(TILE_VIEWS)/bdp_tile_SS.lib,$(TOP_ENV)))
 $(eval $(call layout_stage,shiraz_bdp,pdn,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/pdn.tcl $(TOP)/floorplan.odb,$(TOP_ENV)))
 $(eval $(call layout_stage,shiraz_bdp,place,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/place.tcl $(TOP)/pdn.odb $(SDC_shiraz_bdp) $(TILE_VIEWS)/bdp_tile_SS.lib,$(TOP_ENV)))
+$(eval $(call layout_stage,shiraz_bdp,cts,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/cts.tcl $(TOP)/place.odb $(SDC_shiraz_bdp) $(TILE_LIBS),$(TOP_ENV)))
+$(eval $(call layout_stage,shiraz_bdp,grt,$(TOP_TCL) $(FLOW_DIR)/grt.tcl $(TOP)/cts.odb $(SDC_shiraz_bdp) $(TILE_LIBS),$(TOP_ENV)))
+$(eval $(call layout_stage,shiraz_bdp,route,$(TOP_TCL) $(FLOW_DIR)/route.tcl $(TOP)/grt.odb $(SDC_shiraz_bdp) $(TILE_LIBS) $(HOOKS_post_route),$(TOP_ENV)))
+$(eval $(call layout_stage,shiraz_bdp,final,$(TOP_TCL) $(FLOW_DIR)/final.tcl $(TOP)/route.odb $(SDC_shiraz_bdp) $(TILE_LIBS),$(TOP_ENV)))
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
+
+# The SRAM has no layout in the kit: its cell stays empty in the GDS.
+$(eval $(call merge_gds,shiraz_bdp,$(TILE_VIEWS)/bdp_tile.lef,$(TILE)/final.gds,fakeram_256x128))
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -108,6 +145,9 @@ $(eval $(call layout_stage,shiraz_bdp,place,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/pl
 floorplan: $(TILE)/floorplan.odb $(TOP)/floorplan.odb
 place: $(TILE)/place.odb $(TOP)/place.odb
 views: $(TILE_VIEWS)/views.done
+layout: $(TILE)/final.gds $(TOP)/final.gds
+layout-bdp_tile: $(TILE)/final.gds
+layout-shiraz_bdp: $(TOP)/final.gds
 
 floorplan-bdp_tile: $(TILE)/floorplan.odb
 place-bdp_tile: $(TILE)/place.odb

@@ -107,6 +107,13 @@ proc scan_link {flops in_port out_port} {
     }
   }
 
+  drive_port $out_port $previous
+}
+
+# A scan output port takes the net of its chain's last stage. The tie
+# cell that held it low in the netlist goes.
+proc drive_port {out_port previous} {
+  set block [ord::get_db_block]
   set out_term [$block findBTerm $out_port]
   set old_net [$out_term getNet]
   $out_term disconnect
@@ -177,4 +184,33 @@ proc scan_stitch {clock band in_ports out_ports {avoid_end {}}} {
     scan_link $members [lindex $in_ports $chain] [lindex $out_ports $chain]
     puts "scan: chain [lindex $in_ports $chain] on $clock, [llength $members] flops"
   }
+}
+
+# Tile k's chains come out on the top's scan outputs 2k and 2k+1, the
+# same indices as their scan inputs.
+proc link_tile_chains {master} {
+  set block [ord::get_db_block]
+  set linked 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    if {![regexp {(\d+)} [$inst getName] -> index]} {
+      utl::error FLW 40 "no index in [$inst getName]"
+    }
+    foreach chain {0 1} {
+      set iterm [$inst findITerm "scan_out\[$chain\]"]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "tile_${index}_scan_out_$chain"]
+        $iterm connect $net
+      }
+      drive_port "scan_out\[[expr {2 * $index + $chain}]\]" $net
+      incr linked
+    }
+  }
+  if {$linked != 16} {
+    utl::error FLW 41 "$linked tile chains linked, 16 expected"
+  }
+  puts "scan: $linked tile chains linked to the top's scan outputs"
 }

@@ -43,3 +43,86 @@ proc set_layers {} {
   set_global_routing_layer_adjustment $signal_layers $layer_adjust
   set_global_routing_layer_adjustment M6 $m6_reserve
 }
+
+# Clock tree: LVT buffers on M5-class wires, skew bounded so that the port
+# registers stay within the port skew limit
+set cts_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root       BUFx16f_ASAP7_75t_L
+set cts_max_skew   20
+set cts_cluster    24
+
+# Repair margins in ps: hold is repaired at FF with room for the flat
+# timing's extra hold inside a block
+set setup_margin   5
+set hold_margin    10
+
+# M6 over the tile: in each 5.4 um strap period, the band from 2.4 to
+# 4.2 um above the strap offset (28 of 84 tracks) is kept free of tile
+# wires for the top.
+set m6_band_low    2.4
+set m6_band_high   4.2
+
+# Detailed routing
+set route_end_iter 64
+
+# Routing blockages on M6 in the band of every strap period that the top
+# may use; the bands are cut out of the abstract's M6 obstruction too.
+proc m6_bands {} {
+  global m6_band_low m6_band_high
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set bands {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set low  [expr {$centre + int($m6_band_low * $dbu)}]
+      set high [expr {$centre + int($m6_band_high * $dbu)}]
+      if {$high <= [$die yMax]} {
+        lappend bands [list $low $high]
+      }
+    }
+  }
+  return [lsort -integer -index 0 -unique $bands]
+}
+
+proc reserve_m6_bands {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set layer [[ord::get_db_tech] findLayer M6]
+  set bands [m6_bands]
+  foreach band $bands {
+    odb::dbObstruction_create $block $layer [$die xMin] [lindex $band 0] [$die xMax] [lindex $band 1]
+  }
+  puts "m6 reserve: [llength $bands] bands kept free for the top"
+  return $bands
+}
+
+proc release_m6_bands {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# Fill after routing: fillers only, since decap cells placed after routing
+# can break spacing to wires
+set filler_cells   {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+proc read_level_libraries {corners} {
+  read_corner_libraries $corners
+}
+
+# The M6 bands for the top are routing blockages from global route on
+proc before_global_route {} {
+  reserve_m6_bands
+}

@@ -23,10 +23,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Chains 0 to 15 belong to the tiles. The top has one chain a clock, and
+# Chains 0 to 15 run through the tiles. The top has one chain a clock, and
 # neither ends on the first stage of a synchronizer.
 scan_stitch core_clk $scan_band {scan_in[16]} {scan_out[16]} *sync*stage_1*
 scan_stitch cfg_clk  $scan_band {scan_in[17]} {scan_out[17]} *sync*stage_1*
+link_tile_chains bdp_tile
 check_constraints
 
 # ----------------------------------------------------------------------------

@@ -54,3 +54,161 @@ proc tile_files {kind} {
     default { return [list $views/bdp_tile_$kind.lib] }
   }
 }
+
+# Clock tree: the SRAM clock pins are off the tree while it is built and
+# are then hung on the branch of their bank registers, taken from a point
+# about 60 ps ahead of those registers
+set cts_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root       BUFx16f_ASAP7_75t_L
+set cts_max_skew   25
+set cts_cluster    24
+set sram_lead      60.0
+set sram_tap_reach 60.0
+
+# Repair margins in ps
+set setup_margin   5
+set hold_margin    10
+
+# Detailed routing and fill
+set route_end_iter 64
+set filler_cells   {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+proc tile_corner_libs {corners} {
+  set libs [dict create]
+  foreach corner $corners {
+    dict set libs $corner [tile_files $corner]
+  }
+  return $libs
+}
+
+# SRAM clock pins, as instance and net, taken off their net
+proc detach_sram_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    lappend detached [list $inst [$iterm getNet]]
+    $iterm disconnect
+  }
+  puts "sram clocks: [llength $detached] clock pins taken off the tree"
+  return $detached
+}
+
+# Registers behind the SRAM's inputs, through buffers and inverters
+proc sram_input_registers {inst} {
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set source [$driver getInst]
+      set master [[$source getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master]} {
+        dict set registers [$source getName] 1
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} $master]} {
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+  }
+  return [dict keys $registers]
+}
+
+# A clock net fed from the port through tree buffers alone, with no clock
+# gate on the way
+proc ungated_clock_net {net port} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Each SRAM clock pin goes to the ungated clock net near it whose
+# driver's arrival is closest to lead ps ahead of the mean arrival at the
+# SRAM's input registers.
+proc attach_sram_clocks {detached clock lead reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![ungated_clock_net $net $clock]} {
+      continue
+    }
+    lappend drivers [list $net $driver]
+  }
+  set handle [open $::reports/sram_clocks.rpt w]
+  puts $handle [format "%-40s %9s %9s %9s %8s  %s" sram registers_ps target_ps tap_ps dist_um net]
+  foreach pair $detached {
+    lassign $pair inst old_net
+    set registers [sram_input_registers $inst]
+    if {[llength $registers] == 0} {
+      utl::error FLW 30 "[$inst getName]: no registers found behind its inputs"
+    }
+    set arrivals [lmap name $registers {pin_arrival $name/CLK}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target [expr {$mean - $lead}]
+    set pin_box [[$inst findITerm clk] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best {}
+    foreach entry $drivers {
+      lassign $entry net driver
+      set box [[$driver getInst] getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) +
+                           abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / double($dbu)}]
+      if {$distance > $reach} {
+        continue
+      }
+      set tap [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      set cost [expr {abs($tap - $target) + 0.5 * $distance}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $tap $distance]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 31 "[$inst getName]: no clock net within $reach um of its clock pin"
+    }
+    lassign $best cost net tap distance
+    [$inst findITerm clk] connect $net
+    puts $handle [format "%-40s %9.1f %9.1f %9.1f %8.1f  %s" [$inst getName] $mean $target $tap $distance [$net getName]]
+  }
+  close $handle
+}
+
+proc read_level_libraries {corners} {
+  read_corner_libraries $corners [tile_corner_libs $corners]
+}
+
+proc before_global_route {} {
+}

@@ -1,0 +1,54 @@
+# ============================================================================
+# cts.tcl : top clock trees, SRAM clock taps and timing repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/shiraz_bdp/setup.tcl
+
+read_corner_libraries {SS FF} [tile_corner_libs {SS FF}]
+load_stage place
+read_constraints $::env(SDC)
+set_parasitics_model
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_layers
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own, far
+# ahead of the registers: they join the register tree afterwards.
+set detached [detach_sram_clocks]
+
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root \
+  -sink_clustering_size $cts_cluster -max_skew $cts_max_skew -no_gate_clones
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+attach_sram_clocks $detached core_clk $sram_lead $sram_tap_reach
+estimate_parasitics -placement
+report_stage cts_tree
+report_clock_latency_figures cts_tree core_clk
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+check_macros {R0 MX MY R180}
+
+estimate_parasitics -placement
+check_supplies
+save_stage cts
+report_stage cts
+report_clock_latency_figures cts core_clk
+report_clock_skew -digits 1 > $reports/cts.skew.rpt
+report_clock_skew -hold -digits 1 >> $reports/cts.skew.rpt
