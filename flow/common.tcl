@@ -87,8 +87,9 @@ proc read_constraints {sdc} {
   set faults [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $log]
 
   # Timing the SDC's own queries can bring up library notes on arcs that
-  # a corner's Liberty lacks; those are no faults of the SDC.
-  set faults [lsearch -all -inline -not -regexp $faults {STA-(1122|1140)}]
+  # a corner's Liberty lacks, or on a block's pins that the top ties;
+  # those are no faults of the SDC.
+  set faults [lsearch -all -inline -not -regexp $faults {STA-(1122|1140|3793)}]
   if {[llength $faults] > 0} {
     puts [join [lrange $faults 0 9] \n]
     utl::error FLW 1 "constraints $sdc: [llength $faults] lines match nothing or fail"
