@@ -81,7 +81,7 @@ Four survivors change no output:
 
 * ``job_dispatch.sv:156`` forces a bank state branch that only states 6 and
   7 take, which reset and the transitions never produce.
-* ``chan_feeder.sv:168`` would pulse ``load_open`` inside an open subband,
+* ``chan_feeder.sv:180`` would pulse ``load_open`` inside an open subband,
   when the target banks are already loading, and ``load_open`` acts only on
   free banks.
 * ``tile_seq.sv:1120`` changes the reset of ``layer`` in the Jacobi phase,

@@ -93,9 +93,11 @@ module chan_feeder
   logic       bad;
   logic       target_group;
   logic       open_bank;
+  logic       in_same;
   logic       restart;
   logic       opens;
   logic [6:0] beat_index;
+  logic       last_beat;
   logic       tag_ok;
   logic       ends;
   logic       now_bad;
@@ -109,15 +111,16 @@ module chan_feeder
   assign in_subband = in_user[13:4];
 
   // New subband
-  assign restart = (in_row == 4'd0) && ((last_row != 4'd0) || (in_subband != open_subband));
+  assign restart = (in_row == 4'd0) && ((last_row != 4'd0) || !in_same);
   assign opens = !subband_open || restart;
   assign beat_index = opens ? 7'd0 : beat_count;
+  assign last_beat = !opens && (beat_count == 7'd127);
 
   // Expected tag
   assign tag_ok = (in_row == beat_index[6:3])
-               && (opens || (in_subband == open_subband))
-               && (in_last == (beat_index == 7'd127));
-  assign ends = in_last || (beat_index == 7'd127);
+               && (opens || in_same)
+               && (in_last == last_beat);
+  assign ends = in_last || last_beat;
   assign now_bad = (bad && !opens) || !tag_ok;
 
   // A restart inside a subband keeps the banks of the one it ends, because
@@ -148,6 +151,15 @@ module chan_feeder
       open_bank <= current_bank;
       target_group <= target_group ^ good;
     end
+  end
+
+  // The subband of the beat at the port is compared one cycle early, with
+  // that of the beat before it, to keep the 10-bit compare out of the ready
+  // decision. The beat before has either opened or continued the open
+  // subband, or it has failed the tag check, and then the compare can't
+  // change the outcome.
+  always_ff @(posedge in_clk) begin
+    in_same <= s_axis_chan_tuser[13:4] == in_subband;
   end
 
   // --------------------------------------------------------------------------

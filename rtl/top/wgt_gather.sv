@@ -359,19 +359,33 @@ module wgt_gather
   // Status
   // --------------------------------------------------------------------------
 
-  logic sent;
+  logic [4:0] pop_beat;
+  logic [1:0] held_beats;
+  logic       inside_job;
 
-  assign sent = m_axis_wgt_tvalid && m_axis_wgt_tready;
+  // Both flags come from registered state, because the input budget of
+  // m_axis_wgt_tready leaves no time to reach the register file. A job's
+  // beats that were popped and have left the skid buffer are the ones sent,
+  // and pop_beat wraps with the 32 beats of a job. Both flags change two
+  // cycles after a transfer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_beat <= 5'd0;
+    end else if (pop_valid && pop_ready) begin
+      pop_beat <= pop_beat + 5'd1;
+    end
+  end
+
+  assign held_beats = {1'b0, m_axis_wgt_tvalid} + {1'b0, !pop_ready};
+  assign inside_job = pop_beat != {3'd0, held_beats};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_sent <= 1'b0;
       output_inside <= 1'b0;
     end else begin
-      job_sent <= sent && m_axis_wgt_tlast;
-      if (sent) begin
-        output_inside <= !m_axis_wgt_tlast;
-      end
+      job_sent <= output_inside && !inside_job;
+      output_inside <= inside_job;
     end
   end
 
