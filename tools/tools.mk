@@ -102,3 +102,7 @@ endef
 # the points named after them
 FLOW_HOOKS       := $(TOOLS_DIR)/hooks
 HOOKS_post_route := $(wildcard $(FLOW_HOOKS)/post_route.tcl)
+
+# Gate-level runs of tests/scan: the drivers fill in {top}, {files} and
+# {args}. Netlists run from X with the cell models' timing off.
+GATE_SIMULATE = $(call simulate,{top},-nospecify -f {files},{args},$(SEED))
