@@ -132,9 +132,51 @@ check:
 	done; exit $$status
 
 # Every check of both levels, the tile first, on the finished layouts
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds)
-	$(SIGNOFF) signoff/bdp_tile.toml
-	$(SIGNOFF) signoff/shiraz_bdp.toml
+# ----------------------------------------------------------------------------
+# Gate-level scan shift and reset checks
+# ----------------------------------------------------------------------------
+
+SCAN_TILE_NETLIST ?= $(BUILD)/bdp_tile/final.v
+SCAN_TOP_NETLIST  ?= $(BUILD)/shiraz_bdp/final.v
+GATE_WORK         ?= $(BUILD)/scan_x
+GATE_ARGS          = --cell-models $(dir $(CELL_MODELS)) --simulate '$(GATE_SIMULATE)'
+GATE_TOP_ARGS      = --tile-netlist $(SCAN_TILE_NETLIST) --sram-model $(SRAM_MODEL)
+
+.PHONY: scan-sim scan-sim-tile scan-sim-top xsim xsim-tile xsim-top
+scan-sim: scan-sim-tile scan-sim-top
+xsim: xsim-tile xsim-top
+
+scan-sim-tile: $(SCAN_TILE_NETLIST)
+	$(PYTHON) tests/scan/scan_shift.py $(GATE_ARGS) --work $(GATE_WORK)/shift_tile \
+	  --flow-log bdp_tile=$(BUILD)/bdp_tile/logs/place.log $(SCAN_TILE_NETLIST)
+
+scan-sim-top: $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST)
+	$(PYTHON) tests/scan/scan_shift.py $(GATE_ARGS) $(GATE_TOP_ARGS) --work $(GATE_WORK)/shift_top \
+	  --flow-log shiraz_bdp=$(BUILD)/shiraz_bdp/logs/place.log \
+	  --flow-log bdp_tile=$(BUILD)/bdp_tile/logs/place.log $(SCAN_TOP_NETLIST)
+
+xsim-tile: $(SCAN_TILE_NETLIST)
+	$(PYTHON) tests/scan/reset_known.py $(GATE_ARGS) --work $(GATE_WORK)/reset_tile $(SCAN_TILE_NETLIST)
+
+xsim-top: $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST)
+	$(PYTHON) tests/scan/reset_known.py $(GATE_ARGS) $(GATE_TOP_ARGS) --work $(GATE_WORK)/reset_top $(SCAN_TOP_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level to GDS, the whole sign-off run of each, then the project's
+# own checks on the final layouts. Each runs even where one before failed.
+OWN_CHECKS := equiv-final scan-sim xsim
+
+signoff: layout
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) signoff/$$level.toml || status=1; \
+	done; \
+	for step in $(OWN_CHECKS); do \
+	  echo "==== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "==== $$step failed"; }; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -143,7 +185,7 @@ signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)
 # Each step runs even when an earlier one failed, so that one landing
 # shows every failure. Equivalence and placement need synthesis, and early
 # needs placement.
-CI_STEPS := design-check unit check synth equiv place early $(if $(wildcard flow/check_floorplan.py),check-floorplan)
+CI_STEPS := design-check unit check synth equiv place early check-floorplan layout equiv-final scan-sim xsim
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -26,7 +26,7 @@ ifndef PNR
 include $(ROOT_DIR)/tools/tools.mk
 endif
 
-.PHONY: floorplan place views layout layout-bdp_tile layout-shiraz_bdp images check-floorplan FORCE \
+.PHONY: floorplan place views layout layout-bdp_tile layout-shiraz_bdp images images-routed check-floorplan FORCE \
         floorplan-bdp_tile place-bdp_tile floorplan-shiraz_bdp place-shiraz_bdp
 FORCE:
 
@@ -165,6 +165,18 @@ $(IMAGE_DIR)/%_placed.png:
 	cd $(BUILD_$*) && QT_QPA_PLATFORM=offscreen env FLOW_DIR=$(FLOW_DIR) LEVEL=$* \
 	  RESULTS=$(BUILD_$*) TILE_VIEWS=$(TILE_VIEWS) IMAGE=$@ \
 	  $(VIEWER) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > logs/picture.log 2>&1
+
+# Pictures of the routed levels
+images-routed: $(IMAGE_DIR)/bdp_tile_routed.png $(IMAGE_DIR)/shiraz_bdp_routed.png
+
+$(IMAGE_DIR)/bdp_tile_routed.png: $(TILE)/final.odb $(FLOW_DIR)/picture_routed.tcl
+$(IMAGE_DIR)/shiraz_bdp_routed.png: $(TOP)/final.odb $(FLOW_DIR)/picture_routed.tcl
+
+$(IMAGE_DIR)/%_routed.png:
+	@mkdir -p $(@D)
+	cd $(BUILD_$*) && QT_QPA_PLATFORM=offscreen env FLOW_DIR=$(FLOW_DIR) LEVEL=$* \
+	  RESULTS=$(BUILD_$*) TILE_VIEWS=$(TILE_VIEWS) IMAGE=$@ \
+	  $(VIEWER) -no_init -no_splash -exit $(FLOW_DIR)/picture_routed.tcl > logs/picture_routed.log 2>&1
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(TILE)/place.odb $(TOP)/place.odb

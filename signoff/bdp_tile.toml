@@ -45,6 +45,18 @@ name  = "fakeram_256x128"
 model = ["tests/models/fakeram_256x128.sv"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The tile has no reset synchronizer to bypass, so test_mode has no load
+# inside it. The port stays so that every tile and the top share one test
+# interface.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile holds no reset synchronizer for test_mode to bypass"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
