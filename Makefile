@@ -20,7 +20,7 @@ CHECK_ONLY       = $(CHECK_GROUPS)$(if $(MUTANTS_IN_CHECK),$(comma)mutants)
 
 .PRECIOUS: $(BUILD)/%/synth.hash
 
-.PHONY: all model design design-check lint unit synth equiv equiv-final place early check signoff ci sim clean FORCE
+.PHONY: all model design design-check lint unit synth equiv equiv-final power-sources signoff-reports place early check signoff ci sim clean FORCE
 FORCE:
 
 all: synth
@@ -165,11 +165,38 @@ xsim-top: $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST)
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# Feed points of the top's IR-drop analysis come from its routed DEF; the
+# committed list must match the layout.
+power-sources: $(BUILD)/shiraz_bdp/final.def
+	$(PYTHON) scripts/power_sources.py $< -o $(BUILD)/shiraz_bdp/sources.toml
+	@cmp -s signoff/shiraz_bdp.sources.toml $(BUILD)/shiraz_bdp/sources.toml \
+	  || { echo "power-sources: signoff/shiraz_bdp.sources.toml differs from the layout's straps"; exit 1; }
+
+# Layout figures of both levels: Vt share, tile utilization, port-register
+# skew, insertion delay, clock slew and flat timing. The top's insertion
+# report reads the tile's, so the tile runs first.
+REPORTS := $(PYTHON) flow/reports/layout_reports.py --pnr $(PNR) --threads $(THREADS)
+
+signoff-reports: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	@status=0; \
+	$(REPORTS) vt-share    $(BUILD)/bdp_tile --level bdp_tile || status=1; \
+	$(REPORTS) utilization $(BUILD)/bdp_tile --level bdp_tile --target-pct 66 || status=1; \
+	$(REPORTS) port-skew   $(BUILD)/bdp_tile --level bdp_tile || status=1; \
+	$(REPORTS) insertion   $(BUILD)/bdp_tile --level bdp_tile || status=1; \
+	$(REPORTS) clock-slew  $(BUILD)/bdp_tile --level bdp_tile || status=1; \
+	$(REPORTS) vt-share    $(BUILD)/shiraz_bdp --level shiraz_bdp || status=1; \
+	$(REPORTS) port-skew   $(BUILD)/shiraz_bdp --level shiraz_bdp --block-views $(TILE_VIEWS) || status=1; \
+	$(REPORTS) insertion   $(BUILD)/shiraz_bdp --level shiraz_bdp --block-views $(TILE_VIEWS) \
+	  --block-insertion $(BUILD)/bdp_tile/reports/insertion.txt || status=1; \
+	$(REPORTS) clock-slew  $(BUILD)/shiraz_bdp --level shiraz_bdp --block-views $(TILE_VIEWS) || status=1; \
+	$(REPORTS) flat-timing $(BUILD)/shiraz_bdp --level shiraz_bdp --block-build $(BUILD)/bdp_tile || status=1; \
+	exit $$status
+
 # Every level to GDS, the whole sign-off run of each, then the project's
 # own checks on the final layouts. Each runs even where one before failed.
-OWN_CHECKS := equiv-final scan-sim xsim
+OWN_CHECKS := equiv-final scan-sim xsim signoff-reports
 
-signoff: layout
+signoff: layout power-sources
 	@status=0; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) signoff/$$level.toml || status=1; \
@@ -185,7 +212,7 @@ signoff: layout
 # Each step runs even when an earlier one failed, so that one landing
 # shows every failure. Equivalence and placement need synthesis, and early
 # needs placement.
-CI_STEPS := design-check unit check synth equiv place early check-floorplan layout equiv-final scan-sim xsim
+CI_STEPS := design-check unit check synth equiv place early check-floorplan layout power-sources equiv-final scan-sim xsim
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -30,8 +30,10 @@ write_verilog $results/final.v
 # Extracted timing
 # ----------------------------------------------------------------------------
 
+# The timer takes the extracted wires from the written SPEF
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
+read_spef $results/final.spef
 report_stage final
 report_clock_latency_figures final core_clk
 report_clock_skew -digits 1 > $reports/final.skew.rpt

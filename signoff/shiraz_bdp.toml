@@ -2,7 +2,7 @@
 # shiraz_bdp.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/shiraz_bdp.limits.toml"
+include = ["signoff/shiraz_bdp.limits.toml", "signoff/shiraz_bdp.sources.toml"]
 design  = "design.json"
 
 [files]
