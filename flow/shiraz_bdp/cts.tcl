@@ -23,14 +23,21 @@ set detached [detach_sram_clocks]
 
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root \
-  -sink_clustering_size $cts_cluster -max_skew $cts_max_skew -no_gate_clones
+  -sink_clustering_size $cts_cluster -max_skew $cts_max_skew -no_gate_clones \
+  -max_slew $cts_max_slew -distance_between_buffers $cts_distance
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-attach_sram_clocks $detached core_clk $sram_lead $sram_tap_reach
+set attached [attach_sram_clocks $detached core_clk $sram_lead $sram_tap_reach \
+  $sram_clock_buffer $sram_buffer_delay]
+global_connect
+detailed_placement
 estimate_parasitics -placement
+retarget_sram_clocks $attached core_clk $sram_lead $sram_tap_reach
+estimate_parasitics -placement
+report_sram_clocks $attached
 report_stage cts_tree
 report_clock_latency_figures cts_tree core_clk
 

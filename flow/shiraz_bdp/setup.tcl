@@ -62,8 +62,19 @@ set cts_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root       BUFx16f_ASAP7_75t_L
 set cts_max_skew   25
 set cts_cluster    24
+
+# The first tree reached 100 ps of slew at typical on the tiles' clock pins
+# and 180 ps at slow inside the tree, over the long branches to the tiles
+set cts_max_slew   40
+set cts_distance   80
 set sram_lead      60.0
-set sram_tap_reach 60.0
+set sram_tap_reach 90.0
+
+# Each SRAM clock pin gets a buffer of its own beside it, so that the tap
+# net keeps its slew. The buffer and its input wire took about 75 ps in
+# the first tree; each tap is then chosen again with the delay measured.
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_buffer_delay 75.0
 
 # Repair margins in ps
 set setup_margin   5
@@ -150,25 +161,17 @@ proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
-# Each SRAM clock pin goes to the ungated clock net near it whose
-# driver's arrival is closest to lead ps ahead of the mean arrival at the
-# SRAM's input registers.
-proc attach_sram_clocks {detached clock lead reach} {
+# Each SRAM clock pin is driven by a buffer of its own, placed beside the
+# pin and fed from the ungated clock net near it whose driver's arrival is
+# closest to lead ps, plus the buffer's delay, ahead of the mean arrival at
+# the SRAM's input registers.
+proc attach_sram_clocks {detached clock lead reach buffer delay} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set drivers {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![ungated_clock_net $net $clock]} {
-      continue
-    }
-    lappend drivers [list $net $driver]
-  }
-  set handle [open $::reports/sram_clocks.rpt w]
-  puts $handle [format "%-40s %9s %9s %9s %8s  %s" sram registers_ps target_ps tap_ps dist_um net]
+  set master [[ord::get_db] findMaster $buffer]
+  set drivers [clock_taps $clock]
+  set index 0
+  set attached {}
   foreach pair $detached {
     lassign $pair inst old_net
     set registers [sram_input_registers $inst]
@@ -177,31 +180,96 @@ proc attach_sram_clocks {detached clock lead reach} {
     }
     set arrivals [lmap name $registers {pin_arrival $name/CLK}]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set target [expr {$mean - $lead}]
+    set target [expr {$mean - $lead - $delay}]
     set pin_box [[$inst findITerm clk] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best {}
-    foreach entry $drivers {
-      lassign $entry net driver
-      set box [[$driver getInst] getBBox]
-      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) +
-                           abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / double($dbu)}]
-      if {$distance > $reach} {
-        continue
-      }
-      set tap [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-      set cost [expr {abs($tap - $target) + 0.5 * $distance}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $net $tap $distance]
-      }
+    lassign [nearest_tap $drivers $pin_x $pin_y $target $reach [$inst getName]] net tap distance
+
+    set cell [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
+    set out [odb::dbNet_create $block "sram_clock_$index"]
+    $out setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $out
+    [$inst findITerm clk] connect $out
+    $cell setLocation $pin_x $pin_y
+    $cell setPlacementStatus PLACED
+    lappend attached [list $inst $mean $cell]
+    incr index
+  }
+  return $attached
+}
+
+# Ungated tree nets of the clock, with their drivers
+proc clock_taps {clock} {
+  set taps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
     }
-    if {$best eq ""} {
-      utl::error FLW 31 "[$inst getName]: no clock net within $reach um of its clock pin"
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![ungated_clock_net $net $clock]} {
+      continue
     }
-    lassign $best cost net tap distance
-    [$inst findITerm clk] connect $net
-    puts $handle [format "%-40s %9.1f %9.1f %9.1f %8.1f  %s" [$inst getName] $mean $target $tap $distance [$net getName]]
+    lappend taps [list $net $driver]
+  }
+  return $taps
+}
+
+# The tap within reach whose arrival is closest to the target, with a
+# small price on distance
+proc nearest_tap {taps x y target reach name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best {}
+  foreach entry $taps {
+    lassign $entry net driver
+    set box [[$driver getInst] getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) +
+                         abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+    if {$distance > $reach} {
+      continue
+    }
+    set tap [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set cost [expr {abs($tap - $target) + 0.5 * $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $tap $distance]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 31 "$name: no clock net within $reach um of its clock pin"
+  }
+  return [lrange $best 1 end]
+}
+
+# Each SRAM's tap is chosen again with the delay that its buffer and wire
+# now show. Run after the buffers are legal and the wires estimated.
+proc retarget_sram_clocks {attached clock lead reach} {
+  set taps [clock_taps $clock]
+  foreach entry $attached {
+    lassign $entry inst mean cell
+    set input [$cell findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    set tap [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set delay [expr {[pin_arrival "[$inst getName]/clk"] - $tap}]
+    set box [$cell getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set target [expr {$mean - $lead - $delay}]
+    lassign [nearest_tap $taps $x $y $target $reach [$inst getName]] net
+    $input disconnect
+    $input connect $net
+  }
+}
+
+# The lead that each SRAM clock reached
+proc report_sram_clocks {attached} {
+  set handle [open $::reports/sram_clocks.rpt w]
+  puts $handle [format "%-40s %9s %9s %9s  %s" sram registers_ps sram_ps lead_ps tap]
+  foreach entry $attached {
+    lassign $entry inst mean cell
+    set sram [pin_arrival "[$inst getName]/clk"]
+    set tap [[[$cell findITerm A] getNet] getName]
+    puts $handle [format "%-40s %9.1f %9.1f %9.1f  %s" [$inst getName] $mean $sram [expr {$mean - $sram}] $tap]
   }
   close $handle
 }
