@@ -102,6 +102,7 @@ endef
 # the points named after them
 FLOW_HOOKS       := $(TOOLS_DIR)/hooks
 HOOKS_post_route := $(wildcard $(FLOW_HOOKS)/post_route.tcl)
+HOOKS_post_eco   := $(wildcard $(FLOW_HOOKS)/post_eco.tcl)
 
 # Gate-level runs of tests/scan: the drivers fill in {top}, {files} and
 # {args}. Netlists run from X with the cell models' timing off.
