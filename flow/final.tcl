@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$level/setup.tcl
 
 read_level_libraries {SS FF}
-load_stage route
+load_stage eco
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -12,10 +12,12 @@ IMAGE_DIR   ?= $(ROOT_DIR)/doc/images
 BUILD_bdp_tile     ?= $(ROOT_DIR)/build/bdp_tile
 NETLIST_bdp_tile   ?= $(ROOT_DIR)/build/bdp_tile/synth.v
 SDC_bdp_tile       ?= $(ROOT_DIR)/constraints/bdp_tile_func.sdc
+SHIFT_SDC_bdp_tile ?= $(ROOT_DIR)/constraints/bdp_tile_shift.sdc
 VIEW_SDC_bdp_tile  ?= $(ROOT_DIR)/constraints/bdp_tile_views.sdc
 BUILD_shiraz_bdp   ?= $(ROOT_DIR)/build/shiraz_bdp
 NETLIST_shiraz_bdp ?= $(ROOT_DIR)/build/shiraz_bdp/synth.v
 SDC_shiraz_bdp     ?= $(ROOT_DIR)/constraints/shiraz_bdp_func.sdc
+SHIFT_SDC_shiraz_bdp ?= $(ROOT_DIR)/constraints/shiraz_bdp_shift.sdc
 TILE_VIEWS         ?= $(BUILD_bdp_tile)/views
 
 COMMON_TCL := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scan.tcl
@@ -67,7 +69,8 @@ $(eval $(call layout_stage,bdp_tile,place,$(TILE_TCL) $(FLOW_DIR)/bdp_tile/place
 $(eval $(call layout_stage,bdp_tile,cts,$(TILE_TCL) $(FLOW_DIR)/bdp_tile/cts.tcl $(TILE)/place.odb $(SDC_bdp_tile)))
 $(eval $(call layout_stage,bdp_tile,grt,$(TILE_TCL) $(FLOW_DIR)/grt.tcl $(TILE)/cts.odb $(SDC_bdp_tile)))
 $(eval $(call layout_stage,bdp_tile,route,$(TILE_TCL) $(FLOW_DIR)/route.tcl $(TILE)/grt.odb $(SDC_bdp_tile) $(HOOKS_post_route)))
-$(eval $(call layout_stage,bdp_tile,final,$(TILE_TCL) $(FLOW_DIR)/final.tcl $(TILE)/route.odb $(SDC_bdp_tile)))
+$(eval $(call layout_stage,bdp_tile,eco,$(TILE_TCL) $(FLOW_DIR)/eco.tcl $(TILE)/route.odb $(SHIFT_SDC_bdp_tile) $(HOOKS_post_eco),SHIFT_SDC=$(SHIFT_SDC_bdp_tile)))
+$(eval $(call layout_stage,bdp_tile,final,$(TILE_TCL) $(FLOW_DIR)/final.tcl $(TILE)/eco.odb $(SDC_bdp_tile)))
 
 $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb ;
 
@@ -131,7 +134,8 @@ $(eval $(call layout_stage,shiraz_bdp,place,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/pl
 $(eval $(call layout_stage,shiraz_bdp,cts,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/cts.tcl $(TOP)/place.odb $(SDC_shiraz_bdp) $(TILE_LIBS),$(TOP_ENV)))
 $(eval $(call layout_stage,shiraz_bdp,grt,$(TOP_TCL) $(FLOW_DIR)/grt.tcl $(TOP)/cts.odb $(SDC_shiraz_bdp) $(TILE_LIBS),$(TOP_ENV)))
 $(eval $(call layout_stage,shiraz_bdp,route,$(TOP_TCL) $(FLOW_DIR)/route.tcl $(TOP)/grt.odb $(SDC_shiraz_bdp) $(TILE_LIBS) $(HOOKS_post_route),$(TOP_ENV)))
-$(eval $(call layout_stage,shiraz_bdp,final,$(TOP_TCL) $(FLOW_DIR)/final.tcl $(TOP)/route.odb $(SDC_shiraz_bdp) $(TILE_LIBS),$(TOP_ENV)))
+$(eval $(call layout_stage,shiraz_bdp,eco,$(TOP_TCL) $(FLOW_DIR)/eco.tcl $(TOP)/route.odb $(SHIFT_SDC_shiraz_bdp) $(TILE_LIBS) $(HOOKS_post_eco),$(TOP_ENV) SHIFT_SDC=$(SHIFT_SDC_shiraz_bdp)))
+$(eval $(call layout_stage,shiraz_bdp,final,$(TOP_TCL) $(FLOW_DIR)/final.tcl $(TOP)/eco.odb $(SDC_shiraz_bdp) $(TILE_LIBS),$(TOP_ENV)))
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 

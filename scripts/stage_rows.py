@@ -29,7 +29,7 @@ def last_overflow(log):
 
 
 def router_markers(log):
-    found = re.findall(r"post_route: (\d+) router markers left", log)
+    found = re.findall(r"post_(?:route|eco): (\d+) router markers left", log)
     if not found:
         sys.exit("stage_rows: no router marker count in the route log")
     return found[-1]
@@ -56,7 +56,7 @@ def main():
         if stage == "final":
             route_log = (logs / "route.log").read_text()
             overflow = last_overflow(route_log)
-            drc = router_markers(route_log)
+            drc = router_markers(route_log + (logs / "eco.log").read_text())
         row = [f"{args.run}_{stage}", today, args.commit, stage,
                "%.1f" % float(figures["wns"]), "%.1f" % float(figures["tns"]),
                "%.1f" % float(figures["hold_wns"]), overflow, drc,
