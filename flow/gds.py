@@ -50,8 +50,11 @@ def main():
     if empty:
         sys.exit(f"gds: {len(empty)} cells without layout: {', '.join(sorted(empty)[:10])}")
 
+    # No time stamps, so that the same layout always gives the same file:
+    # sign-off ties a block's verdict to its GDS by checksum
     writer = db.SaveLayoutOptions()
     writer.format = "GDS2"
+    writer.gds2_write_timestamps = False
     layout.write(args.output, writer)
     print(f"gds: {args.output} written, {len(list(top.called_cells()))} cells under {args.top}")
 
