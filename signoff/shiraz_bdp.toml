@@ -58,6 +58,21 @@ from   = ["u_csr_port.hold_we", "u_csr_port.hold_addr", "u_csr_port.hold_wdata",
 reason = "held request fields and read data are taken only once the synchronized level shows them stable"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Registers are 32-bit words at byte addresses that are multiples of 4,
+# and no writable register holds more than 16 bits (Shiraz-BDP interface,
+# section 4).
+[[allow]]
+what   = "unread_input"
+names  = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]",
+          "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]",
+          "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]",
+          "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the low two address bits are ignored and no writable register is wider than 16 bits"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
