@@ -1207,6 +1207,7 @@ module shiraz_bdp_tb;
       begin
         core_cycles(CORE_RESET_MIN + 8);
         core_rst_n = 1'b1;
+        $asserton;
       end
       begin
         repeat (CFG_RESET_MIN + 2) @(posedge cfg_clk);
@@ -1740,6 +1741,9 @@ module shiraz_bdp_tb;
 
   initial begin
     logic [31:0] seed_value;
+
+    // The design holds no defined state before its first reset, so its assertions are judged from then on.
+    $assertoff;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
