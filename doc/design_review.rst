@@ -168,9 +168,9 @@ testbench (*Shiraz-BDP specification*, section 12.3).
 
 A finding stays open until the test or run that covers it exists and passes.
 Later work that changes the architecture is reviewed in the same way, and its
-findings are added to the table. The status at commit dcb6234 is given below
-with the evidence for each finding. All eleven runs of the top-level
-testbench pass at that commit.
+findings are added to the table. The status with the RTL of commit ab290e1
+is given below with the evidence for each finding. All eleven runs of the
+top-level testbench pass with that RTL.
 
 ======  ======  ==============================================================
 ID      Status  Evidence
@@ -188,8 +188,10 @@ R4      closed  ``corner_values``
 R5      closed  ``corner_values``
 R6      closed  ``malformed``
 R7      closed  ``sweep_limits`` and ``registers``
-R8      open    The clock tree is not built, so there is no hold report of the
-                top at the fast corner.
+R8      closed  Run ``first_pass``: each SRAM clock leads its bank input
+                registers by 25 to 69 ps, and the router's hold repair put
+                115 buffers on 115 of the 2,208 SRAM input pins. The top's
+                hold at FF is reported by run ``signoff_top``.
 R9      closed  ``cfg_reset`` and ``both_resets``
 R10     closed  ``parallel_layers``, with every weight column of unit norm
                 within 1e-3 after tau was taken from the stored reflector.

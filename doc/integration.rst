@@ -7,37 +7,41 @@ contains eight placed copies of the hard macro ``bdp_tile`` and sixteen
 ``fakeram_256x128`` SRAMs. An accelerator places two instances, one for each
 100 MHz carrier. The ports, registers and stream formats are specified in
 *Shiraz-BDP interface*, and the design, floorplan and budgets in *Shiraz-BDP
-specification*. The block is not signed off yet.
+specification*. The tile is signed off, and the top is not (README).
 
 
 1. Hand-off views
 =================
 
-The hand-off views listed below will be built by make from a clean checkout,
-from the routed layout of each level. At this stage the layout flow goes as
-far as placement. The tile's LEF and its SS and FF Liberty are written from
-the placed tile for the top's floorplan and placement, but they are
-working views, not hand-off views, so none of the views below has been built
-yet.
+The hand-off views listed below are built by make from a clean checkout,
+from the routed layout of each level (``make layout``, run
+``first_pass``). The tile's LEF and Liberty are written from the routed
+and extracted tile, each corner in a session of its own and from
+constraints without the input driver, so that no corner's delays reach
+another's view and no driver is counted into the tile's arcs.
 
-=============  ==============  ===================================  =========
-View           Level           Corners or modes                     State
-=============  ==============  ===================================  =========
-GDS            ``bdp_tile``    Routed layout                        not built
-LEF            ``bdp_tile``    Abstract of the routed tile          not built
-Liberty        ``bdp_tile``    SS, TT and FF                        not built
-GDS            ``shiraz_bdp``  Routed layout with the tiles         not built
-Netlists       both levels     Final netlists with scan             not built
-SPEF           both levels     SS with maximum RC, FF with          not built
-                               minimum RC, TT
-SDC            both levels     Modes ``func`` and ``shift``         not built
-=============  ==============  ===================================  =========
+=============  ==============  ===================================  ===========================
+View           Level           Corners or modes                     File under ``build/``
+=============  ==============  ===================================  ===========================
+GDS            ``bdp_tile``    Routed layout                        ``bdp_tile/final.gds``
+LEF            ``bdp_tile``    Abstract of the routed tile          ``bdp_tile/views/bdp_tile.lef``
+Liberty        ``bdp_tile``    SS, TT and FF                        ``bdp_tile/views/*.lib``
+GDS            ``shiraz_bdp``  Routed layout with the tiles         ``shiraz_bdp/final.gds``
+Netlists       both levels     Final netlists with scan             ``*/final.v``
+SPEF           both levels     One extraction, all corners          ``*/final.spef``
+SDC            both levels     Modes ``func`` and ``shift``         ``constraints/``
+=============  ==============  ===================================  ===========================
+
+The SRAM has no layout in the kit, so its cell is empty in the top's GDS
+and the chip must supply it. The tile's abstract blocks M1 to M5 over the
+whole tile and M6 except for one band in each 5.4 um strap period (28 of
+84 tracks), which the tile's routing leaves free for wires over it.
 
 
 2. Placement and pins
 =====================
 
-The macro is 640.656 x 407.430 um (run ``top_place_first``), with the tiles in
+The macro is 651.024 x 409.590 um (run ``first_pass``), with the tiles in
 two rows of four on either side of a central SRAM spine. The pins are placed
 by interface, as listed below.
 
@@ -71,8 +75,12 @@ Clock          Mode ``func``       Mode ``shift``      Use
 ``cfg_clk``    250 MHz, 4.000 ns   100 MHz, 10 ns      Register port
 =============  ==================  ==================  =========================
 
-``core_clk`` enters at the middle of the south edge and runs to a trunk along
-the spine.
+``core_clk`` enters at the middle of the south edge. Its tree is built by the
+layout tool from that pin, balanced against the tiles' insertion delay as
+their Liberty gives it, and not as a separate trunk along the spine. At the
+slow corner the top's registers see the clock 587.6 ps after the pin on
+average, and 355.0 ps at the fast corner (run ``first_pass``). Each SRAM
+takes its clock 25 to 69 ps ahead of its bank input registers.
 
 Both resets (``core_rst_n`` and ``cfg_rst_n``) are active low, may be
 asserted at any time without regard to the clocks, and are released through a
@@ -129,17 +137,20 @@ The static IR drop is at most 3% of the supply inside the macro, shared as
 2.0% at the top level and 1.0% inside each tile. The drop of the chip's
 grid up to the M7 straps is outside this budget. The analysis takes each SRAM
 as its Liberty power plus 2 mW, 32 mW in addition for the sixteen SRAMs. SLVT
-cells are at most 35% of the cells of each level, and at placement they are
-17.8% of the tile and 6.4% of the top.
+cells are at most 35% of the cells of each level, and in the routed layouts
+they are 15.5% of the tile and 7.8% of the top (run ``first_pass``).
 
 
 6. Scan and test modes
 ======================
 
 The design is full scan with 18 chains, each on one clock, as listed below.
-The chains are stitched after global placement, and ``scan_out`` is 0 until
-they are. Each tile chain holds about 6,700 flops, and in run
-``top_place_first`` chain 16 holds 8,885 and chain 17 holds 63.
+The chains are stitched by location after global placement. Each tile
+chain holds 6,716 flops, chain 16 holds 8,891 and chain 17 holds 63 (run
+``first_pass``, gate-level scan shift check). Every chain inverts an even
+number of times except chains 16 and 17, which invert the pattern. The last
+flops of chains 16 and 17 have no reset, so those scan outputs are unknown
+after reset until the first register write.
 
 =============  ===========  ====================================================
 Chains         Clock        Registers
@@ -165,9 +176,9 @@ at 1 the reset pins drive the resets directly.
 7. Known limitations
 ====================
 
-* The block is placed but not routed or signed off yet. The die size is that
-  of the placed layout, and the timing rests on ideal clocks, because no clock
-  tree is built yet.
+* The top level is routed but not signed off; its open items are listed in
+  the README. Its timing views are not written yet, so the chip times the
+  macro from its netlist and parasitics.
 * The kit's ``fakeram_256x128`` is an abstract SRAM with one typical Liberty
   view and no layout. Timing through the SRAMs uses the typical figures at
   every corner and is an estimate, the SRAM power is an assumption, and the

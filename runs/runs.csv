@@ -7,3 +7,11 @@ top_place_channel_soft,2026-12-23,349e042,place,-26.5,-26.5,29.8,0,-,5283.3,3094
 top_place_first,2026-12-23,349e042,place,9.4,0,29.9,1,-,5277.9,30893
 tile_place_dcb6234,2026-12-23,dcb6234,place,4.8,0,-7.1,8,-,10583.4,64304
 top_place_dcb6234,2026-12-23,dcb6234,place,-31.0,-52.5,33.4,0,-,5316.5,31383
+tile_first_pass_place,2026-12-24,21ea429,place,4.8,0.0,-7.1,8,-,10583.4,64304
+tile_first_pass_cts,2026-12-24,21ea429,cts,7.3,0.0,10.0,-,-,10983.8,68317
+tile_first_pass_grt,2026-12-24,21ea429,grt,12.2,0.0,10.0,5,-,11102.3,69608
+tile_first_pass_final,2026-12-24,21ea429,final,14.5,0.0,5.7,23,0,11102.3,69608
+top_first_pass_place,2026-12-24,21ea429,place,-86.3,-373.8,30.3,1,-,5285.5,31170
+top_first_pass_cts,2026-12-24,21ea429,cts,-181.8,-2734.3,6.3,-,-,5592.1,34651
+top_first_pass_grt,2026-12-24,21ea429,grt,-38.0,-251.4,10.7,6,-,6647.0,47285
+top_first_pass_final,2026-12-24,21ea429,final,-2.5,-2.5,11.3,9,0,6687.0,47806

@@ -11,71 +11,126 @@ block is built in ASAP7 for 1.35 GHz at the slow corner as eight copies of the
 tile `bdp_tile` around a spine of sixteen 256x128 SRAMs, in the top level
 `shiraz_bdp`.
 
-<img src="doc/images/shiraz_bdp_placed.png" width="480" alt="Placed top level: eight tiles in two rows around the SRAM spine">
+<img src="doc/images/shiraz_bdp_routed.png" width="560" alt="Routed top level: eight tiles in two rows around the SRAM spine">
 
-The design is placed at both levels, not routed, and **not signed off**.
+Both levels are routed to GDS. The tile `bdp_tile` is **signed off**
+(SIGNOFF PASS, run `signoff_tile`). The top level `shiraz_bdp` is **not
+signed off**: its first whole run (`signoff_top`) ends in SIGNOFF FAIL, and
+every miss is listed in `signoff/pending` and below.
+
+The RTL is frozen at commit ab290e1 (`runs/first_pass.rst`, section 7).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 The table gives the specification's targets against the measured results.
-The RTL has not changed since commit dcb6234. The flow figures are from the
-placement run `place_dcb6234` on that commit, and the bench, coverage and
-mutant figures from `make check` on commit 8af8f02, which adds test cases
-only (`runs/`).
+The layouts were built by the flow of commit 21ea429 from the RTL of commit
+ab290e1 (run `first_pass`, `runs/first_pass.rst`). The sign-off figures
+come from the whole runs `signoff_tile` (commit f8e4717's configuration on
+that layout) and `signoff_top` (same), and the bench, coverage and mutant
+figures from those runs.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Job time, worst case (bench figure `job_cycles`) | at most 6,000 cycles | 5,550 (six sweeps) | bench run six_sweeps | met |
+| Job time, worst case (bench figure `job_cycles`) | at most 6,000 cycles | 5,550 (six sweeps) | `signoff_top`, bench | met |
 | Output rate, sustained | two subbands per 6,000 cycles | two subbands per 4,490 cycles | bench run workload | met |
-| Weights bit-exact against the model | every beat | all 11 bench runs pass | sign-off `bench` at both levels | met |
+| Weights bit-exact against the model | every beat | all 11 bench runs pass | `signoff_tile`, `signoff_top` | met |
 | Nulling of the other users (model) | | -65.9 dB worst, -81.6 dB median | `model/bdp_stats.py --seed 1` | measured |
 | Unit norm (model) | | 1.4e-4 worst | same | measured |
-| Placed setup slack at SS, scan, 5% OCV, uncertainty | WNS no worse than -37 ps | tile +4.8 ps, top -31.0 ps | place_dcb6234 | met |
-| Setup and hold, every mode, flat, routed | no negative slack | not run (no clock tree or routing) | | open |
-| Tile starting utilization | 66% | 66% at floorplan, 67.6% placed | place_dcb6234 | met |
-| SLVT share per level | at most 35% of cells | tile 12.8%, top 5.5% (placed) | place_dcb6234 | met |
-| Static IR drop | 1.0% tile, 2.0% top | not run | | open |
-| Size | about 345,000 placed cells | about 546,000 (8 x 64,304 + 31,383) | place_dcb6234 | missed |
-| Equivalence, synthesized netlist against RTL | proved | proved at both levels | `make equiv` | met |
-| Coverage, all bench runs | 90% of lines and branches | 99.5% lines, 98.7% branches (both levels) | `runs/verification.rst`, commit 8af8f02 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% (both levels) | same | met |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | not run: the flow ends at placement | | open |
+| Setup and hold at every corner and mode, tile | no negative slack | setup +16.8 ps, hold +4.8 ps | `signoff_tile` | met |
+| Setup and hold at every corner and mode, top | no negative slack | setup +179.7 ps (func, SS), hold +4.6 ps (shift, FF) | `signoff_top` | met |
+| Flat timing across the hierarchy | no negative slack | setup -24.2 ps (func, SS), hold +4.9 ps | `make signoff-reports` | missed |
+| Tile starting utilization | 66% | 70.9% routed | `first_pass` | met (65 to 76% accepted) |
+| SLVT share per level | at most 35% of cells | tile 15.5%, top 7.8% | `first_pass` | met |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.39%, top 3.31% (VDD), 3.12% (VSS) | `signoff_tile`, `signoff_top` | tile met, top missed |
+| Port-register skew (ASAP7 limit 37 ps) | within 5% of the period | tile 9.2 ps, top 22.8 ps | `make signoff-reports` | met |
+| SRAM clock lead on bank registers (R8) | about 60 ps | 25 to 69 ps | `first_pass` | met |
+| Size | about 345,000 placed cells | about 605,000 (8 x 69,608 + 47,806) | `first_pass` | missed |
+| Equivalence, final netlists against RTL | proved | proved at both levels | `make equiv-final` | met |
+| Coverage, all bench runs | 90% of lines and branches | 99.55% lines, 98.75% branches (both levels) | `signoff_tile`, `signoff_top` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% (top), 96.7% and 90% (tile) | same | met |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS, top FAIL | `signoff_tile`, `signoff_top` | open |
 
 ## What is closed and what is open
 
 Closed, with the runs that show it:
 
 - Specification, interface, review table, integration notes: `doc/`.
-- Bit-accurate reference model, vector generator and 14 cases, 85 model tests.
-- The whole RTL at full size, four lanes, eight tiles: lock, design, bench,
-  coverage and mutants pass in the sign-off command at both levels (bench 14
-  of 14 items at the tile, 15 of 15 at the top; coverage 99.5% of lines and
-  98.7% of branches; mutants 28 of 30 and 18 of 20 caught at each level).
-- Review findings R1, R4 to R7 and R9 to R12 (`doc/design_review.rst`).
-- Constraints in modes `func` and `shift` for both levels, synthesis,
-  equivalence of the synthesized netlists, floorplans, power grids, scan swap
-  and chains by location, placement of both levels with timing within the
-  placed target, and `signoff run --early` on both placed layouts.
+- Bit-accurate reference model, vector generator and 16 cases, 85 model tests.
+- The whole RTL at full size, four lanes, eight tiles, frozen at ab290e1.
+- The tile: routed to GDS with its LEF and its Liberty at SS, TT and FF, and
+  signed off by the whole sign-off run in modes `func` and `shift` at every
+  corner (`signoff_tile`, 26 checks pass).
+- The top: routed to GDS with no router marker (run `first_pass`), scan
+  chains 0 to 15 through the tiles and 16 and 17 of its own, the clock tree
+  with the SRAM clocks ahead of their bank registers, and the test-mode hold
+  ECO on the routed design.
+- Own checks on the final layouts, in `make signoff`: the final netlists'
+  equivalence proof (also in CI), the scan shift simulation through all 18
+  chains and the four-state reset simulation (both also in CI, and each seen
+  to fail on a broken input), SLVT share, tile utilization, port-register
+  skew, insertion delay and clock-tree slew.
+- Coverage in CI through `make check`.
+- Review findings R1, R4 to R12 (`doc/design_review.rst`).
 
 Open:
 
-- Clock trees, routing, GDS, LEF and Liberty hand-off views from a routed
-  tile, and the whole sign-off run in every mode (listed in `signoff/pending`).
-- Gate-level simulation, structure, crossings and the netlist-to-RTL checks
-  wait for a routed netlist (`signoff/pending`).
+- Top sign-off (`signoff_top`), listed in `signoff/pending`:
+  - `gatesim`: every test failed from a random start, on a tile assertion
+    that fired before the first reset reached the tiles. The bench was
+    changed after the run (commit a0f1b93), and `signoff run --only gatesim`
+    on the same layout then passed 22 of 22; the whole run is not repeated
+    yet.
+  - `crossings`: `core_rst_n` reaches functional flops in the final netlist.
+    Synthesis merged the reset synchronizer's test bypass
+    (`test_mode ? core_rst_n : retime_2`) into an OA222 whose consensus term
+    keeps the port on a live arc with `test_mode` at 0. Keeping the bypass as
+    a cell of its own is the fix to try.
+  - `electrical`: 40 `scan_en` pins in `u_bank_port_3` reach 354 ps of
+    slew at SS against 320 ps; `scan_en` has no buffer tree of its own.
+  - `ir`: static drop 3.31% on VDD and 3.12% on VSS against the top's 2.0%,
+    worst at the clock roots by the south edge, below the first row of the
+    40 um M7 feed points.
+  - `levels`: see the tile's GDS below.
+  - The run's last checks (routing, levels, record) had not finished when
+    these figures were taken; `runs/first_pass.rst` says which.
+- Flat timing (own check, `flat_timing` in `signoff/pending`): -24.2 ps in
+  mode `func` at SS from the last flop of tile 3's chain 1 to `scan_out[7]`.
+  In the flat session the port budgets count from the mean clock arrival of
+  all registers, most of them inside the tiles, while the top's own timing
+  counts from its own registers, where the path meets by +6.0 ps.
+- The top's worst own path, `m_axis_wgt_tready` to the skid buffer's clock
+  gate enable, misses by 2.5 ps in the flow's extracted timing at SS. A
+  clock gate sits early in the tree, so the port budget of 370 ps leaves it
+  too little; loading the registers through plain enables instead was
+  measured worse (`runs/first_pass.rst`, section 7).
+- The tile's GDS was merged again after its sign-off run, with a new time
+  stamp in its header, so the top's `levels` check sees another checksum.
+  The merge now writes no time stamp (commit ab6faed); the tile's run has to
+  be repeated on the new file.
+- Size: about 605,000 cells against the planned 345,000. The tile holds
+  13,432 registers against a planned 6,100 (`runs/first_synthesis_lanes.rst`),
+  and the top's own cells grew from 31,170 placed to 47,806, mostly buffers
+  for nets into and over the tiles and hold buffers at the tiles' pins.
+- The top has 3.3 million one-site filler cells, which make the sign-off
+  command's layout checks take most of its run. Wider fill or decap cells
+  placed before routing would cut that.
+- The top's clock tree is the layout tool's tree from the south-edge pin,
+  balanced against the tiles' insertion delay, and not the trunk along the
+  spine that the specification describes.
+- Review findings R2 (no port-idle count yet) and R3 (two lanes not built).
 - Mutant survivors that no output can show are argued in
-  `runs/verification.rst`; the tile's sweep count (`job_sweeps`) is
-  not readable at the top's ports.
-- Size: the design is about 58% over the planned 345,000 cells. The tile
-  holds 13,432 registers against a planned 6,100 (`runs/first_synthesis_lanes.rst`).
-- Review findings R2 (no port-idle count yet), R3 (two lanes not built) and
-  R8 (SRAM hold at the fast corner needs the clock tree).
-- The eleven bench runs take 26 to 29 s of simulation on an idle machine and
-  up to 44 s under load, against the 40 s that the sign-off command asks for
-  all runs together. They need trimming before more stimulus is added.
+  `runs/verification.rst`; the tile's sweep count (`job_sweeps`) is not
+  readable at the top's ports.
+- The eleven bench runs take 39 to 44 s of simulation, at the 40 s that the
+  sign-off command asks for all runs together.
 - Orthogonality of the weight columns is only about 0.1 when a user's layers
   are nearly parallel (`doc/model_results.rst`, section 3). Unit norm and
   nulling hold there.
+- The top's scan outputs 16 and 17 are unknown after reset until the first
+  register write, because those chains end on register-port flops without
+  reset. The reset check reports them with the data outputs.
+- No hand-off timing views of the top level are written.
 
 ## Using the repository
 
@@ -89,19 +144,29 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the design-file check, the unit tests (model, norm unit, tile),
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, synthesis,
-equivalence, the layout of both levels through placement, `signoff run
---early` on both placed layouts and the floorplan check, and ends with a line
-"N passed, M failed". On a clean clone it takes about 32 minutes on this
-machine's 15 cores.
+`signoff run --only lock,design,bench,coverage,mutants` at both levels,
+synthesis, equivalence of the synthesized netlists, placement, `signoff run
+--early` on both placed layouts, the floorplan check, the layout of both
+levels to GDS, the check of the top's feed points against its straps, the
+equivalence proof of both final netlists, and the gate-level scan shift and
+reset checks. It ends with a line "N passed, M failed". A clean clone of
+commit f8e4717 passed all 13 steps in about 45 minutes on this machine's 15
+cores, with a whole sign-off run of the top going on beside it.
 
-Other targets: `make model` (vectors), `make synth`, `make place`,
-`make images`, `make check`, `make signoff` (whole sign-off, needs a routed
-flow that does not exist yet).
+`make signoff` builds every level from a clean checkout to GDS, runs the
+sign-off command whole on the tile and then on the top, and then the
+project's own checks: the final netlists' equivalence, the scan shift and
+reset simulations, and the layout reports (SLVT share, tile utilization,
+port-register skew, insertion delay, clock-tree slew and flat timing). The
+tile's whole run takes about an hour and the top's about two and a half hours, most of it in the layout checks. Other
+targets: `make model` (vectors), `make synth`, `make place`, `make layout`,
+`make images`, `make images-routed`, `make check`, `make signoff-reports`.
 
 ## Layout
 
-| Level | Die | Cells placed | Picture |
+The table gives the routed levels of run `first_pass`.
+
+| Level | Die | Cells | Picture |
 |---|---|---|---|
-| `bdp_tile` | 155.5 x 104.2 um | 64,304 | `doc/images/bdp_tile_placed.png` |
-| `shiraz_bdp` | 651.0 x 409.6 um | 31,383 own cells, 8 tiles, 16 SRAMs | `doc/images/shiraz_bdp_placed.png` |
+| `bdp_tile` | 155.52 x 104.22 um | 69,608 | `doc/images/bdp_tile_routed.png` |
+| `shiraz_bdp` | 651.02 x 409.59 um | 47,806 own cells, 8 tiles, 16 SRAMs | `doc/images/shiraz_bdp_routed.png` |
