@@ -98,8 +98,9 @@ Bench, coverage, mutants        14 of 14 items; 99.55% lines, 98.73%
 
 Run ``signoff_top`` is the first whole run of the top's configuration on
 its final layout (``signoff run signoff/shiraz_bdp.toml -j 8 --record``,
-started with an empty pending list). Its check results are given below.
-It took over 150 minutes, most of them in the layout checks, which read
+started with an empty pending list). It ends in SIGNOFF FAIL with 24
+checks passed and 5 failed. Its check results are given below. It took
+over 160 minutes, most of them in the layout checks, which read
 3.3 million filler cells.
 
 ===============  ==========================================================
@@ -126,8 +127,9 @@ clocks, sdc,     pass
 constrained,
 exceptions
 ir               fail, 0 of 2: 3.31% on VDD and 3.12% on VSS, limit 2%
-routing,         not finished when this record was written
-levels, record
+routing          pass
+levels           fail: the tile's GDS differs from the one its run passed
+record           figures written to ``runs/signoff.csv``
 ===============  ==========================================================
 
 
@@ -206,9 +208,6 @@ of which 3 RVT, 3 LVT and 13 SLVT.
 6. Not run or not checked
 =========================
 
-* The whole top run's last checks (routing, levels, record) had not
-  finished when this record was written. ``runs/signoff.csv`` holds the
-  figures of the last run that completed for each level.
 * The top's whole run was not repeated after the bench change.
 * No timing views of the top level are written.
 * The top's clock tree is the layout tool's balanced tree from the south

@@ -15,8 +15,9 @@ tile `bdp_tile` around a spine of sixteen 256x128 SRAMs, in the top level
 
 Both levels are routed to GDS. The tile `bdp_tile` is **signed off**
 (SIGNOFF PASS, run `signoff_tile`). The top level `shiraz_bdp` is **not
-signed off**: its first whole run (`signoff_top`) ends in SIGNOFF FAIL, and
-every miss is listed in `signoff/pending` and below.
+signed off**: its first whole run (`signoff_top`) ends in SIGNOFF FAIL with
+24 checks passed and 5 failed (gatesim, crossings, electrical, ir, levels),
+and every miss is listed in `signoff/pending` and below.
 
 The RTL is frozen at commit ab290e1 (`runs/first_pass.rst`, section 7).
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -92,8 +93,6 @@ Open:
     worst at the clock roots by the south edge, below the first row of the
     40 um M7 feed points.
   - `levels`: see the tile's GDS below.
-  - The run's last checks (routing, levels, record) had not finished when
-    these figures were taken; `runs/first_pass.rst` says which.
 - Flat timing (own check, `flat_timing` in `signoff/pending`): -24.2 ps in
   mode `func` at SS from the last flop of tile 3's chain 1 to `scan_out[7]`.
   In the flat session the port budgets count from the mean clock arrival of
