@@ -26,3 +26,9 @@ name           = "core_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline fixed at RTL freeze: 155.52 x 104.22 um, the tile's cells at 66%
+# starting utilization on the core
+[[goal]]
+figure = "die_area_um2"
+max    = 16210

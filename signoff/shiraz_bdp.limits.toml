@@ -86,3 +86,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_max_job_cycles"
 max    = 6000
+
+# outline fixed at RTL freeze: 651.02 x 409.59 um, two rows of four tiles
+# around the SRAM spine with channels under 10 um
+[[goal]]
+figure = "die_area_um2"
+max    = 266660
