@@ -6,6 +6,7 @@
     "rtl/lib/reset_sync.sv",
     "rtl/lib/sram_256x128.sv",
     "rtl/lib/sync_2ff.sv",
+    "rtl/lib/test_mux.sv",
     "rtl/tile/bdp_tile.sv",
     "rtl/tile/tile_acc.sv",
     "rtl/tile/tile_booth.sv",

@@ -44,6 +44,7 @@
       "rtl/lib/reset_sync.sv",
       "rtl/lib/sram_256x128.sv",
       "rtl/lib/sync_2ff.sv",
+      "rtl/lib/test_mux.sv",
       "rtl/top/bank_port.sv",
       "rtl/top/chan_feeder.sv",
       "rtl/top/csr_port.sv",

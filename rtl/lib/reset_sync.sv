@@ -34,6 +34,11 @@ module reset_sync (
   end
 
   // Scan controls the reset directly in test mode
-  assign sync_rst_n = test_mode ? async_rst_n : retime_2;
+  test_mux u_test_mux (
+    .test_mode  (test_mode),
+    .functional (retime_2),
+    .bypass     (async_rst_n),
+    .selected   (sync_rst_n)
+  );
 
 endmodule
