@@ -64,6 +64,13 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
+# The reset synchronizers' test bypass stays as its two cells, which keep
+# the asynchronous reset off every functional arc with test_mode at 0.
+set bypass_cells [get_cells -quiet *u_bypass_*]
+if {[llength $bypass_cells]} {
+  set_dont_touch $bypass_cells
+}
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------

@@ -32,11 +32,13 @@ endef
 # ----------------------------------------------------------------------------
 
 # $(call lint,TOP,FILES,OUT)
-# The kit's cell models hold primitives that lint can't build, so the one
-# cell that the RTL instantiates is declared by its ports alone.
+# The kit's cell models hold primitives that lint can't build, so the
+# cells that the RTL instantiates are declared by their ports alone.
 define lint
 @mkdir -p $(3)
 @printf 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);\nendmodule\n' > $(3)/cells.v
+@printf 'module INVx1_ASAP7_75t_R (input A, output Y);\nendmodule\n' >> $(3)/cells.v
+@printf 'module AO22x1_ASAP7_75t_R (input A1, input A2, input B1, input B2, output Y);\nendmodule\n' >> $(3)/cells.v
 $(SYNTH_TOOL) lint --top $(1) --rules chip --empty-blackboxes --ours $(SRAM_MODEL) --ours $(3)/cells.v $(2)
 endef
 
@@ -44,11 +46,14 @@ endef
 # Simulation
 # ----------------------------------------------------------------------------
 
-CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS    := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RTL_CELL_MODELS := $(CELL_MODELS) $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                   $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v
 
 # $(call simulate,TOP,FILES,PLUSARGS,SEED): four-state run, exits 1 on $error
 define simulate
-$(SIM_TOOL) sim --top $(1) --seed $(4) --threads 4 -v $(CELL_MODELS) $(2) $(3)
+$(SIM_TOOL) sim --top $(1) --seed $(4) --threads 4 $(addprefix -v ,$(RTL_CELL_MODELS)) $(2) $(3)
 endef
 
 # ----------------------------------------------------------------------------
