@@ -96,6 +96,18 @@ proc read_constraints {sdc} {
   }
 }
 
+# Case analysis holds scan_en and test_mode at 0 in func, and the repair
+# sees no slew on a constant net, so it left their fanout as global
+# placement built it. Their design rules are repaired with both ports
+# free, which gives each a buffer tree within the slew, load and fanout
+# limits.
+proc repair_design_test_ports_free {} {
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  repair_design
+  set_case_analysis 0 $test_ports
+}
+
 proc set_parasitics_model {} {
   global platform
   source $platform/setRC.tcl

@@ -36,7 +36,7 @@ check_constraints
 
 estimate_parasitics -placement
 report_stage global
-repair_design
+repair_design_test_ports_free
 repair_timing -setup
 detailed_placement
 optimize_mirroring
