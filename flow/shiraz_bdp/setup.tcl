@@ -82,8 +82,16 @@ set hold_margin    10
 
 # Detailed routing and fill
 set route_end_iter 64
-set filler_cells   {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-                    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Fill after routing, widest first: decap cells down to four sites, then
+# the two fillers for the last gaps, in each Vt so that a gap takes its
+# neighbours' implant. The router works on M2 and above, so the decaps'
+# M1 shapes meet no routed wire.
+set filler_cells {}
+foreach width {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach vt {R L SL} {
+    lappend filler_cells ${width}_ASAP7_75t_$vt
+  }
+}
 
 proc tile_corner_libs {corners} {
   set libs [dict create]
