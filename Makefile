@@ -167,8 +167,9 @@ xsim-top: $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST)
 
 # Feed points of the top's IR-drop analysis come from its routed DEF; the
 # committed list must match the layout.
-power-sources: $(BUILD)/shiraz_bdp/final.def
-	$(PYTHON) scripts/power_sources.py $< -o $(BUILD)/shiraz_bdp/sources.toml
+power-sources: $(BUILD)/shiraz_bdp/final.def $(TILE_VIEWS)/bdp_tile.lef
+	$(PYTHON) scripts/power_sources.py $< -o $(BUILD)/shiraz_bdp/sources.toml \
+	  --block-size $$(awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TILE_VIEWS)/bdp_tile.lef)
 	@cmp -s signoff/shiraz_bdp.sources.toml $(BUILD)/shiraz_bdp/sources.toml \
 	  || { echo "power-sources: signoff/shiraz_bdp.sources.toml differs from the layout's straps"; exit 1; }
 
