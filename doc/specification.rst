@@ -769,26 +769,30 @@ the bank port channel, with ``core_clk`` at its centre. Job control takes the
 west quarter and test the east quarter. The memory interface and the
 sequencer lie along the pin edge, the lanes and accumulators in the middle,
 with the buffers between them and the norm and rotation unit beside the
-accumulators. The size is derived below from the cell area of the first
-synthesis (commit 349e042) with scan flops. The plan's outline of 117 x 78 um
-assumed 5,970 um2 of cells.
+accumulators. The outline is derived below from the cell area of the frozen
+RTL (commit ab290e1, run ``first_pass``) with scan flops, and was fixed at
+the RTL freeze. The plan's outline of 117 x 78 um assumed 5,970 um2 of cells.
 
 ===============  ======================================  ====================
 Item             Basis                                   Value
 ===============  ======================================  ====================
-Synthesis        58,948 cells with 13,414 registers      9,067 um2
-Scan flops       13,414 x 0.0729 um2 added by the swap   978 um2
-Cell area        Sum                                     10,045 um2
-Core area        Cell area at 66% utilization            15,220 um2
-Core             3:2, 374 rows, width a multiple of      150.768 x 100.980 um
+Synthesis        60,371 cells with 13,432 registers      9,327 um2
+Scan flops       13,432 x 0.0729 um2 added by the swap   979 um2
+Cell area        Sum                                     10,307 um2
+Core area        Cell area at 66% utilization            15,616 um2
+Core             3:2, 378 rows, width a multiple of      153.360 x 102.060 um
                  0.432 um
-Tile outline     Core and a margin of 1.08 um            152.928 x 103.140 um
+Tile outline     Core and a margin of 1.08 um            155.520 x 104.220 um
+Die area         Tile outline                            16,208 um2
 ===============  ======================================  ====================
 
-The placed tile of run ``tile_place_ports_pinned`` holds 62,837 cells with
-10,344 um2, 67.9% of the core. The memory port has 266 pins in the middle
-half of the edge, about 76 um. Shared between M3 and M5, that is one pin
-every 0.57 um on each layer, which is 16 M3 or 12 M5 tracks.
+The die area is a locked goal of at most 16,210 um2. Rounding to whole rows
+and site groups gives a core of 15,652 um2, which the cells fill to 65.8%
+after the floorplan. In run ``first_pass`` the placed tile holds 64,304 cells
+with 10,583 um2 (67.6%), and the routed tile 69,608 cells with 11,102 um2
+(70.9%). The memory port has 266 pins in the middle half of the edge, about
+78 um. Shared between M3 and M5, that is one pin every 0.58 um on each layer,
+which is 16 M3 or 12 M5 tracks.
 
 9.2 Top
 -------
@@ -807,7 +811,8 @@ clock and reset pins are on the south edge at the middle, and their nets cross
 the lower tiles on M7. The feeder's broadcast and the gather's read bus are
 pipelined along the spine, with a register stage about every 150 um.
 
-The die size is derived in the table below, as in run ``top_place_first``.
+The die size is derived in the table below, as built in run ``first_pass``
+and fixed at the RTL freeze.
 
 ===============  ======================================  ====================
 Item             Basis                                   Value
@@ -816,39 +821,111 @@ SRAM             ``fakeram_256x128``, pins on the west   16.72 x 84 um
                  edge in M4
 SRAM pair        Two SRAMs and the 14 um bank port       47.4 um wide
                  channel
-Width            4 tiles of 152.928 um, 3 channels of    640.656 um
+Width            4 tiles of 155.520 um, 3 channels of    651.024 um
                  8.208 um, margins of 2.16 um
-Height           2 tile rows of 103.140 um, 2 SRAM       407.430 um
+Height           2 tile rows of 104.220 um, 2 SRAM       409.590 um
                  rows of 84 um, the 18 um centre
                  strip, 2 gaps of 5.4 um, margins of
                  2.16 um, on the 0.27 um row grid
-Die              Width and height                        640.656 x 407.430 um
+Die              Width and height                        651.024 x 409.590 um
+Die area         Width times height                      266,653 um2
 ===============  ======================================  ====================
 
-The channels between tiles are 8.208 um, 8 um rounded up so that the tile
-columns step on the 0.432 um grid, within the 10 um limit of the
-specification. The top's own logic of 30,893 placed cells and 5,278 um2 fills
-a small part of the spine and the channels.
+The die area is a locked goal of at most 266,660 um2. The channels between
+tiles are 8.208 um, 8 um rounded up so that the tile columns step on the
+0.432 um grid, within the 10 um limit of the specification. The top's own
+logic fills a small part of the spine and the channels: 31,170 cells with
+5,286 um2 when placed and 47,806 cells with 6,687 um2 when routed (run
+``first_pass``).
 
 9.3 Cell counts
 ---------------
 
-The cell counts of the first synthesis (commit 349e042) and of placement
-(runs ``tile_place_ports_pinned`` and ``top_place_first``) are listed below.
+The size of the block is that of its first routed pass, run ``first_pass``,
+in which the flow of commit 21ea429 built both levels from the RTL of commit
+ab290e1. Cells are counted without fill, taps and end caps, and the tiles and
+SRAMs are not counted as cells of the top. The counts of each level are
+listed below against the requirements' estimate.
 
-=========================  ===========  =========  ===========  ===========
-Level                      Synthesized  Registers  Cell area    Placed
-=========================  ===========  =========  ===========  ===========
-``bdp_tile`` (one copy)         58,948     13,414    9,067 um2       62,837
-``shiraz_bdp`` own logic        22,633      8,956    3,857 um2       30,893
-Whole design                   494,217    116,268                   533,589
-Plan                                                                345,000
-=========================  ===========  =========  ===========  ===========
+=========================  ===========  =========  ========  ========  ========
+Level                      Synthesized  Registers  Placed    Routed    Estimate
+=========================  ===========  =========  ========  ========  ========
+``bdp_tile`` (one copy)         60,371     13,432    64,304    69,608    40,000
+``shiraz_bdp`` own cells        22,628      8,962    31,170    47,806    25,000
+Whole design                   505,596    116,418   545,602   604,670   345,000
+=========================  ===========  =========  ========  ========  ========
 
-The tile is 1.5 times the planned 40,000 cells, mostly in registers (13,414
-against 6,100), and the whole design is 55% over the plan. Two lanes would
-come nearer the plan but miss the job time of section 1.2 (*First synthesis
-and the lane count*, section 1).
+The block holds about 605,000 cells, 75% more than the estimate of 345,000,
+and nine tenths of the excess lies in the tiles. Two causes account for it.
+
+* Registers. The estimate planned 6,100 registers in each tile, and the
+  frozen RTL has 13,432 (13,414 in the first synthesis, commit 349e042).
+  Most of them are in the column and reflector buffers (4,096), the lane
+  pipelines (3,888) and the norm and rotation unit (2,174). The tile's
+  synthesized logic alone is 1.5 times the estimate of 40,000 cells.
+* Layout-added buffers. Synthesis leaves buffering to layout, which adds
+  9,221 clock, repair and hold buffers to each tile (13% of its routed
+  cells) and 25,155 to the top, more than the top's own synthesized logic.
+  More than half of the top's 9,007 hold buffers sit on paths that start at
+  its own registers.
+
+Two lanes would come nearer the estimate but miss the job time of section
+1.2 (*First synthesis and the lane count*, section 1).
+
+The cells and registers of the tile by unit are listed below. Synthesis
+names its logic without hierarchy, so a logic cell is counted with the unit
+whose registers it feeds, or with the unit that drives it if it feeds only
+ports. Logic that timing repair rebuilt under new names is counted in the
+same way. The last rows are the cells that layout added.
+
+==================================  ===========  =========  =========  =========
+Unit                                Synthesized  Registers  Routed     Registers
+==================================  ===========  =========  =========  =========
+``tile_seq``                              5,006      1,564      5,022      1,564
+``tile_lane`` (x4)                       25,395      3,888     25,220      3,888
+``tile_acc``                              2,228        393      2,227        393
+``tile_normrot``                         12,882      2,174     12,811      2,174
+``tile_norms``                            8,027        894      8,046        894
+``tile_refbuf`` (x2)                      2,633      2,048      2,638      2,048
+``tile_colbuf`` (x2)                      2,812      2,048      2,836      2,048
+``tile_wb``                                 896        129        894        129
+``tile_memif``                              446        266        446        266
+Job port registers                           43         28         43         28
+Tie cells                                     1          0        204          0
+Port buffers                                  2          0          0          0
+Clock tree                                    -          -      1,059          0
+Repair buffers                                -          -      4,432          0
+Hold buffers                                  -          -      3,730          0
+Total                                    60,371     13,432     69,608     13,432
+Taps and end caps (not in total)              -          -      1,896          0
+==================================  ===========  =========  =========  =========
+
+The cells and registers of the top by unit are listed below in the same way.
+The reset synchronizers include the two stages of the tiles' reset.
+
+==================================  ===========  =========  =========  =========
+Unit                                Synthesized  Registers  Routed     Registers
+==================================  ===========  =========  =========  =========
+``chan_feeder``                           1,378        893      1,378        893
+``job_dispatch``                            797        154        797        154
+``bank_port`` (x8)                       12,756      4,360     12,757      4,360
+``wgt_gather``                            6,578      3,260      6,594      3,260
+``csr_port``                                499        126        499        126
+``csr_regs``                                583        159        588        159
+Reset synchronizers                          17         10         17         10
+Tie cells                                     2          0         21          0
+Port buffers                                 18          0          0          0
+Clock tree                                    -          -      1,009          0
+Repair buffers                                -          -     15,139          0
+Hold buffers                                  -          -      9,007          0
+Total                                    22,628      8,962     47,806      8,962
+Taps and end caps (not in total)              -          -     22,569          0
+==================================  ===========  =========  =========  =========
+
+The port buffers are the synthesized drivers of the scan outputs, which scan
+stitching replaces. The outlines of sections 9.1 and 9.2 were fixed at the
+RTL freeze for these counts. A later change to the cell count must fit them,
+with the routed tile within 65 to 76% of its core.
 
 
 10. Power and routing
