@@ -41,6 +41,7 @@ BLACKBOXES_shiraz_bdp := bdp_tile
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Model and design descriptions

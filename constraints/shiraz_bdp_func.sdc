@@ -42,7 +42,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without the input driver, because the view
+# would count its delay into every arc and the chip adds its own.
+if {![info exists top_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 set core_edge [at_mean_arrival core_clk]

@@ -1,103 +1,127 @@
 ==================================
-Shiraz-BDP integration notes
+Shiraz-BDP integration datasheet
 ==================================
 
-Shiraz-BDP is delivered as the hard macro ``shiraz_bdp`` in ASAP7, which
-contains eight placed copies of the hard macro ``bdp_tile`` and sixteen
-``fakeram_256x128`` SRAMs. An accelerator places two instances, one for each
-100 MHz carrier. The ports, registers and stream formats are specified in
-*Shiraz-BDP interface*, and the design, floorplan and budgets in *Shiraz-BDP
-specification*. The tile is signed off, and the top is not (README).
+Shiraz-BDP computes block-diagonalization precoding weights for one 100 MHz
+carrier. It is delivered as the hard macro ``shiraz_bdp`` in ASAP7 for
+1.35 GHz at the slow corner. The macro contains eight placed copies of the
+hard macro ``bdp_tile`` in two rows around a spine of sixteen
+``fakeram_256x128`` SRAMs, and a chip places two instances of it, one for
+each carrier. Ports, stream formats and the register map are specified in
+*Shiraz-BDP interface*, and the design and its budgets in *Shiraz-BDP
+specification*. The tile is signed off. The top is routed but not signed
+off, and its misses are listed in section 11.
 
 
-1. Hand-off views
+1. Layout figures
 =================
 
-The hand-off views listed below are built by make from a clean checkout,
-from the routed layout of each level (``make layout``, run
-``first_pass``). The tile's LEF and Liberty are written from the routed
-and extracted tile, each corner in a session of its own and from
-constraints without the input driver, so that no corner's delays reach
-another's view and no driver is counted into the tile's arcs.
+Every figure in this datasheet that follows from the layout stands in the
+table below and nowhere else, so that a new layout changes this table
+alone. The comparison of section 9 is the one exception, and names its own
+run. The figures are those of run ``first_pass``, the layout built by
+``make layout`` from commit 21ea429, with its whole sign-off runs
+``signoff_tile`` and ``signoff_top`` and ``make signoff-reports``. The other
+sections state rules and budgets, which do not change with the layout, and
+name a figure of this table where they need one.
 
-=============  ==============  ===================================  ===========================
-View           Level           Corners or modes                     File under ``build/``
-=============  ==============  ===================================  ===========================
-GDS            ``bdp_tile``    Routed layout                        ``bdp_tile/final.gds``
-LEF            ``bdp_tile``    Abstract of the routed tile          ``bdp_tile/views/bdp_tile.lef``
-Liberty        ``bdp_tile``    SS, TT and FF                        ``bdp_tile/views/*.lib``
-GDS            ``shiraz_bdp``  Routed layout with the tiles         ``shiraz_bdp/final.gds``
-Netlists       both levels     Final netlists with scan             ``*/final.v``
-SPEF           both levels     One extraction, all corners          ``*/final.spef``
-SDC            both levels     Modes ``func`` and ``shift``         ``constraints/``
-=============  ==============  ===================================  ===========================
+=================================  ==================================================
+Figure                             Run ``first_pass``
+=================================  ==================================================
+Top outline                        651.024 x 409.590 um
+Tile outline                       155.520 x 104.220 um
+Top cells, without fill and taps   47,830 (47,806 standard cells, 8 tiles, 16 SRAMs)
+Tile cells, without fill and taps  69,608
+Scan chain lengths                 Chains 0 to 15 6,716 flops each, chain 16 8,891,
+                                   chain 17 63
+Tile insertion delay, mean         262.5 ps at SS, 193.3 ps at TT, 154.3 ps at FF
+Top register clock arrival, mean   587.6 ps at SS, 355.0 ps at FF
+Port budget reference, core_clk    ``u_bank_port_7.gather_data[107]$_DFF_P_/CLK``
+Port budget reference, cfg_clk     ``u_csr_port.csr_rdata[10]$_DFFE_PP_/CLK``
+Tile port budget reference         ``u_acc.g_acc[0].value_re[0]$_DFF_P_/CLK``
+Top supply pin shapes on M7        64 ``VDD`` and 62 ``VSS``, 0.544 um wide
+Tile supply pin shapes on M6       19 ``VDD`` and 19 ``VSS``, 0.288 um wide
+Tile M6 bands free for the top     19
+Feed points of the top's analysis  160 on each supply net
+Static IR drop, top                3.31% on ``VDD``, 3.12% on ``VSS``
+Static IR drop, tile               0.39% (2.7 mV)
+Worst slack, top alone             Setup +179.7 ps (``func``, SS), hold +4.6 ps
+                                   (``shift``, FF)
+Worst slack, flat                  Setup -24.2 ps (``func``, SS), hold +4.9 ps
+                                   (``shift``, FF)
+SLVT share of cells                Tile 15.5%, top 7.8%
+SPEF drivers without parasitics    Tile 71, top 24, none of them with a load
+=================================  ==================================================
 
-The SRAM has no layout in the kit, so its cell is empty in the top's GDS
-and the chip must supply it. The tile's abstract blocks M1 to M5 over the
-whole tile and M6 except for one band in each 5.4 um strap period (28 of
-84 tracks), which the tile's routing leaves free for wires over it.
 
+2. Pin map
+==========
 
-2. Placement and pins
-=====================
-
-The macro is 651.024 x 409.590 um (run ``first_pass``), with the tiles in
-two rows of four on either side of a central SRAM spine. The pins are placed
-by interface, as listed below.
-
-=============================================  =========================
-Pins                                           Edge
-=============================================  =========================
-``s_axis_chan_*``                              West
-``m_axis_wgt_*``                               East
-``csr_*``, ``scan_*``, ``test_mode``           South, at the middle
-``core_clk``, ``cfg_clk``, resets              South, at the middle
-=============================================  =========================
-
-The channel input budget assumes that the channel estimator sits beside the
-west edge, and the weight output budget assumes that the weight store is
-across the die. The macro routes on M1 to M7, so chip-level routing over it
+The pins of the top are placed by interface, as listed below from its LEF
+abstract. Exact pin shapes are in the LEF. Every signal pin lies on the die
+edge, and the macro routes on M1 to M7, so chip-level wires over the macro
 must use M8 and above.
 
+==========================================  =====  =====  ======  ========
+Pins                                        Dir    Width  Edge    Layers
+==========================================  =====  =====  ======  ========
+``s_axis_chan_tdata``                       in     128    West    M4, M6
+``s_axis_chan_tuser``                       in     14     West    M4, M6
+``s_axis_chan_tvalid``, ``_tlast``          in     1      West    M4, M6
+``s_axis_chan_tready``                      out    1      West    M4
+``m_axis_wgt_tdata``                        out    128    East    M4, M6
+``m_axis_wgt_tuser``                        out    14     East    M4, M6
+``m_axis_wgt_tvalid``, ``_tlast``           out    1      East    M6
+``m_axis_wgt_tready``                       in     1      East    M4
+``core_clk``                                in     1      South   M7
+``cfg_clk``                                 in     1      South   M5
+``core_rst_n``, ``cfg_rst_n``               in     1      South   M5
+``csr_req``, ``csr_we``                     in     1      South   M5, M7
+``csr_addr``                                in     12     South   M5, M7
+``csr_wdata``                               in     32     South   M5, M7
+``csr_ack``                                 out    1      South   M5
+``csr_rdata``                               out    32     South   M5, M7
+``scan_en``, ``test_mode``                  in     1      South   M7
+``scan_in``                                 in     18     South   M5, M7
+``scan_out``                                out    18     South   M5, M7
+``VDD``, ``VSS``                            inout  1      Above   M7
+==========================================  =====  =====  ======  ========
 
-3. Clocks and resets
-====================
+The register, clock, reset and scan pins sit at the middle of the south
+edge. The channel input
+budget assumes that the channel estimator sits beside the west edge, and the
+weight output budget assumes that the weight store is across the die.
 
-The clocks to be provided are listed below. They are asynchronous to each
-other. The uncertainties in the block's constraints (25 ps for setup on
-``core_clk``, 100 ps for setup on ``cfg_clk`` and 8 ps for hold) must cover
-the jitter of the clocks that the chip provides.
-
-=============  ==================  ==================  =========================
-Clock          Mode ``func``       Mode ``shift``      Use
-=============  ==================  ==================  =========================
-``core_clk``   1.35 GHz, 0.740 ns  100 MHz, 10 ns      Processing, streams
-``cfg_clk``    250 MHz, 4.000 ns   100 MHz, 10 ns      Register port
-=============  ==================  ==================  =========================
-
-``core_clk`` enters at the middle of the south edge. Its tree is built by the
-layout tool from that pin, balanced against the tiles' insertion delay as
-their Liberty gives it, and not as a separate trunk along the spine. At the
-slow corner the top's registers see the clock 587.6 ps after the pin on
-average, and 355.0 ps at the fast corner (run ``first_pass``). Each SRAM
-takes its clock 25 to 69 ps ahead of its bank input registers.
-
-Both resets (``core_rst_n`` and ``cfg_rst_n``) are active low, may be
-asserted at any time without regard to the clocks, and are released through a
-synchronizer in their domain. Each may be asserted alone. Their minimum
-lengths are given in *Shiraz-BDP interface*, section 5, in cycles of their
-own clock, and both clocks must run while a reset is asserted. In mode
-``shift`` the synchronizers are bypassed by ``test_mode`` and the reset pins
-act directly.
+The tile's pins all lie on its south edge, on M3 and M5, facing the spine.
+They matter to the chip only through the tile's views (section 10).
 
 
-4. Port timing
-==============
+3. Clocks and port budgets
+==========================
 
-The port budgets below are the parts of the period that the chip may use
-outside the macro, counted from the mean clock arrival at the macro's
-registers. Minimum delays are 0. The constraints drive the inputs with
-``BUFx2_ASAP7_75t_R`` and load the outputs with 10 fF.
+The macro takes the two clocks below, which are asynchronous to each other.
+The uncertainties of the constraints (25 ps for setup on ``core_clk``,
+100 ps for setup on ``cfg_clk``, 8 ps for hold) must cover the jitter of the
+clocks that the chip provides.
+
+============  ==================  ==============  =========================
+Clock         Mode ``func``       Mode ``shift``  Use
+============  ==================  ==============  =========================
+``core_clk``  1.35 GHz, 0.740 ns  100 MHz, 10 ns  Processing, streams
+``cfg_clk``   250 MHz, 4.000 ns   100 MHz, 10 ns  Register port
+============  ==================  ==============  =========================
+
+``core_clk`` enters at the middle of the south edge, and its tree is the
+layout tool's balanced tree from that pin, with the tiles balanced by the
+insertion delay of their Liberty. The mean clock arrival at the top's
+registers is given in section 1.
+
+The port budgets below are the part of the period that the chip may use
+outside the macro. They count from the mean clock arrival at the macro's
+registers, which the hand-off SDC names as a reference pin (the register
+nearest the mean, section 1), so a chip that times the macro by its Liberty
+gets the same split. Minimum delays are 0. The functional SDC drives the
+inputs with ``BUFx2_ASAP7_75t_R`` and loads the outputs with 10 fF.
 
 ==================  ======================================  =========  ==============
 Interface           Ports                                   Clock      Budget
@@ -115,49 +139,63 @@ Chain 17, ``func``  ``scan_in[17]``, ``scan_out[17]``       cfg_clk    1.2 ns
 Test, ``shift``     Every port                              both       3.0 ns
 ==================  ======================================  =========  ==============
 
-In mode ``func`` the test ports take 30% of the period of the clock of their
-chain, and in mode ``shift`` every port takes 30% of the 10 ns period. The register port is
-a four-phase handshake on ``cfg_clk``, and its crossing into ``core_clk`` is
-made inside the macro.
-
-Between subbands ``s_axis_chan_tready`` falls for about 3 cycles while the
-feeder closes the subband and chooses the next group.
+The register port is a four-phase handshake on ``cfg_clk``, and its crossing
+into ``core_clk`` is made inside the macro. Every path between the clocks is
+bounded to one ``core_clk`` period. Between subbands ``s_axis_chan_tready``
+falls for about 3 cycles while the feeder closes the subband.
 
 
-5. Power
-========
+4. Resets
+=========
 
-The supply nets are ``VDD`` and ``VSS``. The macro's grid ends in M7 straps
-across the whole die, which join the M6 supply pins of the tiles and, through
-M5 straps, the M4 rails of the SRAMs. The chip must feed the macro from above,
-onto the M7 straps, at points no more than 40 um apart, because the macro's
-static IR-drop analysis takes its sources at that pitch.
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in their own domain, as listed below.
 
-The static IR drop is at most 3% of the supply inside the macro, shared as
-2.0% at the top level and 1.0% inside each tile. The drop of the chip's
-grid up to the M7 straps is outside this budget. The analysis takes each SRAM
-as its Liberty power plus 2 mW, 32 mW in addition for the sixteen SRAMs. SLVT
-cells are at most 35% of the cells of each level, and in the routed layouts
-they are 15.5% of the tile and 7.8% of the top (run ``first_pass``).
+===============  ======================  ============================================
+Reset            Minimum length          Reaches its logic
+===============  ======================  ============================================
+``core_rst_n``   32 ``core_clk`` cycles  Two clock edges after the pin falls and four
+                                         after it rises, and the tiles two cycles later
+``cfg_rst_n``    8 ``cfg_clk`` cycles    Two clock edges after the pin falls and four
+                                         after it rises
+===============  ======================  ============================================
+
+No order of release is required. Each reset may be asserted and released
+alone, or together with the other, and each must then meet its own minimum
+length. Both clocks must run while a reset is asserted, because the
+synchronizers release on clock edges and the lengths are counted in cycles.
+While the core logic is in reset, and until its release reaches the last
+pipeline stage, ``s_axis_chan_tready`` and ``m_axis_wgt_tvalid`` are 0 and a
+register request waits. A register port reset alone lowers ``csr_ack`` and
+ignores ``csr_req``, and the core registers keep their values. The first
+cycle after a release in which a port accepts a transfer is a legal access.
+
+The derivation of the lengths is given in *Shiraz-BDP specification*,
+section 7, and the behaviour of each reset in *Shiraz-BDP interface*,
+section 5. In mode ``shift`` the synchronizers are bypassed by ``test_mode``
+and the reset pins act directly.
 
 
-6. Scan and test modes
-======================
+5. Registers
+============
+
+The register map, its reset values and the handshake of the register port
+are given in *Shiraz-BDP interface*, section 4. An access takes about 6
+``cfg_clk`` cycles.
+
+
+6. Scan
+=======
 
 The design is full scan with 18 chains, each on one clock, as listed below.
-The chains are stitched by location after global placement. Each tile
-chain holds 6,716 flops, chain 16 holds 8,891 and chain 17 holds 63 (run
-``first_pass``, gate-level scan shift check). Every chain inverts an even
-number of times except chains 16 and 17, which invert the pattern. The last
-flops of chains 16 and 17 have no reset, so those scan outputs are unknown
-after reset until the first register write.
+Their lengths are given in section 1.
 
 =============  ===========  ====================================================
 Chains         Clock        Registers
 =============  ===========  ====================================================
 0 to 15        core_clk     Tile t on chains 2t and 2t+1
-16             core_clk     The top level's ``core_clk`` registers
-17             cfg_clk      The top level's ``cfg_clk`` registers
+16             core_clk     The top's ``core_clk`` registers
+17             cfg_clk      The top's ``cfg_clk`` registers
 =============  ===========  ====================================================
 
 The test controls must be held as in the table below.
@@ -169,22 +207,236 @@ Mode        ``scan_en``  ``test_mode``  Clocks
 ``shift``   1            1              Both at 10 ns
 ==========  ===========  =============  ==================================
 
-The flops of the reset synchronizers are not on a chain. With ``test_mode``
-at 1 the reset pins drive the resets directly.
+Every chain inverts an even number of times except chains 16 and 17, which
+invert the pattern. The last flops of chains 16 and 17 have no reset, so
+those scan outputs are unknown after reset until the first register write.
+The flops of the reset synchronizers are on no chain.
 
 
-7. Known limitations
-====================
+7. Power
+========
 
-* The top level is routed but not signed off; its open items are listed in
-  the README. Its timing views are not written yet, so the chip times the
-  macro from its netlist and parasitics.
-* The kit's ``fakeram_256x128`` is an abstract SRAM with one typical Liberty
-  view and no layout. Timing through the SRAMs uses the typical figures at
-  every corner and is an estimate, the SRAM power is an assumption, and the
-  top-level GDS cannot carry the SRAMs' layout.
+The supply nets are ``VDD`` and ``VSS``. The macro's supply pins are its M7
+straps, which run north to south across the die (counts and width in
+section 1). They join the tiles' M6 supply pins and, through M5 straps, the
+M4 rails of the SRAMs. The chip must feed the macro from above, onto the M7
+straps, at points no more than 40 um apart, because the macro's static IR
+analysis takes its sources at that pitch.
+
+The static IR drop is budgeted at 3% of the supply inside the macro, shared
+between the levels as listed below. The drop of the chip's grid down to the
+M7 straps is outside this budget.
+
+==============  ==========  ===============================================
+Level           Share       Sources of the analysis
+==============  ==========  ===============================================
+``shiraz_bdp``  2.0%        M7 straps, on a 40 um grid of feed points
+``bdp_tile``    1.0%        Its own M6 supply pins
+Macro           3.0%        Sum of the levels
+==============  ==========  ===============================================
+
+The analysis takes each SRAM as its Liberty power plus 2 mW, 32 mW in addition
+for the sixteen SRAMs. The measured drops are in section 1, and the top's is
+over its share (section 11).
+
+
+8. Abstracts and blockages
+==========================
+
+The LEF abstracts block every routing layer that a level uses, over its
+whole outline, as listed below.
+
+==============  =============================  ===============================
+Abstract        Blocked                        Free for the level above
+==============  =============================  ===============================
+``shiraz_bdp``  M1 to M7, whole die            M8 and above
+``bdp_tile``    M1 to M5, whole die, and M6    M7 and above, and one band of
+                except the free bands          1.8 um in each 5.4 um period of
+                                               M6 (28 of 84 tracks)
+==============  =============================  ===============================
+
+The tile's M6 bands lie 2.4 to 4.2 um above the centre of each of its M6
+supply straps, and the top routes its buses over the tiles in them. The SRAM has no layout
+in the kit, so its cell is empty in the top's GDS and the chip must supply
+its layout.
+
+
+9. Timing views
+===============
+
+The timing views are written from the routed and extracted layouts, each
+corner in a session of its own and from constraints without the input
+driver (``constraints/*_views.sdc``), so that no corner's delays reach
+another's view and no driver is counted into the arcs.
+
+The top's Liberty models the whole macro. It is written from the top's
+netlist linked flat with the tile's netlist, with the top's SPEF and the
+tile's SPEF read for each tile instance. The layout tool also writes a
+model of the top with the tiles as cells of their own Liberty, and such a
+model, tried at SS, came within 1.8 ps of flat timing at every port. The
+flat model was chosen because it holds the tiles' registers and wires as
+routed, with no second model inside it.
+
+The model's setup and hold arcs include the 5% on-chip variation of the
+constraints. Its delay arcs (clock to output) are nominal, so the chip must
+apply its own cell derate of 5% to them, as it does to any cell.
+
+The table below compares the top's Liberty with flat timing at its ports,
+as the largest difference of any port between the two (model minus flat)
+and the mean of the differences. Flat timing is the top's netlist with the
+tile's, both SPEFs and the views' constraints, one session a corner. Both
+sides are timed from a zero delay at each port against its own clock, with
+the uncertainty taken off and the cell derate set in both. The figures are
+from ``make compare-views`` on the layout of run ``first_pass`` (commit
+21ea429).
+
+======================  ======  =====  ==========  ========  ==========================
+Quantity                Corner  Ports  Largest     Mean      Port of the largest
+======================  ======  =====  ==========  ========  ==========================
+Input setup time        SS      191    -0.01 ps    0.00 ps   ``s_axis_chan_tdata[126]``
+Input hold time         SS      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
+Clock to output, late   SS      196    +1.20 ps    0.66 ps   ``scan_out[3]``
+Clock to output, early  SS      196    -0.85 ps    0.34 ps   ``scan_out[5]``
+Input capacitance       SS      209    +0.28 fF    0.14 fF   ``scan_in[4]``
+Input setup time        FF      191    -0.01 ps    0.00 ps   ``s_axis_chan_tdata[71]``
+Input hold time         FF      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
+Clock to output, late   FF      196    +0.90 ps    0.31 ps   ``scan_out[7]``
+Clock to output, early  FF      196    -0.44 ps    0.13 ps   ``scan_out[9]``
+Input capacitance       FF      209    +0.25 fF    0.12 fF   ``s_axis_chan_tvalid``
+======================  ======  =====  ==========  ========  ==========================
+
+No port path starts or ends at an SRAM, so none of these figures rests on
+the SRAM's typical-only model. The model's capacitance is larger than the
+flat net's load by up to 0.28 fF. The 18 ``scan_in`` pins have no setup or
+hold arc in mode ``func``, where ``scan_en`` is 0.
+
+The model leaves out timing exceptions that name ``-to`` (the layout tool
+warns of it). Those of the constraints are the one-period bound between the
+clocks and the reset ports' removal, so the model is tighter than the
+constraints on these paths and never looser.
+
+
+10. Views and make targets
+==========================
+
+The hand-off views below are built by ``make views`` from the routed
+databases of both levels into ``build/handoff/LEVEL/``. None of them is
+committed.
+
+=========  ==============  ===================================  ===========================
+View       Level           Corners or modes                     File
+=========  ==============  ===================================  ===========================
+GDS        ``bdp_tile``    Routed layout                        ``bdp_tile.gds``
+LEF        ``bdp_tile``    Abstract with the free M6 bands      ``bdp_tile.lef``
+Liberty    ``bdp_tile``    SS, TT and FF                        ``bdp_tile_CORNER.lib``
+Netlist    ``bdp_tile``    Gate netlist, no fill or taps        ``bdp_tile.v``
+SPEF       ``bdp_tile``    SS and FF                            ``bdp_tile_CORNER.spef``
+SDC        ``bdp_tile``    ``func`` and ``shift``               ``bdp_tile_MODE.sdc``
+GDS        ``shiraz_bdp``  Routed layout with the tiles         ``shiraz_bdp.gds``
+LEF        ``shiraz_bdp``  Abstract                             ``shiraz_bdp.lef``
+Liberty    ``shiraz_bdp``  SS and FF, the whole macro           ``shiraz_bdp_CORNER.lib``
+Netlist    ``shiraz_bdp``  The top alone, tiles as cells        ``shiraz_bdp.v``
+Netlist    ``shiraz_bdp``  The top and the tile in one file     ``shiraz_bdp_flat.v``
+SPEF       ``shiraz_bdp``  SS and FF, the top's own nets        ``shiraz_bdp_CORNER.spef``
+SDC        ``shiraz_bdp``  ``func`` and ``shift``               ``shiraz_bdp_MODE.sdc``
+=========  ==============  ===================================  ===========================
+
+The kit has one set of extraction rules with a single model, and no rules
+for the slow or fast corner. The SS and FF SPEF of each level are therefore
+extracted from the same rules, in sessions of their own, and hold the same
+values. They are named by corner so that corner rules can replace them.
+The SDC files are written by the timer from the routed layout, with every
+port budget resolved against its reference pin (section 1), so they need no
+helper script. The netlists leave out fill and tap cells, which carry no
+signal. The SPEF of each level leaves a few drivers without parasitics, all
+of them without a load (counts in section 1).
+
+The make targets below build and check the views. A view is rebuilt only
+when the content of one of its inputs changes.
+
+=========================  =====================================================
+Target                     Result
+=========================  =====================================================
+``make views``             Every view above, then ``check-views``
+``make check-views``       Each view read back in a fresh session and held
+                           against the routed database or DEF
+``make check-view``        One check on one file, for instance
+                           ``CHECK=lef LEVEL=bdp_tile FILE=x.lef``
+``make compare-views``     The table of section 9, in
+                           ``build/handoff/compare/summary.txt``
+``make tile-views``        The tile's LEF and Liberty that the top's layout
+                           reads, under ``build/bdp_tile/views``
+``make layout``            The routed layouts that the views are made from
+=========================  =====================================================
+
+The read-back checks are listed below. Each was seen to fail on a damaged
+copy of its view.
+
+========  ===================================================================
+View      Check
+========  ===================================================================
+LEF       Read with the database, size, pin names against its ports, every
+          used layer blocked and none above, the tile's M6 cut around its
+          free bands
+Liberty   Pins and directions against the database's ports, named setup,
+          hold and clock-to-output arcs
+Netlist   Linked from Liberty with no black box, ports and cell count against
+          the database, and for the flat file every tile instance built from
+          the tile's module
+SPEF      Read on the linked netlist, no driver with a load left without
+          parasitics, at most the count of section 1 without
+SDC       Read on the linked netlist with no warning, the expected clocks
+GDS       One top cell, each child cell placed as often as in the DEF, no
+          empty cell but the SRAM
+========  ===================================================================
+
+
+11. Known misses
+================
+
+The top's first whole sign-off run ends in SIGNOFF FAIL, and the misses
+below are open in its pending list.
+
+* Gate-level simulation failed from a random start on a tile assertion that
+  fired before the first reset. The bench now judges assertions from the
+  first reset on and passes 22 of 22 runs, but the whole run is not
+  repeated.
+* ``core_rst_n`` reaches 427 functional flops through an OA222 that
+  synthesis made of the reset synchronizer's test bypass. Its consensus term
+  keeps the port on a live arc with ``test_mode`` at 0.
+* 40 ``scan_en`` pins in ``u_bank_port_3`` see 354 ps of slew at SS against
+  320 ps, because ``scan_en`` has no buffer tree of its own.
+* The static IR drop of the top is over its 2.0% share (section 1), worst at
+  the clock roots by the south edge, below the first row of feed points.
+* The tile's GDS was merged again after its passing run, so the top's check
+  of the levels sees another checksum, and the tile's run must be repeated.
+* Flat timing misses setup in mode ``func`` at SS, from the last flop of
+  tile 3's chain 1 to ``scan_out[7]`` (section 1). In the flat session the
+  port budgets count from the mean arrival of all registers, most of them
+  inside the tiles.
+
+Further limits of the macro are listed below.
+
+* The top's worst own path, ``m_axis_wgt_tready`` to the enable of the skid
+  buffer's clock gate, misses by 2.5 ps in the layout flow's extracted timing
+  at SS. The sign-off run, which times clock gates itself, passes it.
+* The top's clock tree is the layout tool's tree from the south pin, not the
+  trunk along the spine that the specification describes.
+* The kit's ``fakeram_256x128`` has one typical Liberty view and no layout.
+  Timing through the SRAMs uses the typical figures at every corner, with a
+  10% derate, and is an estimate. The SRAM power is an assumption, and the
+  top's GDS cannot carry the SRAMs' layout.
+* The kit has a single extraction model, so the SS and FF SPEF hold the same
+  parasitics (section 10).
+* The design holds about 605,000 cells against the planned 345,000, and the
+  top about 3.3 million one-site fill cells, which make GDS reads slow.
+* The tile's sweep count (``job_sweeps``) is not readable at the top's
+  ports, and review findings R2 (no port-idle count) and R3 (two lanes not
+  built) are open.
 * A core reset aborts a weight job that is partly sent, without ``tlast``.
   The weight store must discard a job that ends without ``tlast``.
 * A subband that the source aborts within its row 0 must end with ``tlast``
   before its subband number is sent again, or the restart is taken as part of
   the aborted subband and dropped.
+* Orthogonality of the weight columns is only about 0.1 when a user's layers
+  are nearly parallel. Unit norm and nulling hold there.

@@ -28,7 +28,7 @@ ifndef PNR
 include $(ROOT_DIR)/tools/tools.mk
 endif
 
-.PHONY: floorplan place views layout layout-bdp_tile layout-shiraz_bdp images images-routed check-floorplan FORCE \
+.PHONY: floorplan place tile-views layout layout-bdp_tile layout-shiraz_bdp images images-routed check-floorplan FORCE \
         floorplan-bdp_tile place-bdp_tile floorplan-shiraz_bdp place-shiraz_bdp
 FORCE:
 
@@ -148,7 +148,7 @@ $(eval $(call merge_gds,shiraz_bdp,$(TILE_VIEWS)/bdp_tile.lef,$(TILE)/final.gds,
 
 floorplan: $(TILE)/floorplan.odb $(TOP)/floorplan.odb
 place: $(TILE)/place.odb $(TOP)/place.odb
-views: $(TILE_VIEWS)/views.done
+tile-views: $(TILE_VIEWS)/views.done
 layout: $(TILE)/final.gds $(TOP)/final.gds
 layout-bdp_tile: $(TILE)/final.gds
 layout-shiraz_bdp: $(TOP)/final.gds
