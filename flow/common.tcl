@@ -100,12 +100,38 @@ proc read_constraints {sdc} {
 # sees no slew on a constant net, so it left their fanout as global
 # placement built it. Their design rules are repaired with both ports
 # free, which gives each a buffer tree within the slew, load and fanout
-# limits.
+# limits. Timing repair, which sees the trees as constant again, would
+# take their buffers out, so the trees are kept.
 proc repair_design_test_ports_free {} {
   set test_ports [get_ports {scan_en test_mode}]
   unset_case_analysis $test_ports
-  repair_design
+  repair_design -slew_margin 10
   set_case_analysis 0 $test_ports
+  foreach port $test_ports {
+    keep_buffer_tree [get_nets -of_objects $port]
+  }
+}
+
+proc keep_buffer_tree {root} {
+  set kept 0
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        continue
+      }
+      set_dont_touch $cell
+      incr kept
+      foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        lappend pending [get_nets -of_objects $out]
+      }
+    }
+  }
+  puts "kept $kept buffers of the tree of [get_full_name $root]"
 }
 
 proc set_parasitics_model {} {

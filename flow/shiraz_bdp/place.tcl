@@ -17,6 +17,10 @@ set_layers
 # Global placement
 # ----------------------------------------------------------------------------
 
+# Every port meets its logic through a buffer of its own. Inputs under
+# case analysis are left to the test trees.
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------
