@@ -44,16 +44,19 @@ any set saturated.
 ===================  ======  =====  ===  ===  ===  ===  ===  ====
 Set                  EPS     Users  1    2    3    4    5    6
 ===================  ======  =====  ===  ===  ===  ===  ===  ====
-random               0x0040  0-3    0    0    596  603  1    0
+random               0x0040  0-3    0    0    605  595  0    0
 random               0x0000  0-3    0    0    0    0    0    1200
-parallel layers      0x0040  2      0    0    0    0    0    100
-parallel layers      0x0040  0 1 3  0    0    140  160  0    0
-parallel users       0x0040  0 1    0    0    0    0    0    200
-parallel users       0x0040  2 3    0    0    84   116  0    0
+parallel layers      0x0040  2      0    0    8    92   0    0
+parallel layers      0x0040  0 1 3  0    0    141  159  0    0
+parallel users       0x0040  0 1    0    0    92   108  0    0
+parallel users       0x0040  2 3    0    0    89   111  0    0
 ===================  ======  =====  ===  ===  ===  ===  ===  ====
 
 With ``EPS`` = 0 every job runs to the limit, which is what the six-sweep test
-cases rely on.
+cases rely on. While B had one common exponent through Jacobi, every job of
+the parallel layers set (user 2) and of the parallel users set (users 0 and 1)
+ran six sweeps. With an exponent for each column they end after three or four
+sweeps, like the random set.
 
 3. Accuracy
 ===========
@@ -62,31 +65,36 @@ Weights and channel are taken as Q1.15 values. The nulling depth is
 |h_r w| / ||h_r|| for every row h_r of the other three users and every weight
 column w of the job. The unit-norm error is | ||w|| - 1 |, and the
 orthogonality is |w_l^H w_m| for the six pairs of columns of one job. The
-results are listed in the table below.
+results are listed in the table below. The last column gives the worst
+orthogonality of the same run before each column of B had its own exponent.
 
-===================  ======  =====  ========  ========  ==========  ==========  ==========
-Set                  EPS     Users  Nulling   Nulling   Unit norm   Orthog.     Orthog.
-                                    worst     median    worst       worst       median
-===================  ======  =====  ========  ========  ==========  ==========  ==========
-random               0x0040  0-3    -65.9 dB  -81.6 dB  1.44e-04    1.05e-03    1.39e-04
-random               0x0000  0-3    -65.8 dB  -81.6 dB  1.69e-04    3.95e-04    9.77e-05
-parallel layers      0x0040  2      -66.5 dB  -81.6 dB  1.29e-04    9.34e-02    1.69e-02
-parallel layers      0x0040  0 1 3  -66.2 dB  -81.7 dB  1.34e-04    1.09e-03    1.40e-04
-parallel users       0x0040  0 1    -66.6 dB  -81.5 dB  1.34e-04    1.16e-01    1.97e-02
-parallel users       0x0040  2 3    -65.2 dB  -82.0 dB  1.38e-04    1.00e-03    1.38e-04
-===================  ======  =====  ========  ========  ==========  ==========  ==========
+===================  ======  =====  ========  ========  ==========  ==========  ==========  ==========
+Set                  EPS     Users  Nulling   Nulling   Unit norm   Orthog.     Orthog.     Orthog.
+                                    worst     median    worst       worst       median      worst,
+                                                                                            before
+===================  ======  =====  ========  ========  ==========  ==========  ==========  ==========
+random               0x0040  0-3    -65.4 dB  -81.6 dB  1.71e-04    1.07e-03    1.18e-04    1.05e-03
+random               0x0000  0-3    -65.0 dB  -81.6 dB  1.67e-04    3.79e-04    8.78e-05    3.95e-04
+parallel layers      0x0040  2      -67.0 dB  -81.5 dB  1.24e-04    1.01e-03    1.10e-04    9.34e-02
+parallel layers      0x0040  0 1 3  -66.3 dB  -81.8 dB  1.52e-04    1.07e-03    1.15e-04    1.09e-03
+parallel users       0x0040  0 1    -66.7 dB  -81.5 dB  1.50e-04    1.01e-03    1.21e-04    1.16e-01
+parallel users       0x0040  2 3    -66.3 dB  -82.0 dB  1.47e-04    1.06e-03    1.20e-04    1.00e-03
+===================  ======  =====  ========  ========  ==========  ==========  ==========  ==========
 
 The nulling depth is at least 65 dB in every set, because it depends only on
-the reflectors. The orthogonality of random channels follows the threshold
+the reflectors. The orthogonality of every set now follows the threshold
 (0x0040 is 2^-10).
 
 When the four columns of B are nearly parallel, three of them fall about
-50 dB below the largest one after the first rotations. At the common exponent
-of B they keep only about six significant bits, so the rounding of each
-rotation holds their cross products above the threshold. Every such job runs
-six sweeps and ends with an orthogonality error of up to 0.12. The same holds
-for a user whose rows nearly repeat another user's, because that user's B is
-50 dB below its rows.
+50 dB below the largest one after the first rotations. At one common exponent
+for B they kept only about six significant bits, and sigma at exponent 0 kept
+as few for the small rotations that follow, so the rounding of each rotation
+held their cross products above the threshold. Those jobs ran six sweeps and
+ended with an orthogonality error of up to 0.12. The same held for a user
+whose rows nearly repeat another user's, because that user's B is 50 dB below
+its rows. Each column of B now keeps its own exponent through Jacobi, and
+sigma is rounded at the exponent of the sine, so both sets reach the
+orthogonality of the random set.
 
 Jobs whose other users contain nearly dependent rows form their late
 reflectors from residuals far below the column exponent, which is fixed by the
@@ -173,13 +181,13 @@ reflectors 4 to 7. The unit tests keep that layout as their failing example.
 =============================
 
 The normalization shift has the range 0 to 15, which holds while the squared
-norm of every column of B is below 2^30 at the common exponent. Each column
-enters B below 2^28 at its own exponent, so the four columns together stay
-below 2^30 only up to rounding, and Jacobi can gather all four into one
-column. The run builds eight channels in which user 0's four rows are copies
-of one row at the top of exponent 3, each turned by its own phase, and the
-other users use only the other half of the antennas. Such a column can
-exceed 2^30 by rounding, which would need a shift of 16. The scale mantissa is
-then halved and the shift held at 15. In this run the largest squared norm
-reached was 2^30 x 0.999997 (seed 4), so the halving was not exercised here;
-the unit bench of the norm and rotation unit drives it directly.
+norm of every column of B is below 2^29 at its own exponent. A squared norm
+from 2^29 up to 2^30 would need a shift of 16, and the scale mantissa is then
+halved and the shift held at 15. Each column enters B below 2^28 at its own
+exponent, and every rotation sets the new exponent from a bound that keeps
+the squared norm below 2^29. The run builds eight channels in which user 0's
+four rows are copies of one row at the top of exponent 3, each turned by its
+own phase, and the other users use only the other half of the antennas, so
+that Jacobi gathers all four rows into one column. The largest squared norm
+reached was 2^30 x 0.125 (seed 3), so the halving was not exercised here. The
+unit bench of the norm and rotation unit drives it directly.

@@ -34,8 +34,8 @@ user's columns, one for each layer. A job runs the following phases:
    to the remaining columns of A and to the four user columns as soon as it is
    made. After the last step, rows 12 to 31 of the user columns hold the 20x4
    projection B of the user's channel onto the null space of the other users.
-2. Projection load. B is moved into the tile's local buffers at one common
-   exponent.
+2. Projection load. B is moved into the tile's local buffers, each column
+   at its own exponent.
 3. Jacobi. Cyclic one-sided complex Jacobi rotations orthogonalize the columns
    of B. A sweep is three rounds of two disjoint pairs: (0,1) with (2,3), then
    (0,2) with (1,3), then (0,3) with (1,2). A pair is rotated only when
@@ -72,7 +72,8 @@ and the four user columns), 114 slots or 1,824 cycles in all, against 1,660
 lane cycles at 2n. Back-application fills 48 slots, 768 cycles, against 672.
 
 The phases of a worst-case job (``EPS`` = 0, six sweeps, every pair rotating)
-take the cycles below, measured in simulation of the tile at commit dcb6234.
+take the cycles below, measured in simulation of the tile
+(``sh tests/tile/run.sh 60 1``, longest job).
 The first column holds the norm and rotation unit at the latencies that the
 sequencer allows, and the second uses the unit as built (section 2.6). The
 start row includes the port registers of ``job_start`` and ``job_done``.
@@ -83,13 +84,14 @@ Phase                  Work                                         Allowed  As 
 Start and first norms  Norms of the 16 raw rows, 128 words, and         131       131
                        the column exponents
 QR and user update     114 slots, reflector set-up and drain          1,936     1,936
-Projection load        20 words into the buffers at :math:`e_B`          49        49
-Jacobi                 18 rounds of 127 or 123 cycles                 2,286     2,214
+Projection load        20 words into the buffers, each column at         49        49
+                       its own exponent
+Jacobi                 18 rounds of 129 or 125 cycles                 2,322     2,250
 Normalization          Four scales, 8 words written for each            115        91
                        column
 Back-application       48 slots, reflector reads                        992       992
 Finish                 Last writes and ``job_done``                      11        11
-Total                                                                 5,520     5,424
+Total                                                                 5,556     5,460
 =====================  ===========================================  =======  ========
 
 A job on random channels with ``EPS`` at its reset value takes about 4,270
@@ -106,8 +108,9 @@ Step                                                     Cycles
 Two cross products, 10 words on the lanes                    10
 Parameters of both pairs in ``tile_normrot``                 56
 Two rotations of 5 words each, four products a word          40
+Exponents and lane shifts of the rotated columns              2
 Lane, accumulator and write-back latency                     17
-Round                                                       123
+Round                                                       125
 =======================================================  ======
 
 At two lanes the lane cycles and the word counts double, and a job would take
@@ -279,14 +282,16 @@ Port samples               16-bit two's complement I and Q, Q1.15, for the
                            channel and the weights
 Column element             16-bit I and Q mantissa q with the column's
                            exponent e, value :math:`q \cdot 2^{e-15}`
-Column exponent            Integer from -8 to 5, one for each column, held
-                           in tile registers
+Column exponent            Integer from -8 to 5 in QR, from -16 to 15 for
+                           the columns of B, one for each column, held in
+                           tile registers
 Inner product              48-bit I and Q sums of exact products
 Squared norm               Exact unsigned sum of squared mantissas
 Scalar                     Float of section 3.4
 Update scalar              16-bit I and Q mantissas at a base exponent plus
                            a shift of 0 to 15
-Rotation c and sigma       16-bit, Q1.15
+Rotation c and sigma       16-bit, c in Q1.15, sigma at its own exponent
+                           (section 3.8)
 Normalization scale        15-bit mantissa and a right shift of 0 to 15
 =========================  =================================================
 
@@ -299,8 +304,10 @@ Q1.15 elements. The column's exponent is the smallest e from -8 to 5 with
 below :math:`2^{e-1}`, which leaves one bit of headroom for the reflector's
 pivot element, whose magnitude can reach twice the norm. The exponents stay
 fixed through QR because a reflection keeps the norm of the rows it acts on.
-B takes one exponent, :math:`e_B`, the largest of the four user columns'
-exponents. The weights are in Q1.15 (exponent 0) from normalization on.
+Each column of B enters Jacobi at the exponent of its user column, and every
+rotation gives the two columns new exponents (section 3.8). The exponents of
+B lie between -16 and 15 and are held in 5-bit tile registers. The weights
+are in Q1.15 (exponent 0) from normalization on.
 
 3.3 Rounding and saturation
 ---------------------------
@@ -425,27 +432,30 @@ update:
 
 In QR, :math:`e_{out}` is the column's fixed exponent, and :math:`e_{in}` is 0
 for a column's first update (from the raw row) and :math:`e_{out}` after it.
-In back-application both are 0. The projection load converts each user column
-from its exponent to :math:`e_B` by step 4 with c = 0.
+In back-application both are 0. The projection load copies each user column
+at its own exponent, by step 4 with c = 0 and :math:`e_{in} = e_{out}`.
 
 3.8 Jacobi rotation
 -------------------
 
-At the start of each round the four squared norms :math:`N_0` to :math:`N_3`
-are recomputed as exact sums over the stored columns, and the cross product
-:math:`\gamma = \sum \overline{b_{p,i}} b_{q,i}` (48 bits) of each pair is
-formed from the columns as they stand at the start of the round. The
-parameters are computed in floats with N and :math:`\gamma` at exponent 0,
-since :math:`e_B` cancels:
+Column l of B has the mantissas :math:`b_{l,i}` and the exponent
+:math:`e_l`. At the start of each round the four squared norms :math:`N_0`
+to :math:`N_3` are recomputed as exact sums of the squared mantissas, and the
+cross product :math:`\gamma = \sum \overline{b_{p,i}} b_{q,i}` (48 bits) of
+each pair is formed from the columns as they stand at the start of the round.
+The parameters are computed in floats with :math:`N_p` at exponent
+:math:`2e_p`, :math:`N_q` at :math:`2e_q` and :math:`\gamma` at
+:math:`e_p + e_q`:
 
 1. :math:`|\gamma|^2 = \mathrm{Re}\,\gamma \cdot \mathrm{Re}\,\gamma +
    \mathrm{Im}\,\gamma \cdot \mathrm{Im}\,\gamma`.
 2. With :math:`\varepsilon = \mathtt{EPS} \cdot 2^{-16}`, the pair is rotated
    only when :math:`|\gamma|^2 > (\varepsilon \cdot \varepsilon) \cdot (N_p
    \cdot N_q)`. A pair below the threshold is left as it is.
-3. :math:`g = \mathrm{rsqrt}(|\gamma|^2)` and
-   :math:`\zeta = ((N_q - N_p) \cdot 2^{-1}) \cdot g`, where the difference
-   is converted to a float at exponent -1.
+3. :math:`g = \mathrm{rsqrt}(|\gamma|^2)`. With :math:`m = \max(e_p, e_q)`
+   the norm difference is the integer :math:`D = \lfloor N_q /
+   4^{m-e_q} \rfloor - \lfloor N_p / 4^{m-e_p} \rfloor`, converted to a float
+   at exponent :math:`2m - 1`, and :math:`\zeta = D \cdot g`.
 4. :math:`r = (1 + \zeta^2) \cdot \mathrm{rsqrt}(1 + \zeta^2)`.
 5. :math:`t = \mathrm{recip}(|\zeta| + r)` with the sign of
    :math:`\zeta`, positive for :math:`\zeta = 0`.
@@ -453,22 +463,64 @@ since :math:`e_B` cancels:
 7. :math:`\sigma = (s \cdot (\mathrm{Re}\,\gamma \cdot g), s \cdot
    (\mathrm{Im}\,\gamma \cdot g))`.
 
-c and both parts of sigma are converted to 16 bits at exponent 0, and c = 1.0
-clamps to 32767. Each of the 20 rows is then rotated as
-:math:`b_p' = c\,b_p - \overline{\sigma}\,b_q` and
-:math:`b_q' = \sigma\,b_p + c\,b_q`, each output being the exact sum of its
-two products, rounded by 15 bits. The sweep count reported on ``job_sweeps``
-includes the last sweep, also when it rotated no pair.
+c is converted to 16 bits at exponent 0, and c = 1.0 clamps to 32767. With
+:math:`s = m_s \cdot 2^{k_s}`, the parts of sigma are converted to 16 bits at
+the exponent :math:`e_\sigma = \min(0, \max(-32, k_s + 18))`, so that a
+small rotation keeps the precision of its sigma.
+
+Each rotated column gets a new exponent from a bound on its squared norm.
+With L(x) the bit length of a non-negative integer and M the larger magnitude
+of the two 16-bit parts of sigma,
+
+.. math::
+
+   A_p = \max\big(30 + L(N_p) + 2e_p,\;
+         2L(M) + 1 + L(N_q) + 2(e_q + e_\sigma)\big)
+
+and :math:`e_p' = \max(-16, \lceil (A_p - 57)/2 \rceil)`. :math:`e_q'` is
+found in the same way with p and q exchanged. Because c is below
+:math:`2^{15}` and :math:`|\sigma|^2` below :math:`2^{2L(M)+1}`, the exact
+new column has a squared norm below :math:`2^{29}` at its new exponent, and
+no element can saturate. The bound starts from the exact norms of the round,
+so a column whose exponent was set too high by a loose bound returns to its
+own size the next time it is rotated.
+
+Each of the 20 rows is then rotated as
+
+.. math::
+
+   b_p' = \mathrm{round}\big((c\,b_p\,2^{e_p} -
+          \overline{\sigma}\,b_q\,2^{e_q + e_\sigma}) \cdot
+          2^{-15 - e_p'}\big), \quad
+   b_q' = \mathrm{round}\big((\sigma\,b_p\,2^{e_p + e_\sigma} +
+          c\,b_q\,2^{e_q}) \cdot 2^{-15 - e_q'}\big),
+
+where each output is the exact sum of its two products, rounded once to
+nearest even and saturated (section 3.3). The lanes form the sum in 52 bits
+with 3 guard bits. The product with the larger exponent E is issued first and
+shifted left by 3 + E - e', which is at least 1 because e' never exceeds E by
+more than 2. The other product is shifted by its own 3 + E - e', to the right
+when this is negative, with the dropped bits ORed into bit 0 and the shift
+held to 31. The sum is shifted right by 3 in the same way and rounded by 15
+bits, which gives the exact result.
+
+The sweep count reported on ``job_sweeps`` includes the last sweep, also when
+it rotated no pair. On the nearly parallel layers set of *Shiraz-BDP
+reference model results*, section 3, every pair of weight columns of a job
+meets :math:`|w_l^H w_m| \le 3 \cdot 10^{-3}` at ``EPS`` = 0x0040 and the
+sweep limit 6, and the testbench can check that bound.
 
 3.9 Normalization
 -----------------
 
 For each column of B the squared norm N is summed exactly. A zero N gives a
 zero weight column. Otherwise :math:`\mathrm{rsqrt}(N)`, with N at exponent
-:math:`2e_B - 30`, gives the float :math:`m \cdot 2^k`. The scale is the
-15-bit mantissa :math:`M = \lfloor m/8 \rfloor` with the right shift
-:math:`S = -(e_B + k + 2)`, which lies between 0 and 15, and each part of an
-element becomes :math:`\mathrm{round}(2 x M / 2^S)`. The 20 results fill
+:math:`2e - 30` for the column's own exponent e, gives the float
+:math:`m \cdot 2^k`. The scale is the 15-bit mantissa
+:math:`M = \lfloor m/8 \rfloor` with the right shift :math:`S = -(e + k + 2)`,
+which lies between 0 and 16. S = 16 occurs for N from :math:`2^{29}` to
+:math:`2^{30}` and is taken as :math:`\lfloor M/2 \rfloor` with S = 15. Each
+part of an element becomes :math:`\mathrm{round}(2 x M / 2^S)`. The 20 results fill
 rows 12 to 31 below 12 zero rows, in Q1.15.
 
 

@@ -18,6 +18,10 @@ ANTENNAS = 32
 USERS = 4
 LAYERS = 4
 REFLECTORS = 12
+JACOBI_EXP_MIN = -16
+JACOBI_EXP_MAX = 15
+ROTATE_GUARD = 3
+SINE_EXP_MIN = -32
 JACOBI_ROUNDS = (((0, 1), (2, 3)), ((0, 2), (1, 3)), ((0, 3), (1, 2)))
 
 
@@ -274,36 +278,65 @@ def update_scalar(inner, tau, exp_inner, exp_base):
     return scalar, shift
 
 
-def jacobi_parameters(norm_p, norm_q, cross, eps):
-    """Rotation of one pair: (rotate, c, sigma)."""
-    cross_re = from_int(cross[0], 0)
-    cross_im = from_int(cross[1], 0)
+def jacobi_parameters(norm_p, norm_q, cross, eps, exp_p=0, exp_q=0):
+    """Rotation of one pair: (rotate, c, sigma, sigma exponent).
+
+    The norms are taken at exponents 2 exp_p and 2 exp_q and the cross
+    product at exp_p + exp_q. Their difference is formed at the larger
+    column exponent, the other norm shifted right with truncation. The parts
+    of sigma are rounded at the exponent of the sine, so that a small
+    rotation keeps 15 bits.
+    """
+    cross_re = from_int(cross[0], exp_p + exp_q)
+    cross_im = from_int(cross[1], exp_p + exp_q)
     cross_sq = fadd_positive(fmul(cross_re, cross_re), fmul(cross_im, cross_im))
     eps_f = from_int(eps, -16)
-    threshold = fmul(fmul(eps_f, eps_f), fmul(from_int(norm_p, 0), from_int(norm_q, 0)))
+    threshold = fmul(fmul(eps_f, eps_f), fmul(from_int(norm_p, 2 * exp_p), from_int(norm_q, 2 * exp_q)))
     if not fgreater(cross_sq, threshold):
-        return False, 0, (0, 0)
+        return False, 0, (0, 0), 0
+    top = max(exp_p, exp_q)
+    difference = (norm_q >> (2 * (top - exp_q))) - (norm_p >> (2 * (top - exp_p)))
     inverse = frsqrt(cross_sq)
-    zeta = fmul(from_int(norm_q - norm_p, -1), inverse)
+    zeta = fmul(from_int(difference, 2 * top - 1), inverse)
     one_plus = fadd_positive(ONE, fmul(zeta, zeta))
     root = fmul(one_plus, frsqrt(one_plus))
     denominator = fadd_positive(fabs(zeta), root)
     tangent = frecip(Float(zeta.sign, denominator.mag, denominator.exp))
     cosine = frsqrt(fadd_positive(ONE, fmul(tangent, tangent)))
     sine = fmul(cosine, tangent)
-    sigma = (to_fixed16(fmul(sine, fmul(cross_re, inverse)), 0),
-             to_fixed16(fmul(sine, fmul(cross_im, inverse)), 0))
-    return True, to_fixed16(cosine, 0), sigma
+    sine_exp = max(SINE_EXP_MIN, min(0, sine.exp + FLOAT_BITS)) if sine.mag else 0
+    sigma = (to_fixed16(fmul(sine, fmul(cross_re, inverse)), sine_exp),
+             to_fixed16(fmul(sine, fmul(cross_im, inverse)), sine_exp))
+    return True, to_fixed16(cosine, 0), sigma, sine_exp
 
 
-def normalize_scale(norm, exp_b):
+def rotated_exponent(norm_own, exp_own, norm_other, exp_other, sigma, sigma_exp):
+    """Exponent of a rotated column from a bound on its squared norm.
+
+    With c below 2**15 and |sigma|**2 below 2**(2 L(m) + 1), where m is the
+    larger magnitude of the parts of sigma and L the bit length, the exact
+    rotation output is below 2**(A + 2) with
+    A = max(30 + L(N_own) + 2 e_own,
+            2 L(m) + 1 + L(N_other) + 2 (e_other + e_sigma))
+    on the grid of the products. The smallest e that keeps its squared norm
+    below 2**29 at e is ceil((A - 57) / 2).
+    """
+    largest = max(abs(sigma[0]), abs(sigma[1]))
+    own = 30 + norm_own.bit_length() + 2 * exp_own
+    other = 2 * largest.bit_length() + 1 + norm_other.bit_length() + 2 * (exp_other + sigma_exp)
+    exponent = -((57 - max(own, other)) // 2)
+    assert exponent <= JACOBI_EXP_MAX
+    return max(JACOBI_EXP_MIN, exponent)
+
+
+def normalize_scale(norm, exp_col):
     """Scale 1/||b|| as a 15-bit mantissa and the lanes' right shift."""
-    inverse = frsqrt(from_int(norm, 2 * exp_b - 30))
+    inverse = frsqrt(from_int(norm, 2 * exp_col - 30))
     mantissa = inverse.mag >> (FLOAT_BITS - 15)
-    shift = -(exp_b + inverse.exp + (FLOAT_BITS - 15) - 1)
+    shift = -(exp_col + inverse.exp + (FLOAT_BITS - 15) - 1)
 
-    # Rotations can gather all of B into one column, whose norm then just
-    # exceeds 2**exp_b by rounding. Halve the mantissa to keep the shift in 4 bits.
+    # A squared norm from 2**29 up to 2**30 at the column exponent needs a
+    # shift of 16. Halve the mantissa to keep the shift in 4 bits.
     if shift == 16:
         mantissa >>= 1
         shift = 15
@@ -325,12 +358,29 @@ def lane_update(element, scalar, reflector, exp_shift, sat, scalar_shift=0):
     return tuple(result)
 
 
-def lane_rotate(first, second, cosine, sigma, sat):
-    """c*b_p - conj(sigma)*b_q and sigma*b_p + c*b_q."""
+def rotate_sum(first, exp_first, second, exp_second, exp_out, sat):
+    """first * 2**exp_first + second * 2**exp_second at exponent exp_out.
+
+    Both terms are exact products of the grid 2**-30, the sum is formed
+    exactly and rounded once.
+    """
+    low = min(exp_first, exp_second, exp_out)
+    total = (first << (exp_first - low)) + (second << (exp_second - low))
+    return sat.clip16(round_even(total, 15 + exp_out - low))
+
+
+def lane_rotate(first, second, cosine, sigma, exponents, sat):
+    """c*b_p - conj(sigma)*b_q and sigma*b_p + c*b_q at the new exponents.
+
+    exponents holds e_p, e_q, e_p', e_q' and the exponent of sigma.
+    """
+    exp_p, exp_q, out_p, out_q, sigma_exp = exponents
     cross_p = cmul(sigma, second, conj_a=True)
     cross_q = cmul(sigma, first)
-    new_p = tuple(sat.clip16(round_even(cosine * first[part] - cross_p[part], 15)) for part in range(2))
-    new_q = tuple(sat.clip16(round_even(cross_q[part] + cosine * second[part], 15)) for part in range(2))
+    new_p = tuple(rotate_sum(cosine * first[part], exp_p, -cross_p[part], exp_q + sigma_exp, out_p, sat)
+                  for part in range(2))
+    new_q = tuple(rotate_sum(cross_q[part], exp_p + sigma_exp, cosine * second[part], exp_q, out_q, sat)
+                  for part in range(2))
     return new_p, new_q
 
 
@@ -412,13 +462,9 @@ def run_job(channel, user, eps, max_sweeps):
             columns[target] = updated
             raw[target] = False
 
-    # Projection load at one exponent
-    exp_b = max(exponents[REFLECTORS:])
-    projection = []
-    for layer in range(LAYERS):
-        shift = exponents[REFLECTORS + layer] - exp_b
-        column = columns[REFLECTORS + layer][REFLECTORS:]
-        projection.append([lane_update(x, (0, 0), (0, 0), shift, sat) for x in column])
+    # Projection load, each column at its own exponent
+    layer_exponents = list(exponents[REFLECTORS:])
+    projection = [list(columns[REFLECTORS + layer][REFLECTORS:]) for layer in range(LAYERS)]
 
     # Round-based cyclic Jacobi
     sweeps = 0
@@ -431,27 +477,35 @@ def run_job(channel, user, eps, max_sweeps):
             plans = []
             for first, second in pairs:
                 cross = inner_product(projection[first], projection[second], 0, sat)
-                plans.append(jacobi_parameters(lengths[first], lengths[second], cross, eps))
-            for (first, second), (rotate, cosine, sigma) in zip(pairs, plans):
+                plans.append(jacobi_parameters(lengths[first], lengths[second], cross, eps,
+                                               layer_exponents[first], layer_exponents[second]))
+            for (first, second), (rotate, cosine, sigma, sigma_exp) in zip(pairs, plans):
                 if not rotate:
                     continue
                 rotated = True
                 rotations += 1
-                pairs_out = [lane_rotate(p, q, cosine, sigma, sat)
+                exp_p = layer_exponents[first]
+                exp_q = layer_exponents[second]
+                out_p = rotated_exponent(lengths[first], exp_p, lengths[second], exp_q, sigma, sigma_exp)
+                out_q = rotated_exponent(lengths[second], exp_q, lengths[first], exp_p, sigma, sigma_exp)
+                pair_exponents = (exp_p, exp_q, out_p, out_q, sigma_exp)
+                pairs_out = [lane_rotate(p, q, cosine, sigma, pair_exponents, sat)
                              for p, q in zip(projection[first], projection[second])]
                 projection[first] = [pair[0] for pair in pairs_out]
                 projection[second] = [pair[1] for pair in pairs_out]
+                layer_exponents[first] = out_p
+                layer_exponents[second] = out_q
         if not rotated or sweeps >= max_sweeps:
             break
 
-    # Normalization below twelve zero rows
+    # Normalization below twelve zero rows, each column at its own exponent
     weights = []
     for layer in range(LAYERS):
         length = squared_norm(projection[layer])
         if length == 0:
             scaled = [(0, 0)] * (ANTENNAS - REFLECTORS)
         else:
-            mantissa, shift = normalize_scale(length, exp_b)
+            mantissa, shift = normalize_scale(length, layer_exponents[layer])
             scaled = [lane_scale(x, mantissa, shift, sat) for x in projection[layer]]
         weights.append([(0, 0)] * REFLECTORS + scaled)
 

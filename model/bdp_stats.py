@@ -111,9 +111,9 @@ def normalization_range(seed):
     seen = []
     original = bdp_model.normalize_scale
 
-    def spy(norm, exp_b):
+    def spy(norm, exp_col):
         seen.append(norm / 2.0 ** 30)
-        return original(norm, exp_b)
+        return original(norm, exp_col)
 
     bdp_model.normalize_scale = spy
     try:

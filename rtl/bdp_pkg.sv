@@ -13,10 +13,12 @@ package bdp_pkg;
   parameter int ACC_BITS    = 48;
 
   // Arithmetic contract shared with the reference model
-  parameter int EXP_MIN     = -8;
-  parameter int EXP_MAX     = 5;
-  parameter int UPDATE_K    = 3;
-  parameter int FLOAT_BITS  = 18;
+  parameter int EXP_MIN        = -8;
+  parameter int EXP_MAX        = 5;
+  parameter int UPDATE_K       = 3;
+  parameter int FLOAT_BITS     = 18;
+  parameter int ROTATE_GUARD   = 3;
+  parameter int JACOBI_EXP_MIN = -16;
 
   // Register map (byte addresses)
   parameter logic [11:0] REG_ID         = 12'h000;

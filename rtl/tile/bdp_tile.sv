@@ -100,11 +100,14 @@ module bdp_tile
   logic                       m1_conj_e;
   logic                       m1_conj_a;
   logic                       m1_conj_b;
+  logic                       m1_negate;
   logic [4:0]                 w1_e_shift;
   logic [1:0]                 w1_x_sel;
   logic [4:0]                 w1_y_shift;
+  logic                       w1_y_right;
   logic                       w1_y_invert;
   logic                       w2_carry;
+  logic                       w2_guard;
 
   logic [1:0]                 acc_enable;
   logic                       acc_clear_early;
@@ -155,6 +158,10 @@ module bdp_tile
   logic signed [47:0]         jac_cross_re1;
   logic signed [47:0]         jac_cross_im1;
   logic [15:0]                jac_eps;
+  logic signed [47:0]         jac_diff0;
+  logic signed [47:0]         jac_diff1;
+  logic signed [5:0]          jac_diff_exp0;
+  logic signed [5:0]          jac_diff_exp1;
   logic                       jac_done;
   logic                       jac_rotate0;
   logic signed [15:0]         jac_cos0;
@@ -164,9 +171,11 @@ module bdp_tile
   logic signed [15:0]         jac_cos1;
   logic signed [15:0]         jac_sin_re1;
   logic signed [15:0]         jac_sin_im1;
+  logic signed [5:0]          jac_sin_exp0;
+  logic signed [5:0]          jac_sin_exp1;
   logic                       nrm_start;
   logic [47:0]                nrm_norm;
-  logic signed [5:0]          nrm_exp_b;
+  logic signed [5:0]          nrm_exp;
   logic                       nrm_done;
   logic [14:0]                nrm_scale;
   logic [3:0]                 nrm_shift;
@@ -199,11 +208,14 @@ module bdp_tile
     .m1_conj_e        (m1_conj_e),
     .m1_conj_a        (m1_conj_a),
     .m1_conj_b        (m1_conj_b),
+    .m1_negate        (m1_negate),
     .w1_e_shift       (w1_e_shift),
     .w1_x_sel         (w1_x_sel),
     .w1_y_shift       (w1_y_shift),
+    .w1_y_right       (w1_y_right),
     .w1_y_invert      (w1_y_invert),
     .w2_carry         (w2_carry),
+    .w2_guard         (w2_guard),
     .acc_enable       (acc_enable),
     .acc_clear_early  (acc_clear_early),
     .acc_re           (acc_re),
@@ -251,6 +263,10 @@ module bdp_tile
     .jac_cross_re1    (jac_cross_re1),
     .jac_cross_im1    (jac_cross_im1),
     .jac_eps          (jac_eps),
+    .jac_diff0        (jac_diff0),
+    .jac_diff1        (jac_diff1),
+    .jac_diff_exp0    (jac_diff_exp0),
+    .jac_diff_exp1    (jac_diff_exp1),
     .jac_done         (jac_done),
     .jac_rotate0      (jac_rotate0),
     .jac_cos0         (jac_cos0),
@@ -260,9 +276,11 @@ module bdp_tile
     .jac_cos1         (jac_cos1),
     .jac_sin_re1      (jac_sin_re1),
     .jac_sin_im1      (jac_sin_im1),
+    .jac_sin_exp0     (jac_sin_exp0),
+    .jac_sin_exp1     (jac_sin_exp1),
     .nrm_start        (nrm_start),
     .nrm_norm         (nrm_norm),
-    .nrm_exp_b        (nrm_exp_b),
+    .nrm_exp          (nrm_exp),
     .nrm_done         (nrm_done),
     .nrm_scale        (nrm_scale),
     .nrm_shift        (nrm_shift),
@@ -347,11 +365,14 @@ module bdp_tile
       .m1_conj_e   (m1_conj_e),
       .m1_conj_a   (m1_conj_a),
       .m1_conj_b   (m1_conj_b),
+      .m1_negate   (m1_negate),
       .w1_e_shift  (w1_e_shift),
       .w1_x_sel    (w1_x_sel),
       .w1_y_shift  (w1_y_shift),
+      .w1_y_right  (w1_y_right),
       .w1_y_invert (w1_y_invert),
       .w2_carry    (w2_carry),
+      .w2_guard    (w2_guard),
       .product_re  (product_re[lane]),
       .product_im  (product_im[lane]),
       .wide_re     (wide_re[lane]),
@@ -440,6 +461,10 @@ module bdp_tile
     .jac_cross_re1 (jac_cross_re1),
     .jac_cross_im1 (jac_cross_im1),
     .jac_eps       (jac_eps),
+    .jac_diff0     (jac_diff0),
+    .jac_diff1     (jac_diff1),
+    .jac_diff_exp0 (jac_diff_exp0),
+    .jac_diff_exp1 (jac_diff_exp1),
     .jac_done      (jac_done),
     .jac_rotate0   (jac_rotate0),
     .jac_cos0      (jac_cos0),
@@ -449,9 +474,11 @@ module bdp_tile
     .jac_cos1      (jac_cos1),
     .jac_sin_re1   (jac_sin_re1),
     .jac_sin_im1   (jac_sin_im1),
+    .jac_sin_exp0  (jac_sin_exp0),
+    .jac_sin_exp1  (jac_sin_exp1),
     .nrm_start     (nrm_start),
     .nrm_norm      (nrm_norm),
-    .nrm_exp_b     (nrm_exp_b),
+    .nrm_exp       (nrm_exp),
     .nrm_done      (nrm_done),
     .nrm_scale     (nrm_scale),
     .nrm_shift     (nrm_shift),

@@ -21,11 +21,14 @@ module tile_lane
   input  logic                           m1_conj_e,
   input  logic                           m1_conj_a,
   input  logic                           m1_conj_b,
+  input  logic                           m1_negate,
   input  logic [4:0]                     w1_e_shift,
   input  logic [1:0]                     w1_x_sel,
   input  logic [4:0]                     w1_y_shift,
+  input  logic                           w1_y_right,
   input  logic                           w1_y_invert,
   input  logic                           w2_carry,
+  input  logic                           w2_guard,
 
   output logic signed [PRODUCT_BITS-1:0] product_re,
   output logic signed [PRODUCT_BITS-1:0] product_im,
@@ -72,9 +75,9 @@ module tile_lane
   // --------------------------------------------------------------------------
 
   // (ar + j sa ai)(br + j sb bi) = ar br - sa sb ai bi + j (sb ar bi + sa ai br).
-  // Conjugation negates partial products inside the multipliers, so that
-  // no 16-bit operand is ever negated. Sums are kept modulo 2^33, which
-  // holds every complex product exactly.
+  // Conjugation and negation flip partial products inside the multipliers,
+  // so that no 16-bit operand is ever negated. Sums are kept modulo 2^33,
+  // which holds every complex product exactly.
   localparam int CS_BITS = PRODUCT_BITS;
 
   logic signed [ELEM_BITS-1:0] mul_x [4];
@@ -83,16 +86,16 @@ module tile_lane
 
   assign mul_x[0]      = a_re;
   assign mul_y[0]      = b_re;
-  assign mul_negate[0] = 1'b0;
+  assign mul_negate[0] = m1_negate;
   assign mul_x[1]      = a_im;
   assign mul_y[1]      = b_im;
-  assign mul_negate[1] = m1_conj_a ~^ m1_conj_b;
+  assign mul_negate[1] = (m1_conj_a ~^ m1_conj_b) ^ m1_negate;
   assign mul_x[2]      = a_re;
   assign mul_y[2]      = b_im;
-  assign mul_negate[2] = m1_conj_b;
+  assign mul_negate[2] = m1_conj_b ^ m1_negate;
   assign mul_x[3]      = a_im;
   assign mul_y[3]      = b_re;
-  assign mul_negate[3] = m1_conj_a;
+  assign mul_negate[3] = m1_conj_a ^ m1_negate;
 
   logic [CS_BITS-1:0] part_sum [4];
   logic [CS_BITS-1:0] part_carry [4];
@@ -212,15 +215,46 @@ module tile_lane
     previous_im <= product_im;
   end
 
+  // Right shift that keeps the dropped bits as a sticky bit 0. With the
+  // other term shifted left by at least one, the sum then rounds as the
+  // exact sum does. A product of at most 2^31 gives the same result for
+  // every shift from 31 on.
+  function automatic logic [WIDE_BITS-1:0] sticky_right(
+    input logic signed [PRODUCT_BITS-1:0] value,
+    input logic [4:0]                     shift
+  );
+    logic [PRODUCT_BITS-1:0] dropped;
+    logic [WIDE_BITS-1:0]    kept;
+    dropped = value & ~({PRODUCT_BITS{1'b1}} << shift);
+    kept    = WIDE_BITS'(value >>> shift);
+    return {kept[WIDE_BITS-1:1], kept[0] | (|dropped)};
+  endfunction
+
   logic [WIDE_BITS-1:0] shifted_re;
   logic [WIDE_BITS-1:0] shifted_im;
-  logic [WIDE_BITS-1:0] element_wide_re;
-  logic [WIDE_BITS-1:0] element_wide_im;
+  logic [WIDE_BITS-1:0] first_re;
+  logic [WIDE_BITS-1:0] first_im;
 
-  assign shifted_re      = WIDE_BITS'(product_re) << w1_y_shift;
-  assign shifted_im      = WIDE_BITS'(product_im) << w1_y_shift;
-  assign element_wide_re = WIDE_BITS'(element_re_m3) << w1_e_shift;
-  assign element_wide_im = WIDE_BITS'(element_im_m3) << w1_e_shift;
+  always_comb begin
+    if (w1_y_right) begin
+      shifted_re = sticky_right(product_re, w1_y_shift);
+      shifted_im = sticky_right(product_im, w1_y_shift);
+    end else begin
+      shifted_re = WIDE_BITS'(product_re) << w1_y_shift;
+      shifted_im = WIDE_BITS'(product_im) << w1_y_shift;
+    end
+  end
+
+  // The element or the previous product, shifted left
+  always_comb begin
+    if (w1_x_sel == X_PREVIOUS) begin
+      first_re = WIDE_BITS'(previous_re);
+      first_im = WIDE_BITS'(previous_im);
+    end else begin
+      first_re = WIDE_BITS'(element_re_m3);
+      first_im = WIDE_BITS'(element_im_m3);
+    end
+  end
 
   logic [WIDE_BITS-1:0] x_re;
   logic [WIDE_BITS-1:0] x_im;
@@ -228,20 +262,13 @@ module tile_lane
   logic [WIDE_BITS-1:0] y_im;
 
   always_ff @(posedge clk) begin
-    case (w1_x_sel)
-      X_ELEMENT: begin
-        x_re <= element_wide_re;
-        x_im <= element_wide_im;
-      end
-      X_PREVIOUS: begin
-        x_re <= WIDE_BITS'(previous_re);
-        x_im <= WIDE_BITS'(previous_im);
-      end
-      default: begin
-        x_re <= '0;
-        x_im <= '0;
-      end
-    endcase
+    if (w1_x_sel == X_ZERO) begin
+      x_re <= '0;
+      x_im <= '0;
+    end else begin
+      x_re <= first_re << w1_e_shift;
+      x_im <= first_im << w1_e_shift;
+    end
     y_re <= shifted_re ^ {WIDE_BITS{w1_y_invert}};
     y_im <= shifted_im ^ {WIDE_BITS{w1_y_invert}};
   end
@@ -250,9 +277,24 @@ module tile_lane
   // W2: wide sum
   // --------------------------------------------------------------------------
 
+  // A rotation sum carries ROTATE_GUARD extra bits, dropped here with a
+  // sticky bit so that the write-back rounds at the usual 15 bits
+  logic [WIDE_BITS-1:0] sum_re;
+  logic [WIDE_BITS-1:0] sum_im;
+
+  assign sum_re = x_re + y_re + WIDE_BITS'(w2_carry);
+  assign sum_im = x_im + y_im + WIDE_BITS'(w2_carry);
+
   always_ff @(posedge clk) begin
-    wide_re <= x_re + y_re + WIDE_BITS'(w2_carry);
-    wide_im <= x_im + y_im + WIDE_BITS'(w2_carry);
+    if (w2_guard) begin
+      wide_re <= {{ROTATE_GUARD{sum_re[WIDE_BITS-1]}}, sum_re[WIDE_BITS-1:ROTATE_GUARD+1],
+                  sum_re[ROTATE_GUARD] | (|sum_re[ROTATE_GUARD-1:0])};
+      wide_im <= {{ROTATE_GUARD{sum_im[WIDE_BITS-1]}}, sum_im[WIDE_BITS-1:ROTATE_GUARD+1],
+                  sum_im[ROTATE_GUARD] | (|sum_im[ROTATE_GUARD-1:0])};
+    end else begin
+      wide_re <= sum_re;
+      wide_im <= sum_im;
+    end
   end
 
 endmodule

@@ -37,6 +37,10 @@ module tile_normrot (
   input  logic signed [47:0] jac_cross_re1,
   input  logic signed [47:0] jac_cross_im1,
   input  logic [15:0]        jac_eps,
+  input  logic signed [47:0] jac_diff0,
+  input  logic signed [47:0] jac_diff1,
+  input  logic signed [5:0]  jac_diff_exp0,
+  input  logic signed [5:0]  jac_diff_exp1,
   output logic               jac_done,
   output logic               jac_rotate0,
   output logic signed [15:0] jac_cos0,
@@ -46,9 +50,11 @@ module tile_normrot (
   output logic signed [15:0] jac_cos1,
   output logic signed [15:0] jac_sin_re1,
   output logic signed [15:0] jac_sin_im1,
+  output logic signed [5:0]  jac_sin_exp0,
+  output logic signed [5:0]  jac_sin_exp1,
   input  logic               nrm_start,
   input  logic [47:0]        nrm_norm,
-  input  logic signed [5:0]  nrm_exp_b,
+  input  logic signed [5:0]  nrm_exp,
   output logic               nrm_done,
   output logic [14:0]        nrm_scale,
   output logic [3:0]         nrm_shift,
@@ -67,6 +73,7 @@ module tile_normrot (
   localparam logic [1:0] CONV_A_HEAD   = 2'd0;
   localparam logic [1:0] CONV_A_SQUARE = 2'd1;
   localparam logic [1:0] CONV_A_EPS    = 2'd2;
+  localparam logic [1:0] CONV_A_DIFF   = 2'd3;
 
   localparam logic [1:0] CONV_B_ZERO = 2'd0;
   localparam logic [1:0] CONV_B_TAP  = 2'd1;
@@ -77,11 +84,11 @@ module tile_normrot (
   localparam logic [1:0] SIGN_PIVOT_IM = 2'd2;
 
   localparam logic [2:0] EXP_ZERO   = 3'd0;
-  localparam logic [2:0] EXP_HALF   = 3'd1;
   localparam logic [2:0] EXP_EPS    = 3'd2;
   localparam logic [2:0] EXP_DOUBLE = 3'd3;
   localparam logic [2:0] EXP_SINGLE = 3'd4;
   localparam logic [2:0] EXP_COLUMN = 3'd5;
+  localparam logic [2:0] EXP_DIFF   = 3'd6;
 
   localparam logic [2:0] MUL_A_CONV = 3'd0;
   localparam logic [2:0] MUL_A_MUL  = 3'd1;
@@ -118,6 +125,8 @@ module tile_normrot (
 
   localparam logic [17:0]       ONE_MAG = 18'h20000;
   localparam logic signed [9:0] ONE_EXP = -10'sd17;
+
+  localparam int SINE_EXP_MIN = -32;
 
   // ==========================================================================
   // Sequencer
@@ -167,7 +176,7 @@ module tile_normrot (
 
   // The wide operands wait in a ring that turns once a cycle. Entry 2k+t
   // reaches the head in step k of thread t, and entry 2k+t+2 sits at the
-  // tap, which gives norm_p beside norm_q for their difference.
+  // tap.
 
   logic [47:0]       ring [8];
   logic              v0_insert;
@@ -175,6 +184,8 @@ module tile_normrot (
   logic [15:0]       pivot_abs_re;
   logic [15:0]       pivot_abs_im;
   logic [15:0]       eps_q;
+  logic [47:0]       diff_q [2];
+  logic signed [5:0] diff_exp_q [2];
   logic signed [5:0] exp_q;
   logic signed [5:0] exp_col_q;
   logic              pivot_sign_re_q;
@@ -209,7 +220,11 @@ module tile_normrot (
   always_ff @(posedge clk) begin
     if (any_start) begin
       eps_q <= jac_eps;
-      exp_q <= hh_start ? hh_exp_x : nrm_exp_b;
+      diff_q[0] <= jac_diff0;
+      diff_q[1] <= jac_diff1;
+      diff_exp_q[0] <= jac_diff_exp0;
+      diff_exp_q[1] <= jac_diff_exp1;
+      exp_q <= hh_start ? hh_exp_x : nrm_exp;
       exp_col_q <= hh_exp_col;
       pivot_sign_re_q <= hh_pivot_re[15];
       pivot_sign_im_q <= hh_pivot_im[15];
@@ -222,7 +237,7 @@ module tile_normrot (
   // Program
   // ==========================================================================
 
-  logic [2:0] conv_a_pick;
+  logic [3:0] conv_a_pick;
   logic [1:0] conv_a_sel_d;
   logic [2:0] conv_b_pick;
   logic [1:0] conv_b_sel_d;
@@ -282,6 +297,8 @@ module tile_normrot (
   logic       scale_write_d;
   logic       rotate_write;
   logic       rotate_write_d;
+  logic       sine_write;
+  logic       sine_write_d;
   logic       last_d;
 
   // Register use, Householder: 0 norm, total; 1 pivot re, phase re;
@@ -320,6 +337,7 @@ module tile_normrot (
     tau_write_d = 1'b0;
     scale_write_d = 1'b0;
     rotate_write_d = 1'b0;
+    sine_write_d = 1'b0;
     last_d = 1'b0;
 
     case ({next_op, next_count[5:1]})
@@ -543,9 +561,8 @@ module tile_normrot (
 
       // norm difference
       {OP_JAC, 5'd6}: begin
-        conv_b_sel_d = CONV_B_TAP;
-        conv_subtract_d = 1'b1;
-        conv_exp_sel_d = EXP_HALF;
+        conv_a_sel_d = CONV_A_DIFF;
+        conv_exp_sel_d = EXP_DIFF;
         mul_a_sel_d = MUL_A_CORR;
         mul_b_sel_d = MUL_B_SEED;
         mul_refine_d = 1'b1;
@@ -682,6 +699,7 @@ module tile_normrot (
         mul_b_sel_d = MUL_B_Y;
         read_y_d = 3'd0;
         write_mul_d = 3'd2;
+        sine_write_d = 1'b1;
       end
 
       // sigma im
@@ -739,7 +757,7 @@ module tile_normrot (
   // the operand selects come straight from flops. Selects in front of the
   // multiplier and the converter are kept one-hot.
   always_ff @(posedge clk) begin
-    conv_a_pick <= 3'b1 << conv_a_sel_d;
+    conv_a_pick <= 4'b1 << conv_a_sel_d;
     conv_b_pick <= 3'b1 << conv_b_sel_d;
     conv_subtract <= conv_subtract_d;
     conv_signed <= conv_signed_d;
@@ -769,6 +787,7 @@ module tile_normrot (
     tau_write <= tau_write_d;
     scale_write <= scale_write_d;
     rotate_write <= rotate_write_d;
+    sine_write <= sine_write_d;
     last <= last_d;
   end
 
@@ -914,6 +933,9 @@ module tile_normrot (
     if (conv_a_pick[CONV_A_EPS]) begin
       conv_a = conv_a | {33'b0, eps_q};
     end
+    if (conv_a_pick[CONV_A_DIFF]) begin
+      conv_a = conv_a | {diff_q[thread][47], diff_q[thread]};
+    end
   end
 
   always_comb begin
@@ -928,11 +950,11 @@ module tile_normrot (
 
   always_comb begin
     case (conv_exp_sel)
-      EXP_HALF:   conv_offset = -10'sd1;
       EXP_EPS:    conv_offset = -10'sd16;
       EXP_DOUBLE: conv_offset = 10'(2 * exp_q) - 10'sd30;
       EXP_SINGLE: conv_offset = 10'(exp_q) - 10'sd15;
       EXP_COLUMN: conv_offset = 10'(2 * exp_col_q) - 10'sd30;
+      EXP_DIFF:   conv_offset = 10'(diff_exp_q[thread]);
       default:    conv_offset = '0;
     endcase
   end
@@ -1141,7 +1163,37 @@ module tile_normrot (
   logic               fix_saturate_q;
   logic [4:0]         fix_shift_q;
 
-  assign fix_distance = (op_q == OP_HH ? 12'(exp_col_q) : 12'sd0) - 12'sd15 - 12'(mul_exp);
+  // The parts of sigma are rounded at the exponent of the sine, held to
+  // the range of the lanes' shifts
+  logic signed [5:0]  sine_exp_q [2];
+  logic signed [10:0] sine_top;
+  logic signed [11:0] fix_target;
+
+  assign sine_top = 11'(mul_exp) + 11'sd18;
+
+  always_ff @(posedge clk) begin
+    if (sine_write) begin
+      if (!mul_mag[17] || sine_top > 0) begin
+        sine_exp_q[thread] <= '0;
+      end else if (sine_top < SINE_EXP_MIN) begin
+        sine_exp_q[thread] <= 6'(SINE_EXP_MIN);
+      end else begin
+        sine_exp_q[thread] <= 6'(sine_top);
+      end
+    end
+  end
+
+  always_comb begin
+    if (op_q == OP_HH) begin
+      fix_target = 12'(exp_col_q);
+    end else if (fix_dest == DEST_SIN_RE || fix_dest == DEST_SIN_IM) begin
+      fix_target = 12'(sine_exp_q[thread]);
+    end else begin
+      fix_target = '0;
+    end
+  end
+
+  assign fix_distance = fix_target - 12'sd15 - 12'(mul_exp);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1215,9 +1267,11 @@ module tile_normrot (
     end
     if (fix_valid_q && fix_dest_q == DEST_SIN_IM && !fix_thread_q) begin
       jac_sin_im0 <= fix_rotate ? fix_value : '0;
+      jac_sin_exp0 <= fix_rotate ? sine_exp_q[0] : '0;
     end
     if (fix_valid_q && fix_dest_q == DEST_SIN_IM && fix_thread_q) begin
       jac_sin_im1 <= fix_rotate ? fix_value : '0;
+      jac_sin_exp1 <= fix_rotate ? sine_exp_q[1] : '0;
     end
   end
 

@@ -39,11 +39,14 @@ module tile_seq
   output logic                       m1_conj_e,
   output logic                       m1_conj_a,
   output logic                       m1_conj_b,
+  output logic                       m1_negate,
   output logic [4:0]                 w1_e_shift,
   output logic [1:0]                 w1_x_sel,
   output logic [4:0]                 w1_y_shift,
+  output logic                       w1_y_right,
   output logic                       w1_y_invert,
   output logic                       w2_carry,
+  output logic                       w2_guard,
 
   // Accumulators and write-back
   output logic [1:0]                 acc_enable,
@@ -97,6 +100,10 @@ module tile_seq
   output logic signed [47:0]         jac_cross_re1,
   output logic signed [47:0]         jac_cross_im1,
   output logic [15:0]                jac_eps,
+  output logic signed [47:0]         jac_diff0,
+  output logic signed [47:0]         jac_diff1,
+  output logic signed [5:0]          jac_diff_exp0,
+  output logic signed [5:0]          jac_diff_exp1,
   input  logic                       jac_done,
   input  logic                       jac_rotate0,
   input  logic signed [15:0]         jac_cos0,
@@ -106,9 +113,11 @@ module tile_seq
   input  logic signed [15:0]         jac_cos1,
   input  logic signed [15:0]         jac_sin_re1,
   input  logic signed [15:0]         jac_sin_im1,
+  input  logic signed [5:0]          jac_sin_exp0,
+  input  logic signed [5:0]          jac_sin_exp1,
   output logic                       nrm_start,
   output logic [47:0]                nrm_norm,
-  output logic signed [5:0]          nrm_exp_b,
+  output logic signed [5:0]          nrm_exp,
   input  logic                       nrm_done,
   input  logic [14:0]                nrm_scale,
   input  logic [3:0]                 nrm_shift,
@@ -148,6 +157,7 @@ module tile_seq
   typedef enum logic [2:0] {
     JACOBI_CROSS,
     JACOBI_WAIT,
+    JACOBI_PREPARE,
     JACOBI_ROTATE,
     JACOBI_DRAIN
   } jacobi_state_t;
@@ -222,6 +232,48 @@ module tile_seq
     return {1'b1, index};
   endfunction
 
+  function automatic logic [5:0] bit_length(input logic [NORM_BITS-1:0] value);
+    logic [5:0] length;
+    length = '0;
+    for (int position = 0; position < NORM_BITS; position++) begin
+      if (value[position]) begin
+        length = 6'(position + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  // Larger magnitude of the two parts of sigma
+  function automatic logic [16:0] larger_part(input logic signed [15:0] first, input logic signed [15:0] second);
+    logic [16:0] first_abs;
+    logic [16:0] second_abs;
+    first_abs  = first[15] ? 17'(-17'(first)) : 17'(first);
+    second_abs = second[15] ? 17'(-17'(second)) : 17'(second);
+    return (first_abs > second_abs) ? first_abs : second_abs;
+  endfunction
+
+  // Lane shift of a rotation term, left when positive, right when negative,
+  // held to 31 either way
+  function automatic logic [5:0] term_shift(input logic signed [7:0] shift);
+    if (shift < 0) begin
+      return {1'b1, (shift < -8'sd31) ? 5'd31 : 5'(-shift)};
+    end
+    return {1'b0, (shift > 8'sd31) ? 5'd31 : 5'(shift)};
+  endfunction
+
+  // Exponent of a rotated column: ceil((A - 57) / 2) for the bound 2^(A+2)
+  // of its exact squared norm, held to the lower end of the range
+  function automatic logic signed [4:0] rotated_exponent(
+    input logic signed [9:0] own,
+    input logic signed [9:0] other
+  );
+    logic signed [9:0] widest;
+    logic signed [9:0] exponent;
+    widest   = (own > other) ? own : other;
+    exponent = (widest - 10'sd56) >>> 1;
+    return (exponent < 10'(JACOBI_EXP_MIN)) ? 5'(JACOBI_EXP_MIN) : 5'(exponent);
+  endfunction
+
   // ==========================================================================
   // Job registers
   // ==========================================================================
@@ -233,13 +285,11 @@ module tile_seq
   logic [7:0]  count;
 
   logic signed [3:0]  exponent [16];
-  logic signed [3:0]  exp_b;
   logic [17:0]        tau_mag [REFLECTORS];
   logic signed [9:0]  tau_exp [REFLECTORS];
   logic [31:0]        v0 [REFLECTORS];
 
-  assign jac_eps   = eps_q;
-  assign nrm_exp_b = 6'(exp_b);
+  assign jac_eps = eps_q;
 
   // ==========================================================================
   // Issue bundle, computed each cycle
@@ -259,6 +309,9 @@ module tile_seq
   logic [1:0]       issue_x_sel;
   logic [4:0]       issue_y_shift;
   logic             issue_y_invert;
+  logic             issue_negate;
+  logic             issue_y_right;
+  logic             issue_guard;
   logic [1:0]       issue_acc_enable;
   logic             issue_acc_clear;
   logic             issue_result;
@@ -372,6 +425,21 @@ module tile_seq
   logic [1:0]    pair_p [2];
   logic [1:0]    pair_q [2];
 
+  // Column exponents of B, and those of the rotated columns
+  logic signed [4:0] layer_exp [BUFFERS];
+  logic signed [4:0] next_exp [BUFFERS];
+  logic [5:0]        norm_bits [BUFFERS];
+  logic signed [9:0] own_term [BUFFERS];
+  logic signed [9:0] partner_term [BUFFERS];
+  logic              column_pair [BUFFERS];
+  logic signed [9:0] sigma_term [2];
+  logic [1:0]        partner_of [BUFFERS];
+  logic              sine_first [BUFFERS];
+  logic signed [7:0] first_base [BUFFERS];
+  logic signed [7:0] second_base [BUFFERS];
+  logic [5:0]        first_shift [BUFFERS];
+  logic [5:0]        second_shift [BUFFERS];
+
   always_comb begin
     case (round)
       2'd1: begin
@@ -426,6 +494,21 @@ module tile_seq
   assign rotate_p    = pair_p[rotate_pair];
   assign rotate_q    = pair_q[rotate_pair];
 
+  // Rotation terms. Output p' is c b_p - conj(sigma) b_q and output q' is
+  // sigma b_p + c b_q. Each output has a cosine term of its own column and a
+  // sine term of its partner, at the partner's exponent plus that of sigma.
+  // The term with the larger exponent is issued first and shifted left by
+  // at least one, the other may be shifted right with a sticky bit.
+  logic       rotate_output;
+  logic [1:0] output_column;
+  logic [1:0] partner_column;
+  logic       sine_term;
+
+  assign rotate_output  = rotate_part[1];
+  assign output_column  = rotate_output ? rotate_q : rotate_p;
+  assign partner_column = rotate_output ? rotate_p : rotate_q;
+  assign sine_term      = rotate_part[0] ^ sine_first[output_column];
+
   localparam logic [7:0] PROJECTION_WAIT = 8'd10;
 
   logic [7:0] projection_index;
@@ -451,6 +534,9 @@ module tile_seq
     issue_x_sel           = X_ZERO;
     issue_y_shift         = '0;
     issue_y_invert        = 1'b0;
+    issue_negate          = 1'b0;
+    issue_y_right         = 1'b0;
+    issue_guard           = 1'b0;
     issue_acc_enable      = '0;
     issue_acc_clear       = 1'b0;
     issue_result          = 1'b0;
@@ -495,10 +581,9 @@ module tile_seq
     end
 
     if (fetched_valid[4] && fetched_kind[4] == FETCH_PROJECTION) begin
-      // Projection load at exponent exp_b
+      // Projection load, each column at its own exponent
       issue_valid      = 1'b1;
       issue_sel_e      = SRC_READ;
-      issue_e_shift    = 5'(5'sd15 + 5'(exponent[{2'b11, fetched_column[4][1:0]}]) - 5'(exp_b));
       issue_x_sel      = X_ELEMENT;
       issue_result     = 1'b1;
       issue_buf_write  = 1'b1;
@@ -652,11 +737,15 @@ module tile_seq
           issue_word      = jacobi_word[2:0];
           issue_sel_a     = SRC_BROADCAST;
           issue_pair      = rotate_pair;
-          issue_sel_b     = source_buffer(rotate_part[0] ? rotate_q : rotate_p);
-          issue_conj_a    = (rotate_part == 2'd1);
-          issue_broadcast = (rotate_part == 2'd0 || rotate_part == 2'd3) ? BROADCAST_COS : BROADCAST_SIN;
+          issue_sel_b     = source_buffer(sine_term ? partner_column : output_column);
+          issue_conj_a    = !rotate_output && sine_term;
+          issue_negate    = !rotate_output && sine_term;
+          issue_broadcast = sine_term ? BROADCAST_SIN : BROADCAST_COS;
           issue_x_sel     = X_PREVIOUS;
-          issue_y_invert  = (rotate_part == 2'd1);
+          issue_e_shift   = first_shift[output_column][4:0];
+          issue_y_shift   = second_shift[output_column][4:0];
+          issue_y_right   = second_shift[output_column][5];
+          issue_guard     = 1'b1;
           if (rotate_part[0]) begin
             issue_result     = 1'b1;
             issue_buf_write  = 1'b1;
@@ -705,6 +794,7 @@ module tile_seq
   logic [12:0]      lane_stage4;
   logic [12:0]      lane_stage5;
   logic             carry_stage6;
+  logic [2:0]       rotate_stage [1:6];
   logic [3:0]       acc_pipe [1:6];
   logic             result_pipe_valid [1:7];
   logic             exponent_pipe [1:7];
@@ -792,6 +882,10 @@ module tile_seq
     lane_stage4             <= lane_stage3;
     lane_stage5             <= lane_stage4;
     carry_stage6            <= lane_stage5[0];
+    rotate_stage[1]         <= {issue_negate, issue_y_right, issue_guard};
+    for (int stage = 2; stage <= 6; stage++) begin
+      rotate_stage[stage] <= rotate_stage[stage-1];
+    end
     exponent_column_pipe[1] <= issue_exponent_column;
     for (int stage = 2; stage <= 7; stage++) begin
       exponent_column_pipe[stage] <= exponent_column_pipe[stage-1];
@@ -818,6 +912,9 @@ module tile_seq
   assign w1_y_shift      = lane_stage5[5:1];
   assign w1_y_invert     = lane_stage5[0];
   assign w2_carry        = carry_stage6;
+  assign m1_negate       = rotate_stage[2][2];
+  assign w1_y_right      = rotate_stage[5][1];
+  assign w2_guard        = rotate_stage[6][0];
   assign acc_enable      = acc_pipe[6][3] ? acc_pipe[6][2:1] : 2'b00;
   assign acc_clear_early = acc_pipe[5][0];
   assign result_valid    = result_pipe_valid[7];
@@ -899,22 +996,12 @@ module tile_seq
   logic signed [3:0]          pass_exponent;
   logic [2:0]                 sweeps_next;
   logic                       rotated_sweep_next;
-  logic signed [3:0]          exp_b_next;
 
   assign pass_norm          = exponent_column_pipe[7][0] ? acc_re[1] : acc_re[0];
   assign pass_exponent      = column_exponent(pass_norm);
   assign sweeps_next        = sweeps + 3'd1;
   assign rotated_sweep_next = rotated_sweep | rotate0_q | rotate1_q;
   assign insert_v0          = v0_have & capture_done;
-
-  always_comb begin
-    exp_b_next = exponent[12];
-    for (int index = 13; index < 16; index++) begin
-      if (exponent[index] > exp_b_next) begin
-        exp_b_next = exponent[index];
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -948,7 +1035,6 @@ module tile_seq
       rotate0_q       <= 1'b0;
       rotate1_q       <= 1'b0;
       layer           <= '0;
-      exp_b           <= '0;
       scalar_item     <= '0;
     end else begin
       finish    <= 1'b0;
@@ -1098,7 +1184,6 @@ module tile_seq
               count <= '0;
               if (phase == PHASE_QR) begin
                 phase <= PHASE_PROJECTION;
-                exp_b <= exp_b_next;
               end else begin
                 phase <= PHASE_FINISH;
               end
@@ -1133,10 +1218,16 @@ module tile_seq
                 count       <= '0;
                 rotate_pair <= ~jac_rotate0;
                 if (jac_rotate0 || jac_rotate1) begin
-                  jacobi_state <= JACOBI_ROTATE;
+                  jacobi_state <= JACOBI_PREPARE;
                 end else begin
                   jacobi_state <= JACOBI_DRAIN;
                 end
+              end
+            end
+            JACOBI_PREPARE: begin
+              if (count == 8'd1) begin
+                count        <= '0;
+                jacobi_state <= JACOBI_ROTATE;
               end
             end
             JACOBI_ROTATE: begin
@@ -1260,6 +1351,69 @@ module tile_seq
     end
   end
 
+  // Column exponents of B through Jacobi. The terms of the bound that do
+  // not depend on sigma are ready long before the rotation parameters. The
+  // partner of column c in round r is c xor (r + 1), and column 0 is in
+  // pair 0. The rotated exponents are written once the last product of the
+  // round has been issued.
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < BUFFERS; column++) begin
+      logic [1:0] partner;
+      partner              = 2'(column) ^ (round + 2'd1);
+      norm_bits[column]    <= bit_length(norm[column]);
+      own_term[column]     <= 10'sd30 + 10'(norm_bits[column]) + 10'(layer_exp[column]) * 10'sd2;
+      partner_term[column] <= 10'sd1 + 10'(norm_bits[partner]) + 10'(layer_exp[partner]) * 10'sd2;
+      column_pair[column]  <= (column != 0) && (2'(column) != round + 2'd1);
+      partner_of[column]   <= partner;
+    end
+
+    if (phase == PHASE_JACOBI && jacobi_state == JACOBI_WAIT && jac_done) begin
+      sigma_term[0] <= 10'(bit_length(NORM_BITS'(larger_part(jac_sin_re0, jac_sin_im0)))) * 10'sd2
+                       + 10'(jac_sin_exp0) * 10'sd2;
+      sigma_term[1] <= 10'(bit_length(NORM_BITS'(larger_part(jac_sin_re1, jac_sin_im1)))) * 10'sd2
+                       + 10'(jac_sin_exp1) * 10'sd2;
+    end
+
+    // Step 0: new exponents and term order, step 1: lane shifts
+    if (phase == PHASE_JACOBI && jacobi_state == JACOBI_PREPARE && count == 8'd0) begin
+      for (int column = 0; column < BUFFERS; column++) begin
+        logic signed [7:0] own_exp;
+        logic signed [7:0] sine_exp;
+        own_exp  = 8'(layer_exp[column]);
+        sine_exp = 8'(layer_exp[partner_of[column]]) + 8'(column_pair[column] ? jac_sin_exp1 : jac_sin_exp0);
+        next_exp[column]    <= rotated_exponent(own_term[column],
+                                                partner_term[column] + sigma_term[column_pair[column]]);
+        sine_first[column]  <= sine_exp > own_exp;
+        first_base[column]  <= 8'(ROTATE_GUARD) + ((sine_exp > own_exp) ? sine_exp : own_exp);
+        second_base[column] <= 8'(ROTATE_GUARD) + ((sine_exp > own_exp) ? own_exp : sine_exp);
+      end
+    end
+    if (phase == PHASE_JACOBI && jacobi_state == JACOBI_PREPARE && count == 8'd1) begin
+      for (int column = 0; column < BUFFERS; column++) begin
+        first_shift[column]  <= term_shift(first_base[column] - 8'(next_exp[column]));
+        second_shift[column] <= term_shift(second_base[column] - 8'(next_exp[column]));
+      end
+    end
+
+    if (phase == PHASE_PROJECTION) begin
+      for (int column = 0; column < BUFFERS; column++) begin
+        layer_exp[column] <= 5'(exponent[12 + column]);
+      end
+    end
+
+    if (phase == PHASE_JACOBI && jacobi_state == JACOBI_ROTATE && count == 8'd19
+        && (rotate_pair || !rotate1_q)) begin
+      if (rotate0_q) begin
+        layer_exp[pair_p[0]] <= next_exp[pair_p[0]];
+        layer_exp[pair_q[0]] <= next_exp[pair_q[0]];
+      end
+      if (rotate1_q) begin
+        layer_exp[pair_p[1]] <= next_exp[pair_p[1]];
+        layer_exp[pair_q[1]] <= next_exp[pair_q[1]];
+      end
+    end
+  end
+
   // The slot schedule relies on the update scalar arriving within 8 cycles
   logic scalar_wait;
 
@@ -1360,7 +1514,48 @@ module tile_seq
   assign jac_cross_re1 = acc_re[1];
   assign jac_cross_im1 = acc_im[1];
 
+  // Norm difference of each pair at the larger exponent, the other norm
+  // shifted right with truncation. The norms stand still through the cross
+  // products, so the difference is formed over three cycles.
+  logic [NORM_BITS-1:0] pick_norm_p [2];
+  logic [NORM_BITS-1:0] pick_norm_q [2];
+  logic signed [4:0]    pick_exp_p [2];
+  logic signed [4:0]    pick_exp_q [2];
+  logic [NORM_BITS-1:0] aligned_p [2];
+  logic [NORM_BITS-1:0] aligned_q [2];
+  logic signed [47:0]   diff_q [2];
+  logic signed [5:0]    diff_exp_q [2];
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 2; pair++) begin
+      logic [5:0] apart;
+      pick_norm_p[pair] <= norm[pair_p[pair]];
+      pick_norm_q[pair] <= norm[pair_q[pair]];
+      pick_exp_p[pair]  <= layer_exp[pair_p[pair]];
+      pick_exp_q[pair]  <= layer_exp[pair_q[pair]];
+
+      if (pick_exp_p[pair] > pick_exp_q[pair]) begin
+        apart           = 6'(pick_exp_p[pair]) - 6'(pick_exp_q[pair]);
+        aligned_p[pair] <= pick_norm_p[pair];
+        aligned_q[pair] <= pick_norm_q[pair] >> (7'(apart) * 7'd2);
+      end else begin
+        apart           = 6'(pick_exp_q[pair]) - 6'(pick_exp_p[pair]);
+        aligned_p[pair] <= pick_norm_p[pair] >> (7'(apart) * 7'd2);
+        aligned_q[pair] <= pick_norm_q[pair];
+      end
+      diff_exp_q[pair] <= 6'(apart) - 6'sd1;
+
+      diff_q[pair] <= 48'(aligned_q[pair]) - 48'(aligned_p[pair]);
+    end
+  end
+
+  assign jac_diff0     = diff_q[0];
+  assign jac_diff1     = diff_q[1];
+  assign jac_diff_exp0 = diff_exp_q[0];
+  assign jac_diff_exp1 = diff_exp_q[1];
+
   // Normalization
   assign nrm_norm = 48'(norm[layer]);
+  assign nrm_exp  = 6'(layer_exp[layer]);
 
 endmodule

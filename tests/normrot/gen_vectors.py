@@ -18,13 +18,14 @@ FIELDS = {
     "hh": [("norm", 48), ("pivot_re", 16), ("pivot_im", 16), ("exp_x", 6), ("exp_col", 6),
            ("v0_re", 16), ("v0_im", 16), ("tau_mag", 18), ("tau_exp", 10)],
     "upd": [("inner_re", 48), ("inner_im", 48), ("tau_mag", 18), ("tau_exp", 10),
-            ("exp_inner", 8), ("exp_base", 8),
+            ("exp_inner", 8), ("exp_colase", 8),
             ("scalar_re", 16), ("scalar_im", 16), ("shift", 4)],
     "jac": [("norm_p0", 48), ("norm_q0", 48), ("cross_re0", 48), ("cross_im0", 48),
             ("norm_p1", 48), ("norm_q1", 48), ("cross_re1", 48), ("cross_im1", 48), ("eps", 16),
-            ("rotate0", 1), ("cos0", 16), ("sin_re0", 16), ("sin_im0", 16),
-            ("rotate1", 1), ("cos1", 16), ("sin_re1", 16), ("sin_im1", 16)],
-    "nrm": [("norm", 48), ("exp_b", 6), ("scale", 15), ("shift", 4), ("zero", 1)],
+            ("diff0", 48), ("diff_exp0", 6), ("diff1", 48), ("diff_exp1", 6),
+            ("rotate0", 1), ("cos0", 16), ("sin_re0", 16), ("sin_im0", 16), ("sin_exp0", 6),
+            ("rotate1", 1), ("cos1", 16), ("sin_re1", 16), ("sin_im1", 16), ("sin_exp1", 6)],
+    "nrm": [("norm", 48), ("exp_col", 6), ("scale", 15), ("shift", 4), ("zero", 1)],
 }
 
 # First output field of each record, where --corrupt flips a bit
@@ -148,23 +149,23 @@ def upd_case(rnd, index):
         exp_in = rnd.randint(model.EXP_MIN, model.EXP_MAX)
         exp_out = rnd.randint(model.EXP_MIN, model.EXP_MAX)
         exp_inner = exp_v + exp_in - 30
-        exp_base = exp_out - exp_v + model.UPDATE_K
+        exp_colase = exp_out - exp_v + model.UPDATE_K
     elif style == 3:
         tau = random_float(rnd, -512, 511)
         exp_inner = rnd.randint(-128, 127)
-        exp_base = rnd.randint(-128, 127)
+        exp_colase = rnd.randint(-128, 127)
     else:
-        # exp_base near the wider part, so that every shift is reached
+        # exp_colase near the wider part, so that every shift is reached
         tau = random_float(rnd, -120, 40)
         exp_inner = rnd.randint(-60, 10)
         parts = [model.fmul(tau, model.from_int(part, exp_inner)) for part in inner]
         widest = max((part.exp + model.FLOAT_BITS for part in parts if part.mag), default=0)
-        exp_base = max(-128, min(127, widest - rnd.randint(-4, 19)))
+        exp_colase = max(-128, min(127, widest - rnd.randint(-4, 19)))
     if rnd.random() < 0.05:
         inner = (rnd.choice([0, CROSS_MIN, CROSS_MAX]), rnd.choice([0, CROSS_MIN, CROSS_MAX]))
-    scalar, shift = model.update_scalar(inner, tau, exp_inner, exp_base)
+    scalar, shift = model.update_scalar(inner, tau, exp_inner, exp_colase)
     return {"inner_re": inner[0], "inner_im": inner[1], "tau_mag": tau.mag, "tau_exp": tau.exp,
-            "exp_inner": exp_inner, "exp_base": exp_base,
+            "exp_inner": exp_inner, "exp_colase": exp_colase,
             "scalar_re": scalar[0], "scalar_im": scalar[1], "shift": shift}
 
 
@@ -182,8 +183,9 @@ def jac_pair(rnd, style):
         sat = model.Saturation()
         cross = model.inner_product(first, second, 0, sat)
     else:
-        norm_p = unsigned48(rnd)
-        norm_q = unsigned48(rnd)
+        # The tile's norms have 40 bits, and their difference must fit 48
+        norm_p = unsigned48(rnd) >> 2
+        norm_q = unsigned48(rnd) >> 2
         cross = (signed48(rnd), signed48(rnd))
         pick = rnd.random()
         if pick < 0.1:
@@ -194,7 +196,20 @@ def jac_pair(rnd, style):
             cross = (0, cross[1])
         elif pick < 0.25:
             cross = (cross[0], 0)
-    return norm_p, norm_q, cross
+    # Column exponents, mostly close together
+    exp_p = rnd.randint(model.JACOBI_EXP_MIN, model.JACOBI_EXP_MAX)
+    if rnd.random() < 0.5:
+        exp_q = max(model.JACOBI_EXP_MIN, min(model.JACOBI_EXP_MAX, exp_p + rnd.randint(-3, 3)))
+    else:
+        exp_q = rnd.randint(model.JACOBI_EXP_MIN, model.JACOBI_EXP_MAX)
+    return norm_p, norm_q, cross, exp_p, exp_q
+
+
+def norm_difference(norm_p, norm_q, exp_p, exp_q):
+    """Difference and its exponent as the sequencer presents them."""
+    top = max(exp_p, exp_q)
+    difference = (norm_q >> (2 * (top - exp_q))) - (norm_p >> (2 * (top - exp_p)))
+    return difference, abs(exp_p - exp_q) - 1
 
 
 def jac_case(rnd, index):
@@ -210,13 +225,16 @@ def jac_case(rnd, index):
     else:
         eps = rnd.randint(0, 0xFFFF) if rnd.random() < 0.5 else rnd.randint(0, 0x400)
     values = {"eps": eps}
-    for number, (norm_p, norm_q, cross) in enumerate(pairs):
-        rotate, cosine, sigma = model.jacobi_parameters(norm_p, norm_q, cross, eps)
+    for number, (norm_p, norm_q, cross, exp_p, exp_q) in enumerate(pairs):
+        rotate, cosine, sigma, sigma_exp = model.jacobi_parameters(norm_p, norm_q, cross, eps, exp_p, exp_q)
+        difference, difference_exp = norm_difference(norm_p, norm_q, exp_p, exp_q)
         values.update({
             "norm_p%d" % number: norm_p, "norm_q%d" % number: norm_q,
             "cross_re%d" % number: cross[0], "cross_im%d" % number: cross[1],
+            "diff%d" % number: difference, "diff_exp%d" % number: difference_exp,
             "rotate%d" % number: int(rotate), "cos%d" % number: cosine,
             "sin_re%d" % number: sigma[0], "sin_im%d" % number: sigma[1],
+            "sin_exp%d" % number: sigma_exp,
         })
     return values
 
@@ -225,22 +243,22 @@ def nrm_case(rnd, index):
     while True:
         if index % 50 == 0:
             norm = 0
-            exp_b = rnd.randint(model.EXP_MIN, model.EXP_MAX)
+            exp_col = rnd.randint(model.EXP_MIN, model.EXP_MAX)
         elif index % 3 == 0:
             scale = rnd.randint(0, 15)
             norm = model.squared_norm(column(rnd, 20, scale))
-            exp_b = model.column_exponent(norm) + rnd.choice([0, 0, 0, 1, 2])
+            exp_col = model.column_exponent(norm) + rnd.choice([0, 0, 0, 1, 2])
         else:
             norm = random_width(rnd, 40)
-            exp_b = rnd.randint(-32, 31)
+            exp_col = rnd.randint(-32, 31)
         if norm == 0:
-            return {"norm": 0, "exp_b": exp_b, "scale": 0, "shift": 0, "zero": 1}
+            return {"norm": 0, "exp_col": exp_col, "scale": 0, "shift": 0, "zero": 1}
         try:
-            scale, shift = model.normalize_scale(norm, exp_b)
+            scale, shift = model.normalize_scale(norm, exp_col)
         except AssertionError:
             # outside what the tile can present
             continue
-        return {"norm": norm, "exp_b": exp_b, "scale": scale, "shift": shift, "zero": 0}
+        return {"norm": norm, "exp_col": exp_col, "scale": scale, "shift": shift, "zero": 0}
 
 
 MAKERS = {"hh": hh_case, "upd": upd_case, "jac": jac_case, "nrm": nrm_case}

@@ -14,7 +14,7 @@ module tile_normrot_tb;
 
   localparam int HH_BITS  = 152;
   localparam int UPD_BITS = 176;
-  localparam int JAC_BITS = 498;
+  localparam int JAC_BITS = 618;
   localparam int NRM_BITS = 74;
 
   logic clk = 1'b0;
@@ -58,6 +58,10 @@ module tile_normrot_tb;
   logic signed [47:0] jac_cross_re1;
   logic signed [47:0] jac_cross_im1;
   logic [15:0]        jac_eps;
+  logic signed [47:0] jac_diff0;
+  logic signed [47:0] jac_diff1;
+  logic signed [5:0]  jac_diff_exp0;
+  logic signed [5:0]  jac_diff_exp1;
   logic               jac_done;
   logic               jac_rotate0;
   logic signed [15:0] jac_cos0;
@@ -67,9 +71,11 @@ module tile_normrot_tb;
   logic signed [15:0] jac_cos1;
   logic signed [15:0] jac_sin_re1;
   logic signed [15:0] jac_sin_im1;
+  logic signed [5:0]  jac_sin_exp0;
+  logic signed [5:0]  jac_sin_exp1;
   logic               nrm_start = 1'b0;
   logic [47:0]        nrm_norm;
-  logic signed [5:0]  nrm_exp_b;
+  logic signed [5:0]  nrm_exp;
   logic               nrm_done;
   logic [14:0]        nrm_scale;
   logic [3:0]         nrm_shift;
@@ -130,8 +136,12 @@ module tile_normrot_tb;
     jac_cross_re1 = 48'({$urandom, $urandom});
     jac_cross_im1 = 48'({$urandom, $urandom});
     jac_eps = 16'($urandom);
+    jac_diff0 = 48'({$urandom, $urandom});
+    jac_diff1 = 48'({$urandom, $urandom});
+    jac_diff_exp0 = 6'($urandom);
+    jac_diff_exp1 = 6'($urandom);
     nrm_norm = 48'({$urandom, $urandom});
-    nrm_exp_b = 6'($urandom);
+    nrm_exp = 6'($urandom);
   endtask
 
   task automatic scramble_update_inputs();
@@ -154,7 +164,7 @@ module tile_normrot_tb;
   logic              nrm_held = 1'b0;
   logic              upd_held = 1'b0;
   logic [59:0]         hh_last;
-  logic [97:0]         jac_last;
+  logic [109:0]        jac_last;
   logic [19:0]         nrm_last;
   logic [35:0]         upd_last;
 
@@ -163,8 +173,10 @@ module tile_normrot_tb;
       check("hh", -1, "held", 64'({hh_v0_re, hh_v0_im, hh_tau_mag, hh_tau_exp}), 64'(hh_last));
     end
     if (jac_held && !jac_start) begin
-      check("jac", -1, "held pair 0", 64'({jac_rotate0, jac_cos0, jac_sin_re0, jac_sin_im0}), 64'(jac_last[97:49]));
-      check("jac", -1, "held pair 1", 64'({jac_rotate1, jac_cos1, jac_sin_re1, jac_sin_im1}), 64'(jac_last[48:0]));
+      check("jac", -1, "held pair 0", 64'({jac_rotate0, jac_cos0, jac_sin_re0, jac_sin_im0, jac_sin_exp0}),
+            64'(jac_last[109:55]));
+      check("jac", -1, "held pair 1", 64'({jac_rotate1, jac_cos1, jac_sin_re1, jac_sin_im1, jac_sin_exp1}),
+            64'(jac_last[54:0]));
     end
     if (nrm_held && !nrm_start) begin
       check("nrm", -1, "held", 64'({nrm_scale, nrm_shift, nrm_zero}), 64'(nrm_last));
@@ -232,11 +244,12 @@ module tile_normrot_tb;
   endtask
 
   task automatic run_jac(int index, logic [JAC_BITS-1:0] record);
-    logic [48:0] want0;
-    logic [48:0] want1;
+    logic [54:0] want0;
+    logic [54:0] want1;
     int          started;
     {jac_norm_p0, jac_norm_q0, jac_cross_re0, jac_cross_im0,
-     jac_norm_p1, jac_norm_q1, jac_cross_re1, jac_cross_im1, jac_eps, want0, want1} = record;
+     jac_norm_p1, jac_norm_q1, jac_cross_re1, jac_cross_im1, jac_eps,
+     jac_diff0, jac_diff_exp0, jac_diff1, jac_diff_exp1, want0, want1} = record;
     jac_start = 1'b1;
     jac_held = 1'b0;
     started = cycle;
@@ -247,16 +260,19 @@ module tile_normrot_tb;
       @(negedge clk);
     end
     note_latency("jac", cycle - started, JAC_LIMIT);
-    check("jac", index, "rotate0", 64'($unsigned(jac_rotate0)), 64'($unsigned(want0[48])));
-    check("jac", index, "cos0", 64'($unsigned(jac_cos0)), 64'($unsigned(want0[47:32])));
-    check("jac", index, "sin_re0", 64'($unsigned(jac_sin_re0)), 64'($unsigned(want0[31:16])));
-    check("jac", index, "sin_im0", 64'($unsigned(jac_sin_im0)), 64'($unsigned(want0[15:0])));
-    check("jac", index, "rotate1", 64'($unsigned(jac_rotate1)), 64'($unsigned(want1[48])));
-    check("jac", index, "cos1", 64'($unsigned(jac_cos1)), 64'($unsigned(want1[47:32])));
-    check("jac", index, "sin_re1", 64'($unsigned(jac_sin_re1)), 64'($unsigned(want1[31:16])));
-    check("jac", index, "sin_im1", 64'($unsigned(jac_sin_im1)), 64'($unsigned(want1[15:0])));
+    check("jac", index, "rotate0", 64'($unsigned(jac_rotate0)), 64'($unsigned(want0[54])));
+    check("jac", index, "cos0", 64'($unsigned(jac_cos0)), 64'($unsigned(want0[53:38])));
+    check("jac", index, "sin_re0", 64'($unsigned(jac_sin_re0)), 64'($unsigned(want0[37:22])));
+    check("jac", index, "sin_im0", 64'($unsigned(jac_sin_im0)), 64'($unsigned(want0[21:6])));
+    check("jac", index, "sin_exp0", 64'($unsigned(jac_sin_exp0)), 64'($unsigned(want0[5:0])));
+    check("jac", index, "rotate1", 64'($unsigned(jac_rotate1)), 64'($unsigned(want1[54])));
+    check("jac", index, "cos1", 64'($unsigned(jac_cos1)), 64'($unsigned(want1[53:38])));
+    check("jac", index, "sin_re1", 64'($unsigned(jac_sin_re1)), 64'($unsigned(want1[37:22])));
+    check("jac", index, "sin_im1", 64'($unsigned(jac_sin_im1)), 64'($unsigned(want1[21:6])));
+    check("jac", index, "sin_exp1", 64'($unsigned(jac_sin_exp1)), 64'($unsigned(want1[5:0])));
     compared["jac"]++;
-    jac_last = {jac_rotate0, jac_cos0, jac_sin_re0, jac_sin_im0, jac_rotate1, jac_cos1, jac_sin_re1, jac_sin_im1};
+    jac_last = {jac_rotate0, jac_cos0, jac_sin_re0, jac_sin_im0, jac_sin_exp0,
+                jac_rotate1, jac_cos1, jac_sin_re1, jac_sin_im1, jac_sin_exp1};
     jac_held = 1'b1;
   endtask
 
@@ -265,7 +281,7 @@ module tile_normrot_tb;
     logic [3:0]  shift;
     logic        zero;
     int          started;
-    {nrm_norm, nrm_exp_b, scale, shift, zero} = record;
+    {nrm_norm, nrm_exp, scale, shift, zero} = record;
     nrm_start = 1'b1;
     nrm_held = 1'b0;
     started = cycle;
