@@ -191,7 +191,8 @@ signoff-reports: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	$(REPORTS) insertion   $(BUILD)/shiraz_bdp --level shiraz_bdp --block-views $(TILE_VIEWS) \
 	  --block-insertion $(BUILD)/bdp_tile/reports/insertion.txt || status=1; \
 	$(REPORTS) clock-slew  $(BUILD)/shiraz_bdp --level shiraz_bdp --block-views $(TILE_VIEWS) || status=1; \
-	$(REPORTS) flat-timing $(BUILD)/shiraz_bdp --level shiraz_bdp --block-build $(BUILD)/bdp_tile || status=1; \
+	$(REPORTS) flat-timing $(BUILD)/shiraz_bdp --level shiraz_bdp --block-build $(BUILD)/bdp_tile \
+	  --block-views $(TILE_VIEWS) || status=1; \
 	exit $$status
 
 # Every level to GDS, the whole sign-off run of each, then the project's

@@ -46,8 +46,15 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-set core_edge [at_mean_arrival core_clk]
-set cfg_edge  [at_mean_arrival cfg_clk]
+# A flat session sets port_reference to the registers that the top takes
+# when timed alone, because its own mean would take in the tiles' registers.
+if {[info exists ::port_reference]} {
+  set core_edge [list -clock core_clk -reference_pin [get_pins $::port_reference(core_clk)]]
+  set cfg_edge  [list -clock cfg_clk  -reference_pin [get_pins $::port_reference(cfg_clk)]]
+} else {
+  set core_edge [at_mean_arrival core_clk]
+  set cfg_edge  [at_mean_arrival cfg_clk]
+}
 
 # ----------------------------------------------------------------------------
 # core_clk: every port of the core domain

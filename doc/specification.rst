@@ -1007,8 +1007,8 @@ fast corners, in both modes, with 5% on-chip variation as early and late
 derates, on the flat layout across the hierarchy. The uncertainty is 25 ps
 for setup on ``core_clk``, 100 ps for setup on ``cfg_clk`` and 8 ps for hold.
 
-The port budgets of the top, counted from the mean clock arrival at the
-registers, are listed below. Minimum delays are 0. Inputs are driven by
+The port budgets of the top, counted from the port reference of section
+11.1, are listed below. Minimum delays are 0. Inputs are driven by
 ``BUFx2_ASAP7_75t_R`` and outputs drive 10 fF. The last column is the part
 of the period left inside the block after the budget and the setup
 uncertainty, before derating.
@@ -1053,6 +1053,42 @@ Level           Run                          WNS       TNS
 ``bdp_tile``    ``tile_place_ports_pinned``  +9.1 ps   0 ps
 ``shiraz_bdp``  ``top_place_first``          +9.4 ps   0 ps
 ==============  ===========================  ========  ========
+
+11.1 Port reference
+-------------------
+
+Each clock has one port reference, the clock pin of the top's own register
+whose arrival is nearest the mean arrival at the top's own registers of that
+clock, taken midway between early and late at each corner. Tiles, SRAMs and
+clock gates are left out of the mean. Every path of a top port starts or ends
+at a top register, apart from scan chains 0 to 15, which enter and leave the
+tiles, so the top's registers set the reference. The tiles' insertion delay is published in their Liberty views and
+balanced against the top's sinks (section 6.2), so a tile register sees the
+clock at about the same time as the reference.
+
+A mean over every register would count the 107,312 tile registers against the
+top's 8,956 and would follow the tiles' own trees, which the top's sign-off
+with the tiles as Liberty views cannot see. The flat timing across the
+hierarchy therefore takes the reference that the top's constraints choose
+when the top is timed alone with the tiles' Liberty views, in the same mode
+and at the same corner, and is checked to count every port delay from it.
+The references of ``core_clk`` on the routed layout of the first pass are
+listed below.
+
+=======  ==========================================  =========  ========  ========
+Corner   Reference register                          Arrival    Top mean  All mean
+=======  ==========================================  =========  ========  ========
+SS       ``u_bank_port_3.mem_rdata[39]$_DFF_P_``     587.5 ps   587.6 ps  576.8 ps
+FF       ``u_bank_port_4.gather_data[0]$_DFF_P_``    355.0 ps   355.0 ps  351.4 ps
+=======  ==========================================  =========  ========  ========
+
+The timer credits the clock path that the reference shares with the
+register at the other end of a port path. Registers within 1 ps of the mean
+can share very different lengths of the tree, so a port path must keep about
+20 ps of setup slack at SS to pass with any of them. On the first pass,
+``scan_out[7]`` shares 38.3 ps with the reference above and 18.2 ps with
+``u_wgt_gather.g_return[1].data_q[83]$_DFF_P_``, which the sign-off's own
+extraction takes.
 
 
 12. Verification

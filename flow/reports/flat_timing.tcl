@@ -73,8 +73,17 @@ set ::env(REPORT_SPEF) [list {} $::env(REPORT_TOP_SPEF)]
 foreach inst $blocks {
   lappend ::env(REPORT_SPEF) $inst $block_spef
 }
+
+# Port budgets count from the registers that the top takes when timed
+# alone, not from the mean of every register here, most of them in the
+# blocks.
+set references [list_from_env REPORT_PORT_REFERENCE]
+if {[llength $references] == 0} {
+  error "no reference registers for the port budgets"
+}
+
 load_parasitics
-load_constraints
+load_constraints $references
 load_parasitics
 note_parasitics
 emit read corner $corner
@@ -82,6 +91,40 @@ emit read corner $corner
 foreach clock [real_clocks] {
   emit clock [get_name $clock] [get_property $clock period]
 }
+
+# ----------------------------------------------------------------------------
+# Port reference
+# ----------------------------------------------------------------------------
+
+proc in_block {name} {
+  foreach inst $::blocks {
+    if {[string match $inst/* $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach {clock pin} [applied_references] {
+  set top_arrivals {}
+  set all_arrivals {}
+  foreach register [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![is_sink $register]} {
+      continue
+    }
+    set arrival [clock_arrival $register]
+    lappend all_arrivals $arrival
+    if {![in_block [get_full_name $register]]} {
+      lappend top_arrivals $arrival
+    }
+  }
+  set reference [get_pins $pin]
+  emit reference $clock $pin [format %.2f [clock_arrival $reference]] \
+    [format %.2f [get_property $reference arrival_min_rise]] [format %.2f [get_property $reference arrival_max_rise]] \
+    [llength $top_arrivals] [format %.2f [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]] \
+    [llength $all_arrivals] [format %.2f [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]]
+}
+
 foreach exception $exceptions {
   emit exception {*}$exception
 }
@@ -125,6 +168,44 @@ foreach {side delay} {setup max hold min} {
   report_checks -through $boundary -path_delay $delay -group_path_count 5 -endpoint_path_count 1 \
     -sort_by_slack -fields {slew cap fanout} -digits 1 >> $paths
 }
+
+# ----------------------------------------------------------------------------
+# Scan outputs
+# ----------------------------------------------------------------------------
+
+# Worst setup path to each scan output: the launching register's late
+# clock arrival, the reference's early arrival and the common part of
+# their trees, and the delay from the clock pin to the port.
+proc clock_pin_of {pin} {
+  foreach other [get_pins -of_objects [get_property $pin instance]] {
+    if {[get_property $other is_clock]} {
+      return $other
+    }
+  }
+  error "no clock pin beside [get_full_name $pin]"
+}
+
+set scan_ports [get_ports -quiet scan_out*]
+if {[llength $scan_ports] == 0} {
+  error "no scan output in $top"
+}
+foreach port [lsort -dictionary [lmap port $scan_ports {get_full_name $port}]] {
+  set end [lindex [find_timing_paths -to [get_ports $port] -path_delay max] 0]
+  if {$end eq ""} {
+    emit scan_out $port none
+    continue
+  }
+  set start [get_property $end startpoint]
+  set launch [get_property [clock_pin_of $start] arrival_max_rise]
+  set clock [get_name [get_property $end endpoint_clock]]
+  set reference [get_pins $::port_reference($clock)]
+  emit scan_out $port $clock [format %.2f [get_property $end slack]] [format %.2f $launch] \
+    [format %.2f [get_property $reference arrival_min_rise]] [format %.2f [sta::time_sta_ui [$end check_crpr]]] \
+    [format %.2f [expr {[sta::time_sta_ui [$end data_arrival_time]] - $launch}]] \
+    [format %.2f [sta::time_sta_ui [$end margin]]] [get_full_name $start]
+}
+report_checks -to $scan_ports -path_delay max -group_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $paths
 
 # ----------------------------------------------------------------------------
 # Accumulator loops

@@ -423,18 +423,82 @@ def clock_slew(options):
 # Flat timing
 # ----------------------------------------------------------------------------
 
+def loop_rows(report, options, rows, mode, corner, loops, instances):
+    """Per loop and per block instance figures of one session."""
+    context = "%s %s" % (mode, corner)
+    blocks = [what.split(" at ")[1] for kind, what in rows_of(rows, "read") if kind == "spef" and " at " in what]
+    worst = {}
+    found = {}
+    for row in rows_of(rows, "loop"):
+        inst, loop, count, side, pins, reached, odd = row[:7]
+        found.setdefault(inst, set()).add(loop)
+        entry = loops.setdefault((mode, inst, loop), {"count": count, "problems": []})
+        if odd == "none":
+            entry["problems"].append("%s %s: no path" % (corner, side))
+            entry["covered"] = True
+            continue
+        capture, slack, cells, rvt, lvt, slvt = row[7:13]
+        entry[(corner, side)] = slack
+        if int(reached) < int(pins):
+            entry["problems"].append("%s %s: %d of %s data pins without a path" % (
+                corner, side, int(pins) - int(reached), pins))
+            entry["covered"] = True
+        if int(odd):
+            entry["problems"].append("%s %s: %s paths not plain single-cycle checks (worst captured at %s ps)" % (
+                corner, side, odd, capture))
+            entry["covered"] = True
+        if float(slack) < options.min_slack_ps:
+            entry["problems"].append("%s %s: slack %s ps" % (corner, side, slack))
+        key = (inst, side)
+        if key not in worst or float(slack) < float(worst[key][0]):
+            worst[key] = (slack, loop.rpartition("/")[2], cells, "%s/%s/%s" % (rvt, lvt, slvt))
+    if not found:
+        report.fail("%s: no accumulator loop section" % context)
+        return
+    if set(found) != set(blocks):
+        report.fail("%s: accumulator loops found in %s, blocks are %s" % (
+            context, ", ".join(sorted(found)), ", ".join(sorted(blocks))))
+    if len({len(names) for names in found.values()}) != 1:
+        report.fail("%s: accumulator loops differ between block instances: %s" % (
+            context, {inst: len(names) for inst, names in found.items()}))
+    for inst in sorted(found):
+        row = [mode, corner, inst]
+        for side in ("setup", "hold"):
+            if (inst, side) not in worst:
+                report.fail("%s %s: no timed %s path in any accumulator loop" % (context, inst, side))
+                row += ["-"] * 4
+            else:
+                row += list(worst[(inst, side)])
+        instances.append(row)
+
+
 def flat_timing(options):
     report = Report(options, "Flat timing")
-    worst = []
+    summary = []
+    references = []
     overall = []
     boundary = []
+    scans = []
+    instances = []
     loops = {}
     exceptions = []
+    loop_exceptions = []
     loop_faults = 0
     block = options.block_build
     for mode in options.modes:
         for corner in options.corners:
-            name = "flat_%s_%s" % (corner, mode)
+            context = "%s %s" % (mode, corner)
+
+            # Reference registers of the port budgets, from the top alone
+            rows = run_session(options, "port_reference.tcl", "reference_%s_%s" % (corner, mode),
+                               level_settings(options, corner, mode))
+            report.note_read(rows, context + " alone")
+            alone = {clock: (pin, arrival, mean) for clock, pin, arrival, mean in rows_of(rows, "reference")}
+            if not alone:
+                report.fail("%s: the top timed alone gave no reference register" % context)
+                continue
+
+            # Flat session
             paths = os.path.join(options.reports, "flat_paths_%s_%s.rpt" % (mode, corner))
             if os.path.exists(paths):
                 os.remove(paths)
@@ -446,79 +510,121 @@ def flat_timing(options):
                         "REPORT_BLOCK": options.block,
                         "REPORT_TOP_SPEF": require(stage_file(options.build, options.stage, ".spef")),
                         "REPORT_BLOCK_SPEF": require(stage_file(block, options.stage, ".spef")),
+                        "REPORT_PORT_REFERENCE": " ".join("{%s} {%s}" % (clock, pin)
+                                                          for clock, (pin, _, _) in sorted(alone.items())),
                         "REPORT_PATHS": paths}
-            rows = run_session(options, "flat_timing.tcl", name, settings)
-            report.note_read(rows, "%s %s" % (mode, corner))
+            rows = run_session(options, "flat_timing.tcl", "flat_%s_%s" % (corner, mode), settings)
+            report.note_read(rows, context)
             periods = {clock: float(period) for clock, period in rows_of(rows, "clock")}
-            for side, slack, total in rows_of(rows, "worst"):
-                worst.append([mode, corner, side, slack, total])
-                if float(slack) < options.min_slack_ps:
-                    report.fail("%s %s: worst %s slack %s ps, below %.1f ps" % (mode, corner, side, slack,
-                                                                                options.min_slack_ps))
+            if not periods:
+                report.fail("%s: no clock section" % context)
+
+            # References
+            applied = {}
+            for clock, pin, mid, early, late, top_count, top_mean, all_count, all_mean in rows_of(rows, "reference"):
+                applied[clock] = pin
+                pin_alone, arrival_alone, mean_alone = alone.get(clock, ("-", "-", "-"))
+                references.append([mode, corner, clock, pin[:44], arrival_alone, mean_alone, mid, top_mean,
+                                   all_mean, "%+.1f" % (float(all_mean) - float(top_mean))])
+            for clock in periods:
+                if clock not in alone:
+                    report.fail("%s: the top timed alone gave no reference register of %s" % (context, clock))
+                elif applied.get(clock) != alone[clock][0]:
+                    report.fail("%s: port budgets of %s count from %s, not from the top's own %s" % (
+                        context, clock, applied.get(clock, "the mean of all registers"), alone[clock][0]))
+
+            # Worst paths
+            worst = {side: (slack, total) for side, slack, total in rows_of(rows, "worst")}
             for check in ("setup", "hold"):
-                for kind, listing in (("worst_path", overall), ("boundary", boundary)):
-                    ranked = [row for row in rows_of(rows, kind) if row[0] == check]
-                    for side, slack, start, end in sorted(ranked, key=lambda row: float(row[1]))[:options.list]:
-                        listing.append([mode, corner, side, slack, start[:56], end[:56]])
+                ranked = sorted([row for row in rows_of(rows, "worst_path") if row[0] == check],
+                                key=lambda row: float(row[1]))
+                if check not in worst or not ranked:
+                    report.fail("%s: no worst %s section" % (context, check))
+                    continue
+                slack, total = worst[check]
+                summary.append([mode, corner, check, slack, total, ranked[0][2][:52], ranked[0][3][:52]])
+                if float(slack) < options.min_slack_ps:
+                    report.fail("%s: worst %s slack %s ps, below %.1f ps" % (context, check, slack,
+                                                                            options.min_slack_ps))
+                for side, slack, start, end in ranked[:options.list]:
+                    overall.append([mode, corner, side, slack, start[:56], end[:56]])
+                crossing = sorted([row for row in rows_of(rows, "boundary") if row[0] == check],
+                                  key=lambda row: float(row[1]))
+                for side, slack, start, end in crossing[:options.list]:
+                    boundary.append([mode, corner, side, slack, start[:56], end[:56]])
+
+            # Scan outputs
+            found = rows_of(rows, "scan_out")
+            if not found:
+                report.fail("%s: no scan output section" % context)
+            for row in found:
+                if row[1] == "none":
+                    report.fail("%s: no timed path to %s" % (context, row[0]))
+                    continue
+                port, clock, slack, launch, reference, crpr, data, budget, start = row
+                skew = float(launch) - float(reference) - float(crpr)
+                scans.append([mode, corner, port, slack, launch, reference, crpr, "%+.1f" % skew, data, budget,
+                              start[:44]])
+
+            # Exceptions and accumulator loops
             for command, words in rows_of(rows, "exception"):
                 entry = [mode, command, words[:90]]
                 if entry not in exceptions:
                     exceptions.append(entry)
-            found = {}
-            for row in rows_of(rows, "loop"):
-                inst, loop, count, side, pins, reached, odd = row[:7]
-                found.setdefault(inst, set()).add(loop)
-                entry = loops.setdefault((mode, inst, loop), {"count": count, "problems": []})
-                if odd == "none":
-                    entry["problems"].append("%s %s: no path" % (corner, side))
-                    entry["covered"] = True
-                    continue
-                capture, slack, cells, rvt, lvt, slvt = row[7:13]
-                entry[(corner, side)] = slack
-                if side == "setup" and "mix" not in entry:
-                    entry["mix"] = (cells, "%s/%s/%s" % (rvt, lvt, slvt))
-                if int(reached) < int(pins):
-                    entry["problems"].append("%s %s: %d of %s data pins without a path" % (
-                        corner, side, int(pins) - int(reached), pins))
-                    entry["covered"] = True
-                if int(odd):
-                    entry["problems"].append("%s %s: %s paths not plain single-cycle checks (worst captured at %s ps)" % (
-                        corner, side, odd, capture))
-                    entry["covered"] = True
-                if float(slack) < options.min_slack_ps:
-                    entry["problems"].append("%s %s: slack %s ps" % (corner, side, slack))
             for command, words in rows_of(rows, "loop_exception"):
+                loop_exceptions.append([mode, command, words[:90]])
                 report.fail("%s: %s names an accumulator: %s" % (mode, command, words[:90]))
-            counts = {len(names) for names in found.values()}
-            if not found or len(counts) != 1:
-                report.fail("%s %s: accumulator loops differ between block instances: %s" % (
-                    mode, corner, {inst: len(names) for inst, names in found.items()}))
-    loop_rows = []
+            loop_rows(report, options, rows, mode, corner, loops, instances)
+
+    details = []
     for (mode, inst, loop), entry in sorted(loops.items()):
         slacks = [entry.get((corner, side), "-") for corner in options.corners for side in ("setup", "hold")]
-        cells, mix = entry.get("mix", ("-", "-"))
-        loop_rows.append([mode, inst, loop.rpartition("/")[2], entry["count"]] + slacks
-                         + [cells, mix, "; ".join(entry["problems"]) or "plain, met"])
+        details.append([mode, inst, loop.rpartition("/")[2], entry["count"]] + slacks
+                       + ["; ".join(entry["problems"]) or "plain, met"])
         if entry.get("covered"):
             loop_faults += 1
         if entry["problems"]:
             report.fail("%s %s %s: %s" % (mode, inst, loop, "; ".join(entry["problems"])))
+
     report.add("The top's netlist and each %s copy's netlist are linked flat, with the top's SPEF and" % options.block,
-               "the block's SPEF read for every copy at its instance path. Clocks are propagated.", "")
-    report.add("Worst slack (ps), setup then hold:", "")
-    report.table(["Mode", "Corner", "Check", "WNS", "TNS"], worst)
+               "the block's SPEF read for every copy at its instance path. Clocks are propagated. Port",
+               "budgets count from the reference register that the top's own SDC takes when the top is",
+               "timed alone with the block's Liberty view, the one nearest the mean clock arrival of",
+               "the top's own registers.", "")
+    report.add("Reference registers (ps): the top alone, its arrival and the mean of its registers,",
+               "then the flat session, the reference's arrival, the mean of the top's own registers,",
+               "the mean of all registers and how far that mean lies from the top's. Arrivals are",
+               "midway between early and late.", "")
+    report.table(["Mode", "Corner", "Clock", "Reference", "Alone", "Mean", "Flat", "Top mean", "All mean",
+                  "All-top"], references)
+    report.add("", "Summary (ps): worst slack, total negative slack and the worst path of each check:", "")
+    report.table(["Mode", "Corner", "Check", "Worst", "TNS", "Startpoint", "Endpoint"], summary)
     report.add("", "Worst paths (ps), full paths in flat_paths_MODE_CORNER.rpt:", "")
     report.table(["Mode", "Corner", "Check", "Slack", "Startpoint", "Endpoint"], overall)
     report.add("", "Worst paths across a block boundary (ps), full paths in the same files:", "")
     report.table(["Mode", "Corner", "Check", "Slack", "Startpoint", "Endpoint"], boundary)
-    report.add("", "Accumulator loops, from each loop's registers to themselves: worst slack (ps) by corner",
-               "and check, and the cells of the worst setup path at %s by threshold voltage:" % options.corners[0], "")
+    report.add("", "Scan outputs, worst setup path to each (ps): the launching register's late clock arrival,",
+               "the reference's early arrival, the common part of both trees (CRPR), the skew left, the",
+               "delay from the launching clock pin to the port, and the output delay:", "")
+    report.table(["Mode", "Corner", "Port", "Slack", "Launch", "Ref", "CRPR", "Skew", "Data", "Budget",
+                  "Startpoint"], scans)
+    report.add("", "Accumulator loops of each block instance (ps): the worst setup and hold slack over its",
+               "loops, the loop, and the cells of that path by threshold voltage (RVT/LVT/SLVT):", "")
+    report.table(["Mode", "Corner", "Instance", "Setup", "Loop", "Cells", "R/L/SL", "Hold", "Loop", "Cells",
+                  "R/L/SL"], instances)
+    report.add("", "Accumulator loops, from each loop's registers to themselves, worst slack (ps) by corner",
+               "and check:", "")
     report.table(["Mode", "Instance", "Loop", "Regs"]
                  + ["%s %s" % (side.capitalize(), corner) for corner in options.corners for side in ("setup", "hold")]
-                 + ["Cells", "R/L/SL", "Path"], loop_rows)
+                 + ["Path"], details)
     report.add("", "Timing exceptions read from the SDC of each mode:", "")
     if exceptions:
         report.table(["Mode", "Command", "Arguments"], exceptions)
+    else:
+        report.add("  none")
+    report.add("", "Timing exceptions that name an accumulator register:", "")
+    if loop_exceptions:
+        report.table(["Mode", "Command", "Arguments"], loop_exceptions)
     else:
         report.add("  none")
     report.add("", "A loop must be timed as a plain check that captures one period after launch (setup)",
@@ -577,8 +683,8 @@ def parse(argv):
     if options.corners is None:
         options.corners = {"insertion": ["SS", "TT", "FF"], "clock-slew": ["SS", "TT", "FF"]}.get(
             options.command, ["SS", "FF"])
-    if options.command == "flat-timing" and not options.block_build:
-        parser.error("flat-timing needs --block-build")
+    if options.command == "flat-timing" and not (options.block_build and options.block_views):
+        parser.error("flat-timing needs --block-build and --block-views")
     if options.level != options.block and options.command in ("port-skew", "insertion", "clock-slew"):
         if not options.block_views:
             parser.error("%s of %s needs --block-views" % (options.command, options.level))

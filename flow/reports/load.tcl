@@ -89,9 +89,10 @@ proc log_faults {log} {
 # The SDC is read twice. Read as before the clock tree, it times nothing,
 # so any warning is a line that matched nothing or failed, and stops the
 # session. Read again as after the tree, its port budgets count from the
-# mean clock arrival, and the warnings of the timing it asks for go to the
+# mean clock arrival, or from the reference registers given as pairs of
+# clock and pin, and the warnings of the timing it asks for go to the
 # report.
-proc load_constraints {} {
+proc load_constraints {{references {}}} {
   set sdc $::env(REPORT_SDC)
   set ::clock_tree_built 0
   utl::teeStringBegin
@@ -101,6 +102,11 @@ proc load_constraints {} {
     error "constraints $sdc: [join $faults {; }]"
   }
 
+  # Set only for the second read, because a port delay with a reference
+  # pin must never be replaced.
+  foreach {clock pin} $references {
+    set ::port_reference($clock) $pin
+  }
   set ::clock_tree_built 1
   utl::teeStringBegin
   read_sdc $sdc
@@ -109,6 +115,29 @@ proc load_constraints {} {
   }
   set_propagated_clock [all_clocks]
   emit read sdc $sdc
+}
+
+# {clock pin} of the reference pins that the port delays took, read back
+# from the constraints as applied
+proc applied_references {} {
+  set file [file join [file dirname $::env(REPORT_DATA)] [file rootname [file tail $::env(REPORT_DATA)]].sdc]
+  write_sdc -no_timestamp $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set found [dict create]
+  foreach {-> clock pin} [regexp -all -inline -line \
+      {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    dict set found $clock $pin 1
+  }
+  set references {}
+  dict for {clock pins} $found {
+    if {[dict size $pins] != 1} {
+      error "port delays of $clock take [dict size $pins] reference pins: [dict keys $pins]"
+    }
+    lappend references $clock [lindex [dict keys $pins] 0]
+  }
+  return $references
 }
 
 # The design from its database: libraries, parasitics, constraints, and
