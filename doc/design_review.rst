@@ -7,9 +7,10 @@ read against *Shiraz-BDP requirements*. Concrete cases were worked through the
 plan step by step: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 hazards. Its budgets were recomputed, and only faults that could be shown with
-a failing case are listed. R1 to R8 come from the first reading and R9 to R12
-from a second one. Every fix has been taken into the specification or into
-*Shiraz-BDP interface*.
+a failing case are listed. R1 to R8 come from the first reading, R9 to R12
+from a second one, and R13 to R17 from a reading of the first full pass.
+Every fix has been taken into the specification or into *Shiraz-BDP
+interface*.
 
 
 1. Findings
@@ -162,15 +163,68 @@ testbench (*Shiraz-BDP specification*, section 12.3).
        below two subbands per 6,000 cycles. The job time goal is kept.
      - ``workload`` (output rate, *Shiraz-BDP specification*, section 12.2)
      - closed
+   * - R13
+     - B shares one exponent through Jacobi. With nearly parallel layers,
+       three columns fall about 50 dB below the largest after the first
+       rotations and keep about six bits, so rounding holds their cross
+       products above the threshold, six sweeps run, and the weight columns
+       end up to 0.12 from orthogonal.
+     - high
+     - Each column of B keeps its own exponent. The rotation parameters take
+       the norms and cross products at their own exponents, sigma is rounded
+       at the sine's exponent, and each rotated column is written at an
+       exponent from a bound on its new norm, formed from the exact aligned
+       products and rounded once (*Shiraz-BDP specification*, section 3.8).
+     - Model statistics (parallel layers and parallel users), ``six_sweeps``
+       and ``parallel_layers``
+     - open
+   * - R14
+     - Synthesis turns the reset synchronizer's test bypass into an OA222
+       whose consensus term keeps ``core_rst_n`` on a live arc with
+       ``test_mode`` at 0, so 427 functional flops see the raw asynchronous
+       reset.
+     - high
+     - The bypass is an inverter and an AO22 from the kit behind the wrapper
+       ``test_mux``, kept through synthesis like the clock gate.
+     - Crossing check of the top's final netlist
+     - closed
+   * - R15
+     - ``scan_en`` reaches 40 pins of one bank port at 354 ps against 320 ps;
+       the top's static drop is 3.31% against 2.0%, worst at the clock root
+       by the south edge; the clocks are the tool's balanced trees, with 262
+       ps of insertion in the tile.
+     - medium
+     - A repaired and kept ``scan_en`` tree at both levels; feed points on a
+       grid centred on the die and on every channel between tiles; a spine
+       trunk at the top and a trunk from the pin in the tile.
+     - Electrical and IR checks of the top; insertion, skew and slew reports
+     - open
+   * - R16
+     - The end of tile 3's chain 1 drives ``scan_out[7]`` about 300 um away,
+       and flat timing misses by 24.2 ps with a port reference different from
+       the top's own.
+     - medium
+     - One reference for port budgets in the top's constraints and the flat
+       session, and the path fixed at its cause.
+     - Flat timing report
+     - open
+   * - R17
+     - 3.3 million one-site fillers at the top make the sign-off layout checks
+       take most of a 2.5-hour run.
+     - low
+     - Fill with the widest decap cells first, in each Vt, then the fillers.
+     - The top's sign-off run time
+     - open
 
 2. Status
 =========
 
 A finding stays open until the test or run that covers it exists and passes.
 Later work that changes the architecture is reviewed in the same way, and its
-findings are added to the table. The status with the RTL of commit ab290e1
-is given below with the evidence for each finding. All eleven runs of the
-top-level testbench pass with that RTL.
+findings are added to the table. The status is given below with the
+evidence for each finding. R1 to R12 were judged with the RTL of commit
+ab290e1, and R13 with that of commit dd0ca04. All eleven runs of the
+top-level testbench pass with both.
 
 ======  ======  ==============================================================
 ID      Status  Evidence
@@ -181,9 +235,12 @@ R2      open    The fixed 16-cycle slot rules out a collision by construction,
                 and ``six_sweeps`` passes. The tile bench compares weights and
                 job cycles with the model but counts no idle port cycles, so
                 the covering check does not exist yet.
-R3      open    The RTL is built at four lanes only. The memory map check of
-                the reference model covers two lanes, and no bench case runs
-                at two lanes.
+R3      open    The build has four lanes, because two lanes miss the job time
+                of 6,000 cycles (*First synthesis and the lane count*). The
+                two-lane SRAM map stays specified so that a build at
+                ``LANES`` = 2 keeps its weights off live reflectors, and the
+                model's memory map check covers it; it is neither built nor
+                simulated.
 R4      closed  ``corner_values``
 R5      closed  ``corner_values``
 R6      closed  ``malformed``
@@ -197,4 +254,51 @@ R10     closed  ``parallel_layers``, with every weight column of unit norm
                 within 1e-3 after tau was taken from the stored reflector.
 R11     closed  ``malformed``, case ``malformed_repeat``
 R12     closed  ``workload``, including its output rate check
+R13     open    Commit dd0ca04: the model's parallel-layers and parallel-users
+                sets reach 1.0e-3, as the random set does (9.3e-2 and 1.2e-1
+                before); the eleven runs pass bit-exactly and ``six_sweeps``
+                takes 5,586 cycles; the synthesized tile is proved equal to its
+                RTL. The testbench does not yet check the orthogonality bound
+                of 3e-3, and neither level has been laid out with this RTL.
+R14     closed  Run ``closure_1``: the crossing check of the top's final
+                netlist passes, ``core_rst_n`` and ``cfg_rst_n`` reaching only
+                their synchronizers in ``func``.
+R15     open    Run ``closure_1``: the ``scan_en`` slew check passes on the
+                top; the static drop with the new feed points and the designed
+                clock trunks are listed there as open.
+R16     open    Flat timing still takes its own port reference.
+R17     open    Run ``closure_1``: fill cells fall from 3,309,654 to 352,677 at
+                the top and from 162,745 to 55,361 in the tile; no whole
+                sign-off run of the top has been timed since.
 ======  ======  ==============================================================
+
+3. Reading of the R13 change
+===========================
+
+The change of commit dd0ca04 was read against the requirements' number
+formats and the changed specification sections by a reader who had not
+written it, with the model run on about 80 crafted channels and 280 jobs
+of the statistics sets. The simulator, synthesis and the bench were not
+run for this reading. No overflow, double rounding or mismatch between
+the specification and the model was found; the lanes' aligned sum, emulated
+in 52 bits with three guard bits, equalled the model's exact sum in every
+term. The findings below are minor and open.
+
+====  ========  ==============================================================
+No.   Severity  Finding
+====  ========  ==============================================================
+1     low       Section 3.9 places the normalization shift of 16 at squared
+                norms from 2^29, while the model reaches it only above 2^30;
+                rotated columns stay below 2^29, so no job reaches it.
+2     low       Section 12.1 still gives 5,424 and 5,550 cycles; section 1.2
+                now gives 5,460 as built and the bench 5,586.
+3     low       A sigma part of -32768 gives it 16 significant bits, and the
+                claim of section 3.8 that a new exponent exceeds the larger
+                one by at most 2 then rests on the geometry of the rotation,
+                not on the bound; clamp sigma to 32767 or assert the first
+                shift in the sequencer.
+4     low       The sequencer clamps a rotated column's exponent only at -16;
+                above 15 it would wrap. Exponents of B start at 5 or less and
+                never rose above 5 in the probes.
+====  ========  ==============================================================
+

@@ -15,3 +15,5 @@ top_first_pass_place,2026-12-24,21ea429,place,-86.3,-373.8,30.3,1,-,5285.5,31170
 top_first_pass_cts,2026-12-24,21ea429,cts,-181.8,-2734.3,6.3,-,-,5592.1,34651
 top_first_pass_grt,2026-12-24,21ea429,grt,-38.0,-251.4,10.7,6,-,6647.0,47285
 top_first_pass_final,2026-12-24,21ea429,final,-2.5,-2.5,11.3,9,0,6687.0,47806
+closure_1_tile2_final,2026-12-24,ac4b787,final,10.4,0,7.7,-,-,11121.3,69682
+closure_1_top6_final,2026-12-24,109a8ef,final,-39.2,-169.8,5.3,-,-,6568.4,46243

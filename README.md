@@ -19,8 +19,13 @@ signed off**: its first whole run (`signoff_top`) ends in SIGNOFF FAIL with
 24 checks passed and 5 failed (gatesim, crossings, electrical, ir, levels),
 and every miss is listed in `signoff/pending` and below.
 
-The RTL is frozen at commit ab290e1 (`runs/first_pass.rst`, section 7).
-Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit ab290e1 (`runs/first_pass.rst`, section 7).
+Two changes with a reason from the review of the first pass came after it:
+the reset bypass kept as its own cells (R14, commit 99c805b) and one
+exponent per column of B through Jacobi (R13, commit dd0ca04). The layouts
+and sign-off figures below are of the frozen RTL; the first closure round
+(`runs/closure_1.rst`) laid out the R14 change, and the R13 change has not
+been laid out yet.
 
 ## Targets and results
 
@@ -33,20 +38,22 @@ figures from those runs.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Job time, worst case (bench figure `job_cycles`) | at most 6,000 cycles | 5,550 (six sweeps) | `signoff_top`, bench | met |
+| Job time, worst case (bench figure `job_cycles`) | at most 6,000 cycles | 5,550 (six sweeps); 5,586 with the R13 change | `signoff_top`, bench; bench at dd0ca04 | met |
 | Output rate, sustained | two subbands per 6,000 cycles | two subbands per 4,490 cycles | bench run workload | met |
 | Weights bit-exact against the model | every beat | all 11 bench runs pass | `signoff_tile`, `signoff_top` | met |
 | Nulling of the other users (model) | | -65.9 dB worst, -81.6 dB median | `model/bdp_stats.py --seed 1` | measured |
 | Unit norm (model) | | 1.4e-4 worst | same | measured |
+| Orthogonality of weight columns, nearly parallel layers (model) | | 1.0e-3 worst (9.3e-2 before R13) | `model/bdp_stats.py --seed 1` at dd0ca04 | measured |
 | Setup and hold at every corner and mode, tile | no negative slack | setup +16.8 ps, hold +4.8 ps | `signoff_tile` | met |
 | Setup and hold at every corner and mode, top | no negative slack | setup +179.7 ps (func, SS), hold +4.6 ps (shift, FF) | `signoff_top` | met |
-| Flat timing across the hierarchy | no negative slack | setup -24.2 ps (func, SS), hold +4.9 ps | `make signoff-reports` | missed |
+| Flat timing across the hierarchy, every mode at SS and FF, with the accumulator loops | no negative slack | setup +1.9 ps (func, SS; -24.2 ps with the old reference), hold +5.7 ps (FF); loops +33.0 ps | `make signoff-reports` at 78f8c88 on the `first_pass` layouts | met, thin |
 | Tile starting utilization | 66% | 70.9% routed | `first_pass` | met (65 to 76% accepted) |
 | SLVT share per level | at most 35% of cells | tile 15.5%, top 7.8% | `first_pass` | met |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.39%, top 3.31% (VDD), 3.12% (VSS) | `signoff_tile`, `signoff_top` | tile met, top missed |
 | Port-register skew (ASAP7 limit 37 ps) | within 5% of the period | tile 9.2 ps, top 22.8 ps | `make signoff-reports` | met |
 | SRAM clock lead on bank registers (R8) | about 60 ps | 25 to 69 ps | `first_pass` | met |
-| Size | about 345,000 placed cells | about 605,000 (8 x 69,608 + 47,806) | `first_pass` | missed |
+| Size, routed cells without fill, taps and end caps | about 345,000 (requirements' estimate) | 604,670 (8 x 69,608 + 47,806), 75% over | `first_pass` | missed |
+| Die area, fixed at RTL freeze | tile at most 16,210 um2, top at most 266,660 um2 | tile 16,208 um2, top 266,653 um2 | `first_pass` | met |
 | Equivalence, final netlists against RTL | proved | proved at both levels | `make equiv-final` | met |
 | Coverage, all bench runs | 90% of lines and branches | 99.55% lines, 98.75% branches (both levels) | `signoff_tile`, `signoff_top` | met |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% (top), 96.7% and 90% (tile) | same | met |
@@ -82,22 +89,29 @@ Open:
     changed after the run (commit a0f1b93), and `signoff run --only gatesim`
     on the same layout then passed 22 of 22; the whole run is not repeated
     yet.
-  - `crossings`: `core_rst_n` reaches functional flops in the final netlist.
-    Synthesis merged the reset synchronizer's test bypass
-    (`test_mode ? core_rst_n : retime_2`) into an OA222 whose consensus term
-    keeps the port on a live arc with `test_mode` at 0. Keeping the bypass as
-    a cell of its own is the fix to try.
-  - `electrical`: 40 `scan_en` pins in `u_bank_port_3` reach 354 ps of
-    slew at SS against 320 ps; `scan_en` has no buffer tree of its own.
+  - `crossings`: `core_rst_n` reached 427 functional flops through an OA222
+    that synthesis made of the reset synchronizer's test bypass. Fixed by
+    keeping the bypass as kit cells (R14); the crossing check passes on the
+    closure round's top (`runs/closure_1.rst`, section 1).
+  - `electrical`: 40 `scan_en` pins in `u_bank_port_3` reached 354 ps of
+    slew at SS against 320 ps. The `scan_en` tree is now repaired with its
+    case analysis lifted and kept (commit 109a8ef); its slew passes on the
+    closure round's top, and the committed flow's result is in
+    `runs/closure_1.rst`, section 6.
   - `ir`: static drop 3.31% on VDD and 3.12% on VSS against the top's 2.0%,
-    worst at the clock roots by the south edge, below the first row of the
-    40 um M7 feed points.
+    in the channel between the middle tiles below the spine, whose M7 strap
+    had no feed point. The feed points now lie on a grid centred on the die
+    and on every channel (commit 5d40fd5); the IR check has not been run on
+    them yet.
   - `levels`: see the tile's GDS below.
-- Flat timing (own check, `flat_timing` in `signoff/pending`): -24.2 ps in
-  mode `func` at SS from the last flop of tile 3's chain 1 to `scan_out[7]`.
-  In the flat session the port budgets count from the mean clock arrival of
-  all registers, most of them inside the tiles, while the top's own timing
-  counts from its own registers, where the path meets by +6.0 ps.
+- Flat timing (own check, `flat_timing` in `signoff/pending`): the flat
+  session now takes the port reference that the top takes when timed alone
+  (*Shiraz-BDP specification*, section 11.1), and every mode and corner meets on the
+  `first_pass` layouts. `scan_out[7]`, from the end of tile 3's chain 1
+  about 620 um of route from its pin, keeps only +3.1 ps, and -14.8 ps
+  against the register that the sign-off command picks on its own
+  extraction. A chain-end flop near the scan pins or planned buffering
+  along the spine is the fix, not yet made.
 - The top's worst own path, `m_axis_wgt_tready` to the skid buffer's clock
   gate enable, misses by 2.5 ps in the flow's extracted timing at SS. A
   clock gate sits early in the tree, so the port budget of 370 ps leaves it
@@ -107,29 +121,35 @@ Open:
   stamp in its header, so the top's `levels` check sees another checksum.
   The merge now writes no time stamp (commit ab6faed); the tile's run has to
   be repeated on the new file.
-- Size: about 605,000 cells against the planned 345,000. The tile holds
-  13,432 registers against a planned 6,100 (`runs/first_synthesis_lanes.rst`),
-  and the top's own cells grew from 31,170 placed to 47,806, mostly buffers
-  for nets into and over the tiles and hold buffers at the tiles' pins.
-- The top has 3.3 million one-site filler cells, which make the sign-off
-  command's layout checks take most of its run. Wider fill or decap cells
-  placed before routing would cut that.
+- Size: 604,670 routed cells against the requirements' estimate of
+  345,000. The tile holds 13,432 registers against a planned 6,100 (run
+  `first_pass`), and the top's own cells grew from 31,170 placed to 47,806,
+  mostly repair and hold buffers (`doc/unit_cells.rst`, generated by
+  `scripts/unit_cells.py`).
+- Fill now takes decap cells first (R17): 352,677 fill cells at the top
+  against 3.3 million; no whole sign-off run of the top has been timed since.
 - The top's clock tree is the layout tool's tree from the south-edge pin,
   balanced against the tiles' insertion delay, and not the trunk along the
-  spine that the specification describes.
-- Review findings R2 (no port-idle count yet) and R3 (two lanes not built).
+  spine that the specification describes. A first trunk at both levels was
+  built and measured worse on hold (`runs/closure_1.rst`, section 5).
+- Review findings R2 (no port-idle count yet), R3 (two lanes specified but
+  not built, reason in `doc/design_review.rst`), R13 (not laid out, no
+  testbench check of the orthogonality bound yet), R15, R16 and R17.
 - Mutant survivors that no output can show are argued in
   `runs/verification.rst`; the tile's sweep count (`job_sweeps`) is not
   readable at the top's ports.
 - The eleven bench runs take 39 to 44 s of simulation, at the 40 s that the
   sign-off command asks for all runs together.
-- Orthogonality of the weight columns is only about 0.1 when a user's layers
-  are nearly parallel (`doc/model_results.rst`, section 3). Unit norm and
-  nulling hold there.
+- Orthogonality of the weight columns was about 0.1 when a user's layers
+  are nearly parallel. With one exponent per column of B (R13, commit
+  dd0ca04) the model reaches 1.0e-3 there (`doc/model_results.rst`); the
+  layouts and sign-off figures above are of the RTL before that change.
 - The top's scan outputs 16 and 17 are unknown after reset until the first
   register write, because those chains end on register-port flops without
   reset. The reset check reports them with the data outputs.
-- No hand-off timing views of the top level are written.
+- Hand-off views: `make views` builds and reads back both levels' views
+  into `build/handoff` (`doc/integration.rst`, section 10); they have been
+  built from the first pass's databases only.
 
 ## Using the repository
 
@@ -159,7 +179,8 @@ reset simulations, and the layout reports (SLVT share, tile utilization,
 port-register skew, insertion delay, clock-tree slew and flat timing). The
 tile's whole run takes about an hour and the top's about two and a half hours, most of it in the layout checks. Other
 targets: `make model` (vectors), `make synth`, `make place`, `make layout`,
-`make images`, `make images-routed`, `make check`, `make signoff-reports`.
+`make views` (hand-off views, read back), `make images`,
+`make images-routed`, `make check`, `make signoff-reports`.
 
 ## Layout
 
