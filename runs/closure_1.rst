@@ -85,9 +85,10 @@ Level                   first_pass   closure_1
 ``shiraz_bdp``          3,309,654    352,677
 ======================  ===========  ===========
 
-The tile's electrical check passes on the refilled tile
-(``closure_1_tile2``). Neither level's drc and lvs checks have been run on
-the new fill, and the top's whole sign-off time is not yet measured.
+On the refilled tile (``closure_1_tile2``) the electrical check passes,
+13 of 13, and the drc check passes, 3 of 3, on the 36 of 176 windows that
+the sign-off command draws. The top's drc and lvs checks have not been run
+on the new fill, and its whole sign-off time is not yet measured.
 
 5. Clock trunks (R15), first attempt
 ====================================
