@@ -59,12 +59,14 @@ design:
 design-check:
 	$(PYTHON) scripts/design_files.py --check
 
-# Unit tests: reference model, norm unit against the model, tile against the model
+# Unit tests: reference model, norm unit against the model, tile against the
+# model, idle cycles of the tile's memory port in QR
 unit:
 	$(PYTHON) -m pytest tests/model -q
 	$(PYTHON) model/gen_cases.py --check
 	sh tests/normrot/run.sh 20000 1
 	sh tests/tile/run.sh 60 1
+	sh tests/port_idle/run.sh 6 1
 
 lint:
 	$(call lint,bdp_tile,$(RTL_bdp_tile),$(BUILD)/lint)

@@ -231,10 +231,12 @@ ID      Status  Evidence
 ======  ======  ==============================================================
 R1      closed  ``six_sweeps`` measures a job time of 5,550 cycles, within
                 6,000.
-R2      open    The fixed 16-cycle slot rules out a collision by construction,
-                and ``six_sweeps`` passes. The tile bench compares weights and
-                job cycles with the model but counts no idle port cycles, so
-                the covering check does not exist yet.
+R2      closed  The port idle test (``tests/port_idle``, in the unit tests)
+                counts 104 idle cycles of the tile's memory port in the QR
+                phase of 1,936 cycles, as the schedule gives, and no cycle
+                with both a read and a write, over six jobs. It was seen to
+                fail on a stalled reflector, a forced collision and a wrong
+                expected count.
 R3      open    The build has four lanes, because two lanes miss the job time
                 of 6,000 cycles (*First synthesis and the lane count*). The
                 two-lane SRAM map stays specified so that a build at
@@ -258,14 +260,18 @@ R13     open    Commit dd0ca04: the model's parallel-layers and parallel-users
                 sets reach 1.0e-3, as the random set does (9.3e-2 and 1.2e-1
                 before); the eleven runs pass bit-exactly and ``six_sweeps``
                 takes 5,586 cycles; the synthesized tile is proved equal to its
-                RTL. The testbench does not yet check the orthogonality bound
-                of 3e-3, and neither level has been laid out with this RTL.
+                RTL. Every bench run now checks |w_l^H w_m| against the
+                bound of 3e-3 for jobs at the full sweep limit: worst 1.02e-3
+                (``malformed``), 9.12e-4 in ``parallel_layers``, where the RTL
+                before the change gave 7.77e-2 and failed. The tile is laid
+                out with this RTL in run ``closure_1``; the top is not.
 R14     closed  Run ``closure_1``: the crossing check of the top's final
                 netlist passes, ``core_rst_n`` and ``cfg_rst_n`` reaching only
                 their synchronizers in ``func``.
-R15     open    Run ``closure_1``: the ``scan_en`` slew check passes on the
-                top; the static drop with the new feed points and the designed
-                clock trunks are listed there as open.
+R15     open    Run ``closure_1``: the electrical check passes on the top,
+                ``scan_en`` slew included, and the static drop with the new
+                feed points is 1.37% against 2.0%. The designed clock trunks
+                were measured worse on hold and are not built.
 R16     open    Flat timing still takes its own port reference.
 R17     open    Run ``closure_1``: fill cells fall from 3,309,654 to 352,677 at
                 the top and from 162,745 to 55,361 in the tile; no whole

@@ -68,7 +68,16 @@ through the spine. The feed-point grid is now centred on the die, with
 outer rows within 5 um of the south and north edges, and the strap nearest
 each channel's centre takes a point in every grid row it spans: 193 points
 a net against 160 (commit 5d40fd5). The straps are unchanged, so the
-points are the same on every layout of this flow.
+points are the same on every layout of this flow. The IR group, run on
+``closure_1_top4`` (the top of flow 8b2d095 with its port buffers kept, whose
+cells lie as in the committed flow's), passes::
+
+    FAIL  ir           2 of 3 items passed, 2722 s
+            fail pending/*: nothing fails under the pending row shiraz_bdp:ir: remove the row
+    figures: ir_drop_pct 1.374, ir_drop_mv 9.616
+
+The only miss is the pending row itself, which is now removed: the worst
+static drop is 1.37% against 2.0% (3.31% on the first pass).
 
 4. Fill (R17)
 =============
@@ -155,7 +164,32 @@ A few lines from the slack group::
     fail removal/shift/TT: -0.004485 ns (at least 0), core_rst_n to u_core_reset_sync.stage_1$_DFF_PN0_/RESETN
     fail removal/shift/FF: -0.008471 ns (at least 0), core_rst_n to u_core_reset_sync.stage_1$_DFF_PN0_/RESETN
 
-7. Not run
+7. Tile with the R13 RTL
+========================
+
+A clean clone of commit a952791 ran synthesis, both equivalence proofs and
+the layout steps of ``make ci`` (run ``closure_1_ci``). Synthesis gives the
+tile 66,550 cells and 14,311 registers, and both synthesized netlists are
+proved equal to their RTL. The tile's stage figures from the flow's own
+timing at SS follow, against the first pass.
+
+=======  ========================  ========================
+Stage    first_pass (RTL ab290e1)  closure_1_ci (dd0ca04)
+=======  ========================  ========================
+place    +4.8 ps, 64,304 cells     -3.7 ps, 70,727 cells
+cts      +7.3 ps                   +3.1 ps
+grt      +12.2 ps                  +13.3 ps
+final    +14.5 ps, hold +5.7 ps    +16.8 ps, hold +6.9 ps
+cells    69,608                    76,534
+util     70.9%                     71.3%
+SLVT     15.5%                     13.1%
+=======  ========================  ========================
+
+The tile routes with no router marker. Its placed setup is 8.5 ps worse
+than the first pass's, against the review's aim of no worse; its final
+figure is better. No sign-off group was run on it.
+
+8. Not run
 ==========
 
 - No whole sign-off run of either level; ``gatesim`` and ``levels`` stay

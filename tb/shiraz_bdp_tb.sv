@@ -22,6 +22,11 @@ module shiraz_bdp_tb;
   localparam int          ERROR_LIMIT     = 25;
   localparam real         NORM_TOLERANCE  = 1.0e-3;
   localparam real         NULL_LIMIT_DB   = -40.0;
+  localparam int          FULL_SWEEPS     = 6;
+
+  // Bound on |w_l^H w_m| between the weight columns of one job, from
+  // Shiraz-BDP specification, section 3.8 (Jacobi rotation)
+  localparam real         ORTHO_LIMIT     = 3.0e-3;
 
   // register map
   localparam logic [11:0] REG_ID          = 12'h000;
@@ -169,6 +174,7 @@ module shiraz_bdp_tb;
   logic         exp_last [$];
   logic [127:0] exp_data [$];
   int           exp_sat [$];
+  int           exp_limit [$];
   int           ready_percent     = 100;
   bit           ready_vary        = 1'b0;
   int           ready_phase       = 0;
@@ -189,6 +195,8 @@ module shiraz_bdp_tb;
   bit           second_job_seen   = 1'b0;
   real          worst_null_db     = -400.0;
   real          worst_norm_error  = 0.0;
+  real          worst_ortho       = 0.0;
+  int           ortho_jobs        = 0;
   int           jobs_checked      = 0;
   int           zero_columns      = 0;
 
@@ -256,6 +264,8 @@ module shiraz_bdp_tb;
     if (jobs_checked > 0) begin
       $display("SUMMARY worst_null_depth_db=%0.1f worst_norm_error=%0.2e max_job_cycles=%0d",
                worst_null_db, worst_norm_error, max_job_cycles);
+      $display("SUMMARY worst_orthogonality=%0.2e over %0d jobs, limit %0.1e",
+               worst_ortho, ortho_jobs, ORTHO_LIMIT);
     end
     if (second_job_seen) begin
       $display("FIGURE job_cycles %0d", max_job_cycles);
@@ -508,6 +518,7 @@ module shiraz_bdp_tb;
     end
     for (int j = 0; j < jobs; j++) begin
       exp_sat.push_back(case_job_sat[j]);
+      exp_limit.push_back(int'(stored_sweeps(case_max_written)));
     end
     expected_good += good_count;
     $display("QUEUE %s: %0d beats, %0d good subbands at cycle %0d", case_name, beats_in, good_count, core_cycle);
@@ -647,11 +658,15 @@ module shiraz_bdp_tb;
     return $itor($signed(word[32 * element + 16 +: 16])) / 32768.0;
   endfunction
 
-  // Unit norm and nulling of the other users' rows, in real arithmetic. The
-  // loops run over queues, so that the simulator does not unroll them.
-  function automatic void check_job(input int subband_index, input int user);
+  // Unit norm, nulling of the other users' rows and orthogonality of the
+  // columns, in real arithmetic. The loops run over queues, so that the
+  // simulator does not unroll them.
+  function automatic void check_job(input int subband_index, input int user, input int limit);
     real          w_re [$];
     real          w_im [$];
+    real          kept_re [$];
+    real          kept_im [$];
+    int           kept_layers [$];
     int           layers [$];
     int           rows [$];
     logic [127:0] word;
@@ -665,6 +680,11 @@ module shiraz_bdp_tb;
     real          norm_error;
     bit           all_zero;
     int           base;
+    real          dot_re;
+    real          dot_im;
+    real          ortho;
+    real          job_ortho;
+    int           worst_pair [2];
 
     base = 128 * subband_index;
     layers = '{0, 1, 2, 3};
@@ -690,6 +710,12 @@ module shiraz_bdp_tb;
         zero_columns++;
         continue;
       end
+
+      foreach (w_re[j]) begin
+        kept_re.push_back(w_re[j]);
+        kept_im.push_back(w_im[j]);
+      end
+      kept_layers.push_back(l);
 
       // unit norm
       norm2 = 0.0;
@@ -739,6 +765,38 @@ module shiraz_bdp_tb;
       end
     end
     jobs_checked++;
+
+    // Orthogonality of the nonzero columns, one error a job. A sweep limit
+    // below six can end the Jacobi phase before the columns are orthogonal,
+    // so such jobs are not held to the bound.
+    if (limit < FULL_SWEEPS) begin
+      return;
+    end
+    job_ortho = 0.0;
+    foreach (kept_layers[a]) begin
+      for (int b = a + 1; b < kept_layers.size(); b++) begin
+        dot_re = 0.0;
+        dot_im = 0.0;
+        for (int j = 0; j < 32; j++) begin
+          dot_re += kept_re[32 * a + j] * kept_re[32 * b + j] + kept_im[32 * a + j] * kept_im[32 * b + j];
+          dot_im += kept_re[32 * a + j] * kept_im[32 * b + j] - kept_im[32 * a + j] * kept_re[32 * b + j];
+        end
+        ortho = $sqrt(dot_re * dot_re + dot_im * dot_im);
+        if (ortho > job_ortho) begin
+          job_ortho = ortho;
+          worst_pair = '{kept_layers[a], kept_layers[b]};
+        end
+      end
+    end
+    ortho_jobs++;
+    if (job_ortho > worst_ortho) begin
+      worst_ortho = job_ortho;
+    end
+    if (job_ortho > ORTHO_LIMIT) begin
+      report_error($sformatf("subband %0d user %0d: layers %0d and %0d have |w^H w| = %0.2e, above %0.1e",
+                             good_subband[subband_index], user, worst_pair[0], worst_pair[1], job_ortho,
+                             ORTHO_LIMIT));
+    end
   endfunction
 
   // A job runs from the later of its channel load and the completion of the
@@ -801,7 +859,7 @@ module shiraz_bdp_tb;
     end
     out_beat_in_job++;
     if (out_beat_in_job == 32) begin
-      check_job(subband_index, owner);
+      check_job(subband_index, owner, exp_limit.pop_front());
       cnt_jobs++;
       cnt_sat += exp_sat.pop_front();
       out_job_index++;
@@ -945,16 +1003,23 @@ module shiraz_bdp_tb;
   endtask
 
   initial begin
-    int waited;
+    int      waited;
+    realtime free_time;
+    free_time = -1.0;
     forever begin
       wait (csr_served != csr_posted);
       served_done = 1'b0;
       served_rdata = '0;
       csr_raised = 1'b0;
+
+      // A request posted at the edge that saw the last csr_ack fall goes out
+      // a quarter period after that edge, without waiting a further cycle.
       if (!post_now) begin
-        @(posedge cfg_clk);
-        while (!cfg_rst_n) begin
+        if ($realtime != free_time || !cfg_rst_n) begin
           @(posedge cfg_clk);
+          while (!cfg_rst_n) begin
+            @(posedge cfg_clk);
+          end
         end
         #(CFG_PERIOD * 0.25);
       end
@@ -1010,6 +1075,7 @@ module shiraz_bdp_tb;
         fatal($sformatf("csr_ack held after the request to %03h fell", post_address));
       end
       csr_end_cycle = core_cycle;
+      free_time = $realtime;
       served_done = 1'b1;
       csr_served = csr_posted;
     end
@@ -1133,11 +1199,12 @@ module shiraz_bdp_tb;
   // Resets
   // ==========================================================================
 
-  // The sequence moves between core_clk edges, so that its changes never
-  // race the bench's own edge process.
+  // The sequence moves on the falling core_clk edge, so that its changes
+  // never race the bench's own edge process. That edge is simulated anyway,
+  // where a delay after the rising edge would add a time step every cycle.
   task automatic core_cycles(input int count);
     repeat (count) @(posedge core_clk);
-    #(core_period * 0.3);
+    @(negedge core_clk);
   endtask
 
   task automatic off_cfg_edge();
@@ -1156,6 +1223,7 @@ module shiraz_bdp_tb;
     exp_last.delete();
     exp_data.delete();
     exp_sat.delete();
+    exp_limit.delete();
     feed_open = 1'b0;
     good_subband.delete();
     good_load.delete();

@@ -49,7 +49,7 @@ figures from those runs.
 | Flat timing across the hierarchy, every mode at SS and FF, with the accumulator loops | no negative slack | setup +1.9 ps (func, SS; -24.2 ps with the old reference), hold +5.7 ps (FF); loops +33.0 ps | `make signoff-reports` at 78f8c88 on the `first_pass` layouts | met, thin |
 | Tile starting utilization | 66% | 70.9% routed | `first_pass` | met (65 to 76% accepted) |
 | SLVT share per level | at most 35% of cells | tile 15.5%, top 7.8% | `first_pass` | met |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.39%, top 3.31% (VDD), 3.12% (VSS) | `signoff_tile`, `signoff_top` | tile met, top missed |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.39%, top 1.37% (3.31% on the first pass) | `signoff_tile`; top `closure_1_top4`, `signoff run --only ir` | met |
 | Port-register skew (ASAP7 limit 37 ps) | within 5% of the period | tile 9.2 ps, top 22.8 ps | `make signoff-reports` | met |
 | SRAM clock lead on bank registers (R8) | about 60 ps | 25 to 69 ps | `first_pass` | met |
 | Size, routed cells without fill, taps and end caps | about 345,000 (requirements' estimate) | 604,670 (8 x 69,608 + 47,806), 75% over | `first_pass` | missed |
@@ -101,8 +101,8 @@ Open:
   - `ir`: static drop 3.31% on VDD and 3.12% on VSS against the top's 2.0%,
     in the channel between the middle tiles below the spine, whose M7 strap
     had no feed point. The feed points now lie on a grid centred on the die
-    and on every channel (commit 5d40fd5); the IR check has not been run on
-    them yet.
+    and on every channel (commit 5d40fd5), and the IR check passes at 1.37%
+    on the closure round's top (`closure_1_top4`, `runs/closure_1.rst`).
   - `levels`: see the tile's GDS below.
 - Flat timing (own check, `flat_timing` in `signoff/pending`): the flat
   session now takes the port reference that the top takes when timed alone
@@ -132,14 +132,17 @@ Open:
   balanced against the tiles' insertion delay, and not the trunk along the
   spine that the specification describes. A first trunk at both levels was
   built and measured worse on hold (`runs/closure_1.rst`, section 5).
-- Review findings R2 (no port-idle count yet), R3 (two lanes specified but
-  not built, reason in `doc/design_review.rst`), R13 (not laid out, no
-  testbench check of the orthogonality bound yet), R15, R16 and R17.
+- Review findings R3 (two lanes specified but not built, reason in
+  `doc/design_review.rst`), R13 (the top not laid out with it), R15, R16
+  and R17. R2 is closed by the port idle test in the unit tests.
 - Mutant survivors that no output can show are argued in
   `runs/verification.rst`; the tile's sweep count (`job_sweeps`) is not
   readable at the top's ports.
-- The eleven bench runs take 39 to 44 s of simulation, at the 40 s that the
-  sign-off command asks for all runs together.
+- The eleven bench runs take 45 to 47 s of simulation on a loaded machine
+  (the sign-off command's bench group in run `closure_1`), over the 40 s it
+  asks for all runs together; waits on the falling clock edge cut the
+  simulated work by 7.3%, and nearly all the rest is the design's own
+  evaluation.
 - Orthogonality of the weight columns was about 0.1 when a user's layers
   are nearly parallel. With one exponent per column of B (R13, commit
   dd0ca04) the model reaches 1.0e-3 there (`doc/model_results.rst`); the
