@@ -189,6 +189,12 @@ The tile routes with no router marker. Its placed setup is 8.5 ps worse
 than the first pass's, against the review's aim of no worse; its final
 figure is better. No sign-off group was run on it.
 
+The floorplan sizes the tile's core from the cell area at 66%, so the
+larger netlist grew the tile to 161.568 x 109.08 um and the top to
+675.216 x 419.31 um, over the locked die-area goals. The top's feed points
+follow the new die. Holding the frozen outline of 155.52 x 104.22 um would
+start the tile at about 78% utilization; that run has not been made.
+
 8. Not run
 ==========
 

@@ -53,7 +53,7 @@ figures from those runs.
 | Port-register skew (ASAP7 limit 37 ps) | within 5% of the period | tile 9.2 ps, top 22.8 ps | `make signoff-reports` | met |
 | SRAM clock lead on bank registers (R8) | about 60 ps | 25 to 69 ps | `first_pass` | met |
 | Size, routed cells without fill, taps and end caps | about 345,000 (requirements' estimate) | 604,670 (8 x 69,608 + 47,806), 75% over | `first_pass` | missed |
-| Die area, fixed at RTL freeze | tile at most 16,210 um2, top at most 266,660 um2 | tile 16,208 um2, top 266,653 um2 | `first_pass` | met |
+| Die area, fixed at RTL freeze | tile at most 16,210 um2, top at most 266,660 um2 | tile 16,208 um2, top 266,653 um2 (`first_pass`); tile 17,624 um2, top 283,123 um2 with the R13 RTL | `first_pass`; clean-clone layout of a952791 | met on `first_pass`, missed with R13 |
 | Equivalence, final netlists against RTL | proved | proved at both levels | `make equiv-final` | met |
 | Coverage, all bench runs | 90% of lines and branches | 99.55% lines, 98.75% branches (both levels) | `signoff_tile`, `signoff_top` | met |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% (top), 96.7% and 90% (tile) | same | met |
@@ -150,6 +150,12 @@ Open:
 - The top's scan outputs 16 and 17 are unknown after reset until the first
   register write, because those chains end on register-port flops without
   reset. The reset check reports them with the data outputs.
+- Outline: with the R13 RTL the tile's floorplan, which sizes the core from
+  the cell area at 66%, makes the tile 161.568 x 109.08 um (17,624 um2) and
+  the top 675.216 x 419.31 um (283,123 um2), over the locked die-area goals
+  of 16,210 and 266,660 um2 (clean-clone layout of commit a952791). Holding
+  the frozen outline means about 78% starting utilization in the tile, not
+  yet tried. Listed in `signoff/pending`.
 - Hand-off views: `make views` builds and reads back both levels' views
   into `build/handoff` (`doc/integration.rst`, section 10); they have been
   built from the first pass's databases only.
