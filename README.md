@@ -178,8 +178,14 @@ synthesis, equivalence of the synthesized netlists, placement, `signoff run
 levels to GDS, the check of the top's feed points against its straps, the
 equivalence proof of both final netlists, and the gate-level scan shift and
 reset checks. It ends with a line "N passed, M failed". A clean clone of
-commit f8e4717 passed all 13 steps in about 45 minutes on this machine's 15
-cores, with a whole sign-off run of the top going on beside it.
+commit a0f1b93 passed all 13 steps in about 46 minutes. For the present
+commits the steps were run on clean clones in parts, on a loaded machine:
+the unit tests and `make check` at commit dd0ca04 (the tile's four groups
+and the top's bench and coverage pass; the top's mutants pass at a952791),
+synthesis, equivalence, placement, the early runs, the floorplan check and
+the layout at a952791, and the feed-point check, final equivalence, scan
+shift and reset checks with the feed points of 3db505b, all passing. The
+bench and the port idle test of a1382e1 pass on their own.
 
 `make signoff` builds every level from a clean checkout to GDS, runs the
 sign-off command whole on the tile and then on the top, and then the
