@@ -226,17 +226,19 @@ def check_scan_chains(report, layout, chains, avoid_end=None):
 def check_tile(report, layout, settings, sizes, floorplan):
     x_low, y_low, x_high, y_high = layout["die"]
     width, height = x_high - x_low, y_high - y_low
-    aspect = float(settings["aspect"])
-    report.check(abs(width / height - aspect) < 0.05 * aspect, "aspect %.3f (target %.2f)" % (width / height, aspect))
+    margin = float(settings["core_margin"])
+    frozen = (float(settings["core_width"]) + 2 * margin, float(settings["core_height"]) + 2 * margin)
+    report.check(abs(width - frozen[0]) < 1e-3 and abs(height - frozen[1]) < 1e-3,
+                 "outline %.3f x %.3f um (frozen %.3f x %.3f um)" % (width, height, frozen[0], frozen[1]))
 
-    target = float(settings["target_util"])
+    density = float(settings["place_density"])
     core = core_box(layout)
     core_area = (core[2] - core[0]) * (core[3] + 0.27 - core[1])
     if floorplan:
         start = std_cell_area(floorplan, sizes) / core_area
-        report.check(abs(start - target) <= 0.01, "starting utilization %.3f (target %.2f)" % (start, target))
+        report.check(start <= density - 0.05, "starting utilization %.3f (placement density %.2f)" % (start, density))
     placed = std_cell_area(layout, sizes) / core_area
-    report.check(target - 0.01 <= placed <= target + 0.10, "placed utilization %.3f (target %.2f + 0.10)" % (placed, target))
+    report.check(placed <= density, "placed utilization %.3f (placement density %.2f)" % (placed, density))
 
     check_routing(report, settings, "M6")
     report.check(float(settings["m6_reserve"]) >= 0.333, "M6 reserve %s of the tracks" % settings["m6_reserve"])
@@ -311,8 +313,12 @@ def check_top(report, layout, settings, sizes):
     check_supply_pins(report, layout, "M7")
     check_pins_on(report, layout, r"s_axis_chan_", "west")
     check_pins_on(report, layout, r"m_axis_wgt_", "east")
-    check_pins_on(report, layout, r"(csr_|scan_|test_mode|cfg_clk|core_rst_n|cfg_rst_n)", "south",
-                  x_low + width / 2 - 40, x_low + width / 2 + 40)
+    check_pins_on(report, layout, r"(csr_|scan_en|scan_(in|out)\[1[67]\]|test_mode|cfg_clk|core_rst_n|cfg_rst_n)",
+                  "south", x_low + width / 2 - 40, x_low + width / 2 + 40)
+    for slot, tile in enumerate(upper):
+        chains = [2 * slot, 2 * slot + 1, 2 * slot + 8, 2 * slot + 9]
+        check_pins_on(report, layout, r"scan_(in|out)\[(%s)\]$" % "|".join(map(str, chains)), "south",
+                      tile[0] + tile_width / 2, tile[0] + tile_width)
     clock = layout["pins"].get("core_clk")
     report.check(clock is not None and pin_edge(layout, clock[1], clock[2]) == "south" and
                  abs(clock[1] - (x_low + width / 2)) < 0.1, "core_clk at the centre of the south edge")

@@ -39,7 +39,10 @@ proc clear_pin_misses {} {
   return $misses
 }
 
-set eco_hold_margin 5
+# Sign-off read these pins 13 ps worse at FF than the flow did on the
+# closure round's top (reference register and extraction), so the margin
+# covers that.
+set eco_hold_margin 20
 set eco_buffer BUFx2_ASAP7_75t_R
 set eco_rounds 6
 global_route -start_incremental

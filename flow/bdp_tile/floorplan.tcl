@@ -19,19 +19,13 @@ check_constraints
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core is sized on the cell area with scan flops, which the swap below
-# adds (0.27 um more for each flop). The width is a multiple of 0.432 um,
-# the common step of sites and M3 and M5 tracks, so that every copy of the
-# tile at the top lands its pins on tracks.
+# The core is the frozen outline less its margin. The cell area counts the
+# scan flops, which the swap below adds (0.27 um more for each flop).
 set figures [cell_figures]
 set cell_area [expr {[dict get $figures area] + 0.27 * $row_pitch * [dict get $figures flops]}]
-set core_area [expr {$cell_area / $target_util}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_pitch / 2.0)) * 2}]
-set core_height [expr {$rows * $row_pitch}]
-set sites [expr {int(ceil($core_area / $core_height / $site_step / 8.0)) * 8}]
-set core_width [expr {$sites * $site_step}]
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: starting utilization %.1f%%" [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 puts [format "floorplan: cells %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $core_width $core_height $die_width $die_height]
 

@@ -2,9 +2,11 @@
 # setup.tcl : tile settings by stage
 # ============================================================================
 
-# Floorplan
-set target_util    0.66
-set aspect         1.5
+# Floorplan: the outline frozen at RTL freeze (specification, Floorplan),
+# 155.52 x 104.22 um. The core is 355 steps of 0.432 um wide, the common
+# step of sites and M3 and M5 tracks, and 378 rows high.
+set core_width     153.360
+set core_height    102.060
 set core_margin    1.08
 set pin_layers     {M3 M5}
 
@@ -32,7 +34,7 @@ set m6_pitch       5.400
 set m6_offset      0.513
 
 # Placement
-set place_density  0.72
+set place_density  0.80
 set scan_band      5.4
 set scan_in        {scan_in[0] scan_in[1]}
 set scan_out       {scan_out[0] scan_out[1]}

@@ -146,8 +146,11 @@ scan_swap scan_en $scan_exclude
 # ----------------------------------------------------------------------------
 
 # Channel input on the west edge and weights on the east edge, both at the
-# spine. Registers, scan, clocks and resets on the south edge at the
-# middle, with core_clk at the centre below the clock trunk.
+# spine. Registers, the top's own chains, scan control, clocks and resets on
+# the south edge at the middle, with core_clk at the centre below the clock
+# trunk. The tiles' chains enter and leave on the south edge under their
+# column, below the tiles' test pins: from the middle, the far columns'
+# chains ran 450 um and missed the input and output budgets at SS.
 set spine_low  [format %.3f $lower_sram_y]
 set spine_high [format %.3f [expr {$upper_sram_y + $sram_height}]]
 set middle [expr {$die_width / 2.0}]
@@ -156,8 +159,20 @@ place_pin -pin_name core_clk -layer M7 -location [list $clock_x 0] -force_to_die
 
 set_io_pin_constraint -pin_names [get_ports s_axis_chan_*] -region left:$spine_low-$spine_high
 set_io_pin_constraint -pin_names [get_ports m_axis_wgt_*] -region right:$spine_low-$spine_high
-set_io_pin_constraint -pin_names [get_ports {csr_* scan_* test_mode cfg_clk core_rst_n cfg_rst_n}] \
+set_io_pin_constraint -pin_names [get_ports {csr_* scan_en test_mode cfg_clk core_rst_n cfg_rst_n
+                                             scan_in[16] scan_in[17] scan_out[16] scan_out[17]}] \
   -region bottom:[format %.3f [expr {$middle - 30.0}]]-[format %.3f [expr {$middle + 30.0}]]
+for {set slot 0} {$slot < 4} {incr slot} {
+  set pins {}
+  foreach tile [list $slot [expr {$slot + 4}]] {
+    foreach chain [list [expr {2 * $tile}] [expr {2 * $tile + 1}]] {
+      lappend pins scan_in\[$chain\] scan_out\[$chain\]
+    }
+  }
+  set tile_x [expr {$core_margin + $slot * $column_step}]
+  set_io_pin_constraint -pin_names [get_ports $pins] \
+    -region bottom:[format %.3f [expr {$tile_x + 0.75 * $tile_width}]]-[format %.3f [expr {$tile_x + $tile_width - 2.0}]]
+}
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -corner_avoidance 2.0
 
 save_stage floorplan
