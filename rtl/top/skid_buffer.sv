@@ -24,8 +24,8 @@ module skid_buffer #(
   logic [WIDTH-1:0] spare_data;
   logic             accept;
   logic             advance;
+  logic             main_fill;
   logic             main_load;
-  logic             spare_load;
   logic             main_clk;
   logic             spare_clk;
 
@@ -35,8 +35,8 @@ module skid_buffer #(
 
   assign accept = in_valid && !spare_valid;
   assign advance = !main_valid || out_ready;
-  assign main_load = advance && (spare_valid || accept);
-  assign spare_load = accept && !advance;
+  assign main_fill = spare_valid || accept;
+  assign main_load = advance && main_fill;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,22 +51,28 @@ module skid_buffer #(
   end
 
   // Data registers
+  // out_ready reaches no gate enable: a gate is clocked ahead of the
+  // registers that set the port budget, and its enable misses that budget.
+  // The main register holds through its own select while the spare is
+  // written on every accepted word and read only while spare_valid is set.
   clock_gate u_main_gate (
     .clk         (clk),
-    .enable      (main_load),
+    .enable      (main_fill),
     .test_enable (scan_en),
     .gated_clk   (main_clk)
   );
 
   clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      (spare_load),
+    .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (spare_clk)
   );
 
   always_ff @(posedge main_clk) begin
-    main_data <= spare_valid ? spare_data : in_data;
+    if (main_load) begin
+      main_data <= spare_valid ? spare_data : in_data;
+    end
   end
 
   always_ff @(posedge spare_clk) begin
