@@ -87,8 +87,11 @@ Pins                                        Dir    Width  Edge    Layers
 ``VDD``, ``VSS``                            inout  1      Above   M7
 ==========================================  =====  =====  ======  ========
 
-The register, clock, reset and scan pins sit at the middle of the south
-edge. The channel input
+The register, clock and reset pins, ``scan_en``, ``test_mode`` and chains 16
+and 17 sit at the middle of the south edge. The tiles' chains enter and leave
+on the south edge under their tile column, chains 2c, 2c + 1, 2c + 8 and
+2c + 9 under column c (counted from the west), so that no chain crosses the
+die to reach its tile. The channel input
 budget assumes that the channel estimator sits beside the west edge, and the
 weight output budget assumes that the weight store is across the die.
 

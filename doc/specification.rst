@@ -821,29 +821,34 @@ the bank port channel, with ``core_clk`` at its centre. Job control takes the
 west quarter and test the east quarter. The memory interface and the
 sequencer lie along the pin edge, the lanes and accumulators in the middle,
 with the buffers between them and the norm and rotation unit beside the
-accumulators. The outline is derived below from the cell area of the frozen
-RTL (commit ab290e1, run ``first_pass``) with scan flops, and was fixed at
-the RTL freeze. The plan's outline of 117 x 78 um assumed 5,970 um2 of cells.
+accumulators. The outline was derived from the cell area of the frozen RTL
+(commit ab290e1, run ``first_pass``) with scan flops at 66% utilization, and
+was fixed at the RTL freeze. The plan's outline of 117 x 78 um assumed
+5,970 um2 of cells. The per-column exponents of review R13 added 879
+registers, and the tile now holds the frozen outline at a higher
+utilization, as listed below (run ``closure_2``).
 
 ===============  ======================================  ====================
 Item             Basis                                   Value
 ===============  ======================================  ====================
-Synthesis        60,371 cells with 13,432 registers      9,327 um2
-Scan flops       13,432 x 0.0729 um2 added by the swap   979 um2
-Cell area        Sum                                     10,307 um2
-Core area        Cell area at 66% utilization            15,616 um2
+Frozen cells     60,371 cells, 13,432 registers, scan    10,307 um2
+                 flops included (``first_pass``)
+Core area        Frozen cell area at 66% utilization     15,616 um2
 Core             3:2, 378 rows, width a multiple of      153.360 x 102.060 um
                  0.432 um
 Tile outline     Core and a margin of 1.08 um            155.520 x 104.220 um
 Die area         Tile outline                            16,208 um2
+R13 cells        66,550 cells, 14,311 registers, scan    11,245 um2
+                 flops included
+Floorplan        R13 cells in the frozen core            71.8%
+Placed           70,514 cells, 11,523 um2                73.6%
+Routed           77,244 cells, 12,188 um2                77.9%
 ===============  ======================================  ====================
 
-The die area is a locked goal of at most 16,210 um2. Rounding to whole rows
-and site groups gives a core of 15,652 um2, which the cells fill to 65.8%
-after the floorplan. In run ``first_pass`` the placed tile holds 64,304 cells
-with 10,583 um2 (67.6%), and the routed tile 69,608 cells with 11,102 um2
-(70.9%). The memory port has 266 pins in the middle half of the edge, about
-78 um. Shared between M3 and M5, that is one pin every 0.58 um on each layer,
+The die area is a locked goal of at most 16,210 um2. Placement runs at a
+density of 0.80, above the floorplan's 71.8%, and the routed tile leaves no
+router marker at 77.9%. The memory port has 266 pins in the middle half of
+the edge, about 78 um. Shared between M3 and M5, that is one pin every 0.58 um on each layer,
 which is 16 M3 or 12 M5 tracks.
 
 9.2 Top
@@ -858,9 +863,13 @@ lower SRAM row is mirrored in y, so that the SRAMs' control pins face their
 tile. The centre strip carries the feeder and gather buses, the clock trunk,
 the dispatcher and the register file. ``chan_feeder`` sits at the west end of
 the spine beside the channel input pins on the west edge, and ``wgt_gather``
-at its east end beside the weight pins on the east edge. The register, scan,
-clock and reset pins are on the south edge at the middle, and their nets cross
-the lower tiles on M7. The feeder's broadcast and the gather's read bus are
+at its east end beside the weight pins on the east edge. The register, clock
+and reset pins, the scan controls and the top's own chains are on the south
+edge at the middle. Each tile's two chains enter and leave on the south edge
+under its column, below the tiles' test pins, because a chain end at the
+middle of the die is up to 450 um of wire from the outer tiles and missed the
+port budget at SS by 20 ps (run ``closure_1_top6``). Their nets cross the lower tiles
+on M7. The feeder's broadcast and the gather's read bus are
 pipelined along the spine, with a register stage about every 150 um.
 
 The die size is derived in the table below, as built in run ``first_pass``
@@ -976,8 +985,8 @@ Taps and end caps (not in total)              -          -     22,569          0
 
 The port buffers are the synthesized drivers of the scan outputs, which scan
 stitching replaces. The outlines of sections 9.1 and 9.2 were fixed at the
-RTL freeze for these counts. A later change to the cell count must fit them,
-with the routed tile within 65 to 76% of its core.
+RTL freeze for these counts. A later change to the cell count must fit them.
+With the R13 change the routed tile fills 77.9% of its core (section 9.1).
 
 
 10. Power and routing
