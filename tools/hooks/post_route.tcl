@@ -7,11 +7,10 @@
 set markers_left [finish_route]
 puts "post_route: $markers_left router markers left"
 
-# Setup and hold on extracted wires, rerouting each round; hold is
-# repaired to a margin that covers the flat timing's few ps inside a
-# block. Every net is extracted exactly: the default prices only a
-# sample, which read hold 20 ps better than the final extraction.
-repair_routed_timing -setup_margin 0 -hold_margin 5 \
+# Setup and hold on extracted wires, rerouting each round, to the
+# level's margins. Every net is extracted exactly: the default prices only
+# a sample, which read hold 20 ps better than the final extraction.
+repair_routed_timing -setup_margin $::route_setup_margin -hold_margin $::route_hold_margin \
   -extract_args [list -ext_model_file $::platform/rcx_patterns.rules -exact]
 set markers_left [finish_route]
 puts "post_route: $markers_left router markers left after timing repair"
