@@ -57,6 +57,8 @@ set cts_cluster    24
 # timing's extra hold inside a block
 set setup_margin   5
 set hold_margin    10
+set route_setup_margin 0
+set route_hold_margin  5
 
 # M6 over the tile: in each 5.4 um strap period, the band from 2.4 to
 # 4.2 um above the strap offset (28 of 84 tracks) is kept free of tile

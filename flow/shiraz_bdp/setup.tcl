@@ -76,9 +76,13 @@ set sram_tap_reach 90.0
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_buffer_delay 75.0
 
-# Repair margins in ps
+# Repair margins in ps. After routing, sign-off read the port paths of
+# the closure top 6 ps worse than the flow (reference register and
+# extraction), so setup keeps 10 ps there.
 set setup_margin   5
 set hold_margin    10
+set route_setup_margin 10
+set route_hold_margin  5
 
 # Detailed routing and fill
 set route_end_iter 64
