@@ -104,6 +104,9 @@ proc read_constraints {sdc} {
 # take their buffers out, so the trees are kept.
 proc repair_design_test_ports_free {} {
   set test_ports [get_ports {scan_en test_mode}]
+  foreach port $test_ports {
+    keep_buffer_tree [get_nets -of_objects $port] 0
+  }
   unset_case_analysis $test_ports
   repair_design -slew_margin 10
   set_case_analysis 0 $test_ports
@@ -112,7 +115,8 @@ proc repair_design_test_ports_free {} {
   }
 }
 
-proc keep_buffer_tree {root} {
+# With keep 0 the tree is released for a repair that rebuilds it.
+proc keep_buffer_tree {root {keep 1}} {
   set kept 0
   set pending [list $root]
   while {[llength $pending]} {
@@ -124,14 +128,18 @@ proc keep_buffer_tree {root} {
       if {![string match BUF* $master] && ![string match INV* $master]} {
         continue
       }
-      set_dont_touch $cell
+      if {$keep} {
+        set_dont_touch $cell
+      } else {
+        unset_dont_touch $cell
+      }
       incr kept
       foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
         lappend pending [get_nets -of_objects $out]
       }
     }
   }
-  puts "kept $kept buffers of the tree of [get_full_name $root]"
+  puts "[expr {$keep ? {kept} : {released}}] $kept buffers of the tree of [get_full_name $root]"
 }
 
 proc set_parasitics_model {} {

@@ -24,8 +24,11 @@ global_route -congestion_report_file $reports/grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage grt_first
 
+# The test trees are built again on the routed wires, since placement
+# and the clock tree moved their loads: at 78% the tile's scan_en reached
+# 373 ps of slew on the placement's tree.
 global_route -start_incremental
-repair_design
+repair_design_test_ports_free
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -110,14 +110,27 @@ proc scan_link {flops in_port out_port} {
   drive_port $out_port $previous
 }
 
-# A scan output port takes the net of its chain's last stage. The tie
-# cell that held it low in the netlist goes.
-proc drive_port {out_port previous} {
+# A scan output port takes the net of its chain's last stage through a
+# buffer of its own at the pin, so that no port meets logic directly. The
+# tie cell that held it low in the netlist goes.
+proc drive_port {out_port previous {buffer_cell BUFx4_ASAP7_75t_R}} {
   set block [ord::get_db_block]
   set out_term [$block findBTerm $out_port]
   set old_net [$out_term getNet]
   $out_term disconnect
-  $out_term connect $previous
+
+  set name [string map {[ _ ] {}} $out_port]
+  set port_net [odb::dbNet_create $block "${name}_port"]
+  $out_term connect $port_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "${name}_buffer"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  set pin [[lindex [$out_term getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
     set loads 0
     set drivers {}

@@ -25,6 +25,7 @@ release_port_registers
 # ----------------------------------------------------------------------------
 
 scan_stitch core_clk $scan_band $scan_in $scan_out
+global_connect
 check_constraints
 
 # ----------------------------------------------------------------------------

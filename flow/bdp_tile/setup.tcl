@@ -54,10 +54,11 @@ set cts_max_skew   20
 set cts_cluster    24
 
 # Repair margins in ps: hold is repaired at FF with room for the flat
-# timing's extra hold inside a block
+# timing's extra hold inside a block. Sign-off read the routed tile's setup
+# 3 ps worse than the flow, so routed setup keeps 5 ps.
 set setup_margin   5
 set hold_margin    10
-set route_setup_margin 0
+set route_setup_margin 5
 set route_hold_margin  5
 
 # M6 over the tile: in each 5.4 um strap period, the band from 2.4 to

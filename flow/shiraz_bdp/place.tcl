@@ -32,6 +32,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 scan_stitch core_clk $scan_band {scan_in[16]} {scan_out[16]} *sync*stage_1*
 scan_stitch cfg_clk  $scan_band {scan_in[17]} {scan_out[17]} *sync*stage_1*
 link_tile_chains bdp_tile
+global_connect
 check_constraints
 
 # ----------------------------------------------------------------------------
