@@ -58,9 +58,13 @@ module chan_feeder
   assign s_axis_chan_tready = chan_ready;
   assign take = s_axis_chan_tvalid && chan_ready;
 
+  // The input register is written in every ready cycle and read only
+  // when in_valid is set. s_axis_chan_tvalid reaches no gate enable: a gate
+  // is clocked ahead of the registers that set the port budget, and its
+  // enable missed that budget by 6.9 ps behind the port's buffer.
   clock_gate u_in_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (chan_ready),
     .test_enable (scan_en),
     .gated_clk   (in_clk)
   );
