@@ -17,9 +17,23 @@ set_layers
 # Global placement
 # ----------------------------------------------------------------------------
 
-# Every port meets its logic through a buffer of its own. Inputs under
-# case analysis are left to the test trees.
-buffer_ports -inputs -outputs
+# Every port meets its logic through a buffer of its own, which repair
+# keeps: timing-driven placement had taken out the weight ready's buffer to
+# save its delay. Inputs under case analysis are left to the test trees,
+# and scan outputs get theirs when the chains are linked.
+proc keep_port_buffers {ports} {
+  foreach port $ports {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        set_dont_touch $cell
+      }
+    }
+  }
+}
+
+buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_R
+keep_port_buffers [get_ports -filter "direction != inout && name !~ scan_out*"]
 
 global_placement -timing_driven -routability_driven -density $place_density
 
@@ -33,6 +47,7 @@ scan_stitch core_clk $scan_band {scan_in[16]} {scan_out[16]} *sync*stage_1*
 scan_stitch cfg_clk  $scan_band {scan_in[17]} {scan_out[17]} *sync*stage_1*
 link_tile_chains bdp_tile
 global_connect
+keep_port_buffers [get_ports scan_out*]
 check_constraints
 
 # ----------------------------------------------------------------------------
