@@ -8,9 +8,10 @@ ROOT   := $(CURDIR)
 BUILD  := $(ROOT)/build
 LEVELS := bdp_tile shiraz_bdp
 
-# Machine share: layout and checks on 4 threads, synthesis on 8 (tools/synth.tcl)
-THREADS := 4
-SIGNOFF_THREADS ?= $(THREADS)
+# Layout and synthesis on 8 threads, pinned so that layouts repeat exactly
+# (tools/synth.tcl); sign-off runs on 4 unless told otherwise
+THREADS := 8
+SIGNOFF_THREADS ?= 4
 SIGNOFF := signoff run -j $(SIGNOFF_THREADS)
 
 # Groups that CI and 'make check' run; mutants join once the bench passes
@@ -20,7 +21,7 @@ CHECK_ONLY       = $(CHECK_GROUPS)$(if $(MUTANTS_IN_CHECK),$(comma)mutants)
 
 .PRECIOUS: $(BUILD)/%/synth.hash
 
-.PHONY: all model design design-check lint unit synth equiv equiv-final power-sources signoff-reports place early check signoff ci sim clean FORCE
+.PHONY: all model design design-check lint unit synth equiv equiv-final power-sources signoff-reports place early check signoff ci ci-steps sim clean FORCE
 FORCE:
 
 all: synth
@@ -215,17 +216,33 @@ signoff: layout power-sources
 # ----------------------------------------------------------------------------
 
 # Each step runs even when an earlier one failed, so that one landing
-# shows every failure. Equivalence and placement need synthesis, and early
-# needs placement.
-CI_STEPS := design-check unit check synth equiv place early check-floorplan layout power-sources equiv-final scan-sim xsim
+# shows every failure. The checks of the RTL and the build of the layouts
+# share nothing, so they run side by side on 7 and 8 cores. Equivalence and
+# placement need synthesis, and early needs placement.
+CI_CHECK_STEPS  := design-check unit check
+CI_LAYOUT_STEPS := synth equiv place early check-floorplan layout power-sources equiv-final scan-sim xsim
 
 ci:
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	@mkdir -p $(BUILD)/ci
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-steps STEPS="$(CI_CHECK_STEPS)" SIGNOFF_THREADS=7 \
+	  > $(BUILD)/ci/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory ci-steps STEPS="$(CI_LAYOUT_STEPS)" SIGNOFF_THREADS=8 \
+	  > $(BUILD)/ci/layout.log 2>&1; \
+	wait $$checks; \
+	cat $(BUILD)/ci/checks.log $(BUILD)/ci/layout.log; \
+	passed=$$(cat $(BUILD)/ci/*.log | grep -c '^==== step passed'); \
+	failed=$$(cat $(BUILD)/ci/*.log | grep -c '^==== step failed'); \
+	echo "ci took $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_CHECK_STEPS) $(CI_LAYOUT_STEPS)) ]
+
+ci-steps:
+	@for step in $(STEPS); do \
 	  echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "==== $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	  if $(MAKE) --no-print-directory $$step; then echo "==== step passed: $$step"; \
+	  else echo "==== step failed: $$step"; fi; \
+	done
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/synth_cells.txt \
