@@ -1,17 +1,17 @@
 name,figure,value
-bdp_tile,bench_job_cycles,4578
-bdp_tile,cell_area_um2,11102.3
+bdp_tile,bench_job_cycles,4626
+bdp_tile,cell_area_um2,12067.9
 bdp_tile,core_area_um2,15651.9
 bdp_tile,die_area_um2,16208.3
 bdp_tile,excepted_endpoints,0
 bdp_tile,exceptions,4
-bdp_tile,hold_slack_ns,0.004827
+bdp_tile,hold_slack_ns,0.006886
 bdp_tile,period_ns,0.74
-bdp_tile,power_mw,42.1944
-bdp_tile,setup_slack_ns,0.01684
-bdp_tile,synth_cells,60371
-bdp_tile,timed_endpoints,53784
-bdp_tile,wire_length_um,391727
+bdp_tile,power_mw,44.8927
+bdp_tile,setup_slack_ns,0.013162
+bdp_tile,synth_cells,66550
+bdp_tile,timed_endpoints,57300
+bdp_tile,wire_length_um,416562
 shiraz_bdp,bench_job_cycles,4578
 shiraz_bdp,cell_area_um2,6686.99
 shiraz_bdp,core_area_um2,262090
