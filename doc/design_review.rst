@@ -296,8 +296,10 @@ No.   Severity  Finding
 1     low       Section 3.9 places the normalization shift of 16 at squared
                 norms from 2^29, while the model reaches it only above 2^30;
                 rotated columns stay below 2^29, so no job reaches it.
+                Corrected in section 3.9.
 2     low       Section 12.1 still gives 5,424 and 5,550 cycles; section 1.2
-                now gives 5,460 as built and the bench 5,586.
+                now gives 5,460 as built and the bench 5,586. Corrected in
+                section 12.1.
 3     low       A sigma part of -32768 gives it 16 significant bits, and the
                 claim of section 3.8 that a new exponent exceeds the larger
                 one by at most 2 then rests on the geometry of the rotation,

@@ -518,8 +518,9 @@ zero weight column. Otherwise :math:`\mathrm{rsqrt}(N)`, with N at exponent
 :math:`2e - 30` for the column's own exponent e, gives the float
 :math:`m \cdot 2^k`. The scale is the 15-bit mantissa
 :math:`M = \lfloor m/8 \rfloor` with the right shift :math:`S = -(e + k + 2)`,
-which lies between 0 and 16. S = 16 occurs for N from :math:`2^{29}` to
-:math:`2^{30}` and is taken as :math:`\lfloor M/2 \rfloor` with S = 15. Each
+which lies between 0 and 16. S = 16 occurs only for N above
+:math:`2^{30}`, which a rotated column (below :math:`2^{29}`) never reaches,
+and is taken as :math:`\lfloor M/2 \rfloor` with S = 15. Each
 part of an element becomes :math:`\mathrm{round}(2 x M / 2^S)`. The 20 results fill
 rows 12 to 31 below 12 zero rows, in Q1.15.
 
@@ -679,7 +680,15 @@ Mode        ``core_clk``    ``cfg_clk``     ``scan_en``  ``test_mode``
 
 In mode ``shift``, ``scan_en`` and ``test_mode`` are set to 1 by case
 analysis. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with
-``scan_en`` on the test enable.
+``scan_en`` on the test enable. No input port reaches a gate's enable. A gate
+is clocked about 200 ps ahead of the registers from whose mean arrival the
+port budgets count (section 11.1), and its enable needs 63 ps of setup at SS,
+so the skid buffer's gates, enabled by ``m_axis_wgt_tready``, missed the
+budget by 16.8 ps (run ``closure_1_top6``). The weight skid buffer's main
+register therefore holds through its own select under a gate enabled by
+pending data, its spare is written on every accepted word, and the channel
+input register is written in every ready cycle and read only when its
+valid flag is set.
 
 6.2 Clock tree
 --------------
@@ -1122,17 +1131,18 @@ by the following rules:
 Every run in which some tile completes two jobs prints ``FIGURE job_cycles N``,
 where N is the longest job time in that run. The sign-off goal is
 ``bench_max_job_cycles`` at most 6,000 over all runs. Stalls of the weight
-stream count in a job's time. Around the tile's job of at most 5,424 cycles
+stream count in a job's time. Around the tile's job of at most 5,460 cycles
 (section 1.2), the top adds the bank write of the last channel beat, the
 start of the job and the weight port (section 4.4), where a job can wait
 behind up to three earlier jobs of the same subband (96 beats). The figures
-measured at commit dcb6234 are listed below.
+measured with the RTL of commit 8069bed (per-column exponents, R13) are
+listed below.
 
 ================  ==============  ===================================
 Run               ``job_cycles``  Content
 ================  ==============  ===================================
-``six_sweeps``             5,550  Six sweeps, ``EPS`` = 0
-``workload``               4,578  Eight random subbands
+``six_sweeps``             5,586  Six sweeps, ``EPS`` = 0
+``workload``               4,626  Eight random subbands
 ================  ==============  ===================================
 
 12.2 Output rate

@@ -12,17 +12,17 @@ bdp_tile,setup_slack_ns,0.013162
 bdp_tile,synth_cells,66550
 bdp_tile,timed_endpoints,57300
 bdp_tile,wire_length_um,416562
-shiraz_bdp,bench_job_cycles,4578
-shiraz_bdp,cell_area_um2,6686.99
+shiraz_bdp,bench_job_cycles,4626
+shiraz_bdp,cell_area_um2,6455.16
 shiraz_bdp,core_area_um2,262090
 shiraz_bdp,die_area_um2,266653
-shiraz_bdp,excepted_endpoints,1174
+shiraz_bdp,excepted_endpoints,256
 shiraz_bdp,exceptions,14
-shiraz_bdp,hold_slack_ns,0.004591
+shiraz_bdp,hold_slack_ns,0.007557
 shiraz_bdp,max_delays_ns,0.74
 shiraz_bdp,period_ns,0.74
-shiraz_bdp,power_mw,107.036
-shiraz_bdp,setup_slack_ns,0.001067
-shiraz_bdp,synth_cells,22628
+shiraz_bdp,power_mw,106.542
+shiraz_bdp,setup_slack_ns,0.010144
+shiraz_bdp,synth_cells,22739
 shiraz_bdp,timed_endpoints,43190
-shiraz_bdp,wire_length_um,683207
+shiraz_bdp,wire_length_um,656681

@@ -22,14 +22,17 @@ def recorded(report):
 def main():
     parser = argparse.ArgumentParser(description="Replace a level's rows of the sign-off record with a run's figures.")
     parser.add_argument("level")
-    parser.add_argument("report", type=pathlib.Path, help="report.json of the run")
+    parser.add_argument("reports", type=pathlib.Path, nargs="+",
+                        help="report.json of the run, or of --only runs on one layout")
     parser.add_argument("--csv", type=pathlib.Path, default=pathlib.Path("runs/signoff.csv"))
     args = parser.parse_args()
 
-    report = json.loads(args.report.read_text())
-    figures = recorded(report)
-    if not figures:
-        sys.exit("record_figures: no recorded figure in %s" % args.report)
+    figures = {}
+    for path in args.reports:
+        found = recorded(json.loads(path.read_text()))
+        if not found:
+            sys.exit("record_figures: no recorded figure in %s" % path)
+        figures.update(found)
 
     with args.csv.open() as handle:
         rows = [row for row in csv.DictReader(handle) if row["name"] != args.level]
