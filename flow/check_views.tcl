@@ -66,7 +66,7 @@ proc database_figures {} {
   set blocks [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match FILLER* $master] || [string match TAPCELL* $master]} {
+    if {[string match FILLER* $master] || [string match DECAP* $master] || [string match TAPCELL* $master]} {
       continue
     }
     incr cells
@@ -97,7 +97,7 @@ proc def_figures {file} {
       break
     }
     if {$section eq "COMPONENTS" && [regexp {^\s*- (\S+) (\S+)} $line -> inst master]} {
-      if {![string match FILLER* $master] && ![string match TAPCELL* $master]} {
+      if {![string match FILLER* $master] && ![string match DECAP* $master] && ![string match TAPCELL* $master]} {
         incr cells
         dict incr blocks $master
       }
