@@ -17,3 +17,17 @@ top_first_pass_grt,2026-12-24,21ea429,grt,-38.0,-251.4,10.7,6,-,6647.0,47285
 top_first_pass_final,2026-12-24,21ea429,final,-2.5,-2.5,11.3,9,0,6687.0,47806
 closure_1_tile2_final,2026-12-24,ac4b787,final,10.4,0,7.7,-,-,11121.3,69682
 closure_1_top6_final,2026-12-24,109a8ef,final,-39.2,-169.8,5.3,-,-,6568.4,46243
+closure_2_tile1_final,2026-12-24,eb453f6,final,0.3,0.0,7.0,324,0,12188.3,77244
+closure_2_top1_final,2026-12-24,eb453f6,final,-7.4,-7.4,12.2,-,0,6654.8,47395
+closure_2_top2_final,2026-12-24,1cf7410,final,1.6,0.0,10.2,-,0,6878.2,49810
+closure_2_top3_final,2026-12-24,65be2e7,final,9.4,0.0,9.3,-,0,6879.0,49809
+closure_2_top4_final,2026-12-24,54cd46b,final,10.7,0.0,6.9,-,0,6705.3,47606
+closure_2_top5_final,2026-12-24,-,final,-6.9,-6.9,11.3,-,0,6759.0,47872
+closure_2_tile_place,2026-12-24,54cd46b,place,1.5,0.0,-9.5,5,-,11519.4,70502
+closure_2_tile_cts,2026-12-24,54cd46b,cts,7.0,0.0,10.0,-,-,11934.2,74619
+closure_2_tile_grt,2026-12-24,54cd46b,grt,12.3,0.0,10.0,220,-,12067.9,75870
+closure_2_tile_final,2026-12-24,54cd46b,final,8.4,0.0,7.6,229,0,12067.9,75870
+closure_2_top_place,2026-12-24,760c092,place,-26.0,-132.4,14.7,1,-,5231.1,30224
+closure_2_top_cts,2026-12-24,760c092,cts,-65.4,-5945.0,1.1,-,-,5484.2,32962
+closure_2_top_grt,2026-12-24,760c092,grt,-19.2,-810.2,3.8,0,-,6412.4,44316
+closure_2_top_final,2026-12-24,760c092,final,10.7,0.0,5.4,0,0,6455.2,44870
