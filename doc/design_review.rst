@@ -223,7 +223,8 @@ A finding stays open until the test or run that covers it exists and passes.
 Later work that changes the architecture is reviewed in the same way, and its
 findings are added to the table. The status is given below with the
 evidence for each finding. R1 to R12 were judged with the RTL of commit
-ab290e1, and R13 with that of commit dd0ca04. All eleven runs of the
+ab290e1, R13 with that of commit dd0ca04, and R13 to R17 were laid out with
+that of commit 8069bed. All eleven runs of the
 top-level testbench pass with both.
 
 ======  ======  ==============================================================
@@ -256,26 +257,30 @@ R10     closed  ``parallel_layers``, with every weight column of unit norm
                 within 1e-3 after tau was taken from the stored reflector.
 R11     closed  ``malformed``, case ``malformed_repeat``
 R12     closed  ``workload``, including its output rate check
-R13     open    Commit dd0ca04: the model's parallel-layers and parallel-users
+R13     closed  Commit dd0ca04: the model's parallel-layers and parallel-users
                 sets reach 1.0e-3, as the random set does (9.3e-2 and 1.2e-1
-                before); the eleven runs pass bit-exactly and ``six_sweeps``
-                takes 5,586 cycles; the synthesized tile is proved equal to its
-                RTL. Every bench run now checks |w_l^H w_m| against the
-                bound of 3e-3 for jobs at the full sweep limit: worst 1.02e-3
-                (``malformed``), 9.12e-4 in ``parallel_layers``, where the RTL
-                before the change gave 7.77e-2 and failed. The tile is laid
-                out with this RTL in run ``closure_1``; the top is not.
+                before); every bench run checks |w_l^H w_m| against the bound
+                of 3e-3 for jobs at the full sweep limit (9.12e-4 in
+                ``parallel_layers``, where the RTL before the change gave
+                7.77e-2 and failed). Both levels are laid out with it in run
+                ``closure_2``, and the tile is signed off (``signoff_tile``,
+                bench 14 of 14, ``six_sweeps`` 5,586 cycles).
 R14     closed  Run ``closure_1``: the crossing check of the top's final
                 netlist passes, ``core_rst_n`` and ``cfg_rst_n`` reaching only
-                their synchronizers in ``func``.
-R15     open    Run ``closure_1``: the electrical check passes on the top,
-                ``scan_en`` slew included, and the static drop with the new
-                feed points is 1.37% against 2.0%. The designed clock trunks
-                were measured worse on hold and are not built.
-R16     open    Flat timing still takes its own port reference.
-R17     open    Run ``closure_1``: fill cells fall from 3,309,654 to 352,677 at
-                the top and from 162,745 to 55,361 in the tile; no whole
-                sign-off run of the top has been timed since.
+                their synchronizers in ``func``; again 5 of 5 in
+                ``signoff_top``.
+R15     open    Run ``closure_2``: electrical passes at both levels (the test
+                trees are rebuilt at global route, every port and scan output
+                has its own buffer), and the static drop of the top is
+                TOP_IR_REVIEW against 2.0%. The designed clock trunks were
+                measured worse on hold (``closure_1``) and are not built.
+R16     closed  Run ``closure_2``: flat timing takes the top's own port
+                reference and passes at SS and FF in both modes with every
+                accumulator loop; ``scan_out[7]`` has +98.1 ps since each
+                tile's chains end under its column.
+R17     closed  Fill takes decap cells first: 352,677 fill cells at the top
+                against 3,309,654; the top's whole run ``signoff_top`` took
+                TOP_RUN_TIME.
 ======  ======  ==============================================================
 
 3. Reading of the R13 change

@@ -19,38 +19,42 @@ off, and its misses are listed in section 11.
 Every figure in this datasheet that follows from the layout stands in the
 table below and nowhere else, so that a new layout changes this table
 alone. The comparison of section 9 is the one exception, and names its own
-run. The figures are those of run ``first_pass``, the layout built by
-``make layout`` from commit 21ea429, with its whole sign-off runs
+run. The figures are those of run ``closure_2``, the layouts built by
+``make layout`` from commit 760c092, with their whole sign-off runs
 ``signoff_tile`` and ``signoff_top`` and ``make signoff-reports``. The other
 sections state rules and budgets, which do not change with the layout, and
 name a figure of this table where they need one.
 
 =================================  ==================================================
-Figure                             Run ``first_pass``
+Figure                             Run ``closure_2``
 =================================  ==================================================
 Top outline                        651.024 x 409.590 um
 Tile outline                       155.520 x 104.220 um
-Top cells, without fill and taps   47,830 (47,806 standard cells, 8 tiles, 16 SRAMs)
-Tile cells, without fill and taps  69,608
-Scan chain lengths                 Chains 0 to 15 6,716 flops each, chain 16 8,891,
-                                   chain 17 63
-Tile insertion delay, mean         262.5 ps at SS, 193.3 ps at TT, 154.3 ps at FF
-Top register clock arrival, mean   587.6 ps at SS, 355.0 ps at FF
-Port budget reference, core_clk    ``u_bank_port_7.gather_data[107]$_DFF_P_/CLK``
-Port budget reference, cfg_clk     ``u_csr_port.csr_rdata[10]$_DFFE_PP_/CLK``
-Tile port budget reference         ``u_acc.g_acc[0].value_re[0]$_DFF_P_/CLK``
+Top cells, without fill and taps   44,894 (44,870 standard cells, 8 tiles, 16 SRAMs)
+Tile cells, without fill and taps  75,870
+Scan chain lengths                 Chains 0 to 15 7,155 or 7,156 flops (even chains
+                                   7,155), chain 16 8,891, chain 17 63
+Tile insertion delay, mean         246.3 ps at SS, 181.1 ps at TT, 144.4 ps at FF
+Top register clock arrival, mean   592.0 ps at SS, 347.2 ps at FF
+Port budget reference, core_clk    ``u_wgt_gather.g_return[0].data_q[51]$_DFF_P_/CLK``
+                                   at SS, ``u_bank_port_0.g_bank[0].wdata_q[71]$_DFF_P_/CLK``
+                                   at FF
+Port budget reference, cfg_clk     ``u_csr_port.csr_rdata[7]$_SDFFE_PP0P_/CLK`` at SS,
+                                   ``u_csr_port.csr_rdata[1]$_SDFFE_PP0P_/CLK`` at FF
 Top supply pin shapes on M7        64 ``VDD`` and 62 ``VSS``, 0.544 um wide
 Tile supply pin shapes on M6       19 ``VDD`` and 19 ``VSS``, 0.288 um wide
 Tile M6 bands free for the top     19
-Feed points of the top's analysis  160 on each supply net
-Static IR drop, top                3.31% on ``VDD``, 3.12% on ``VSS``
+Feed points of the top's analysis  193 on each supply net
+Static IR drop, top                TOP_IR_FIGURE
 Static IR drop, tile               0.39% (2.7 mV)
-Worst slack, top alone             Setup +179.7 ps (``func``, SS), hold +4.6 ps
-                                   (``shift``, FF)
-Worst slack, flat                  Setup -24.2 ps (``func``, SS), hold +4.9 ps
-                                   (``shift``, FF)
-SLVT share of cells                Tile 15.5%, top 7.8%
-SPEF drivers without parasitics    Tile 71, top 24, none of them with a load
+Worst slack, top alone             TOP_SLACK_FIGURE
+Worst slack, tile alone            Setup +13.2 ps (``func``, SS), hold +6.9 ps (FF)
+Worst slack, flat                  Setup +8.4 ps (``func``, SS), hold +6.0 ps (FF)
+SLVT share of cells                Tile 16.8%, top 9.2%
+Power at the sustained workload    Tile 44.9 mW in its own run; top 106.5 mW, of it
+                                   92.5 mW in the tiles and SRAMs (2 mW each SRAM)
+SPEF drivers without parasitics    Tile 64 (limit 71), top 24, none of them with a
+                                   load
 =================================  ==================================================
 
 
@@ -239,8 +243,7 @@ Macro           3.0%        Sum of the levels
 ==============  ==========  ===============================================
 
 The analysis takes each SRAM as its Liberty power plus 2 mW, 32 mW in addition
-for the sixteen SRAMs. The measured drops are in section 1, and the top's is
-over its share (section 11).
+for the sixteen SRAMs. The measured drops are in section 1.
 
 
 8. Abstracts and blockages
@@ -397,49 +400,26 @@ GDS       One top cell, each child cell placed as often as in the DEF, no
 11. Known misses
 ================
 
-The top's first whole sign-off run ends in SIGNOFF FAIL, and the misses
-below are open in its pending list.
-
-* Gate-level simulation failed from a random start on a tile assertion that
-  fired before the first reset. The bench now judges assertions from the
-  first reset on and passes 22 of 22 runs, but the whole run is not
-  repeated.
-* ``core_rst_n`` reaches 427 functional flops through an OA222 that
-  synthesis made of the reset synchronizer's test bypass. Its consensus term
-  keeps the port on a live arc with ``test_mode`` at 0.
-* 40 ``scan_en`` pins in ``u_bank_port_3`` see 354 ps of slew at SS against
-  320 ps, because ``scan_en`` has no buffer tree of its own.
-* The static IR drop of the top is over its 2.0% share (section 1), worst at
-  the clock roots by the south edge, below the first row of feed points.
-* The tile's GDS was merged again after its passing run, so the top's check
-  of the levels sees another checksum, and the tile's run must be repeated.
-* Flat timing misses setup in mode ``func`` at SS, from the last flop of
-  tile 3's chain 1 to ``scan_out[7]`` (section 1). In the flat session the
-  port budgets count from the mean arrival of all registers, most of them
-  inside the tiles.
+TOP_MISSES_PARAGRAPH
 
 Further limits of the macro are listed below.
 
-* The top's worst own path, ``m_axis_wgt_tready`` to the enable of the skid
-  buffer's clock gate, misses by 2.5 ps in the layout flow's extracted timing
-  at SS. The sign-off run, which times clock gates itself, passes it.
-* The top's clock tree is the layout tool's tree from the south pin, not the
-  trunk along the spine that the specification describes.
+* The clock trees of both levels are the layout tool's balanced trees from
+  the clock pins, not the trunk along the spine that the specification
+  describes.
+* The tile's outline is held at its size of the RTL freeze, so the tile
+  starts at 71.8% utilization against the 66% planned and routes at 77.1%.
 * The kit's ``fakeram_256x128`` has one typical Liberty view and no layout.
   Timing through the SRAMs uses the typical figures at every corner, with a
   10% derate, and is an estimate. The SRAM power is an assumption, and the
   top's GDS cannot carry the SRAMs' layout.
 * The kit has a single extraction model, so the SS and FF SPEF hold the same
   parasitics (section 10).
-* The design holds about 605,000 cells against the planned 345,000, and the
-  top about 3.3 million one-site fill cells, which make GDS reads slow.
+* The design holds about 652,000 cells against the planned 345,000.
 * The tile's sweep count (``job_sweeps``) is not readable at the top's
-  ports, and review findings R2 (no port-idle count) and R3 (two lanes not
-  built) are open.
+  ports, and review finding R3 (two lanes not built) is open.
 * A core reset aborts a weight job that is partly sent, without ``tlast``.
   The weight store must discard a job that ends without ``tlast``.
 * A subband that the source aborts within its row 0 must end with ``tlast``
   before its subband number is sent again, or the restart is taken as part of
   the aborted subband and dropped.
-* Orthogonality of the weight columns is only about 0.1 when a user's layers
-  are nearly parallel. Unit norm and nulling hold there.

@@ -911,22 +911,28 @@ logic fills a small part of the spine and the channels: 31,170 cells with
 9.3 Cell counts
 ---------------
 
-The size of the block is that of its first routed pass, run ``first_pass``,
-in which the flow of commit 21ea429 built both levels from the RTL of commit
-ab290e1. Cells are counted without fill, taps and end caps, and the tiles and
-SRAMs are not counted as cells of the top. The counts of each level are
-listed below against the requirements' estimate.
+The size of the block was fixed by its first routed pass, run
+``first_pass``, in which the flow of commit 21ea429 built both levels from
+the RTL of commit ab290e1. The layouts as built now are those of run
+``closure_2`` (commit 760c092), with the per-column exponents of R13. Cells
+are counted without fill, taps and end caps, and the tiles and SRAMs are not
+counted as cells of the top. The counts of each level are listed below
+against the requirements' estimate.
 
 =========================  ===========  =========  ========  ========  ========
-Level                      Synthesized  Registers  Placed    Routed    Estimate
+Level, run                 Synthesized  Registers  Placed    Routed    Estimate
 =========================  ===========  =========  ========  ========  ========
-``bdp_tile`` (one copy)         60,371     13,432    64,304    69,608    40,000
-``shiraz_bdp`` own cells        22,628      8,962    31,170    47,806    25,000
-Whole design                   505,596    116,418   545,602   604,670   345,000
+``bdp_tile``, first pass        60,371     13,432    64,304    69,608    40,000
+``bdp_tile``, closure_2         66,550     14,311    70,502    75,870    40,000
+``shiraz_bdp``, first pass      22,628      8,962    31,170    47,806    25,000
+``shiraz_bdp``, closure_2       22,739      8,962    30,224    44,870    25,000
+Whole design, closure_2        555,139    123,450   594,240   651,830   345,000
 =========================  ===========  =========  ========  ========  ========
 
-The block holds about 605,000 cells, 75% more than the estimate of 345,000,
-and nine tenths of the excess lies in the tiles. Two causes account for it.
+The block held about 605,000 cells at the first pass, 75% more than the
+estimate of 345,000, and holds about 652,000 now. Nine tenths of the excess
+lies in the tiles, and two causes account for it, as measured at the first
+pass.
 
 * Registers. The estimate planned 6,100 registers in each tile, and the
   frozen RTL has 13,432 (13,414 in the first synthesis, commit 349e042).
@@ -942,8 +948,8 @@ and nine tenths of the excess lies in the tiles. Two causes account for it.
 Two lanes would come nearer the estimate but miss the job time of section
 1.2 (*First synthesis and the lane count*, section 1).
 
-The cells and registers of the tile by unit are listed below. Synthesis
-names its logic without hierarchy, so a logic cell is counted with the unit
+The cells and registers of the tile by unit at the first pass are listed
+below. Synthesis names its logic without hierarchy, so a logic cell is counted with the unit
 whose registers it feeds, or with the unit that drives it if it feeds only
 ports. Logic that timing repair rebuilt under new names is counted in the
 same way. The last rows are the cells that layout added.
