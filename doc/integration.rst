@@ -293,22 +293,22 @@ and the mean of the differences. Flat timing is the top's netlist with the
 tile's, both SPEFs and the views' constraints, one session a corner. Both
 sides are timed from a zero delay at each port against its own clock, with
 the uncertainty taken off and the cell derate set in both. The figures are
-from ``make compare-views`` on the layout of run ``first_pass`` (commit
-21ea429).
+from ``make compare-views`` on the layouts of run ``closure_2`` (commit
+760c092).
 
 ======================  ======  =====  ==========  ========  ==========================
 Quantity                Corner  Ports  Largest     Mean      Port of the largest
 ======================  ======  =====  ==========  ========  ==========================
-Input setup time        SS      191    -0.01 ps    0.00 ps   ``s_axis_chan_tdata[126]``
+Input setup time        SS      191    -0.01 ps    0.00 ps   ``csr_addr[4]``
 Input hold time         SS      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
-Clock to output, late   SS      196    +1.20 ps    0.66 ps   ``scan_out[3]``
-Clock to output, early  SS      196    -0.85 ps    0.34 ps   ``scan_out[5]``
-Input capacitance       SS      209    +0.28 fF    0.14 fF   ``scan_in[4]``
-Input setup time        FF      191    -0.01 ps    0.00 ps   ``s_axis_chan_tdata[71]``
-Input hold time         FF      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
-Clock to output, late   FF      196    +0.90 ps    0.31 ps   ``scan_out[7]``
-Clock to output, early  FF      196    -0.44 ps    0.13 ps   ``scan_out[9]``
-Input capacitance       FF      209    +0.25 fF    0.12 fF   ``s_axis_chan_tvalid``
+Clock to output, late   SS      196    +1.34 ps    0.74 ps   ``scan_out[10]``
+Clock to output, early  SS      196    -0.59 ps    0.21 ps   ``m_axis_wgt_tvalid``
+Input capacitance       SS      209    +0.28 fF    0.22 fF   ``s_axis_chan_tuser[5]``
+Input setup time        FF      191    -0.01 ps    0.00 ps   ``s_axis_chan_tdata[122]``
+Input hold time         FF      191    -0.01 ps    0.00 ps   ``s_axis_chan_tdata[48]``
+Clock to output, late   FF      196    +0.64 ps    0.46 ps   ``scan_out[1]``
+Clock to output, early  FF      196    -0.41 ps    0.07 ps   ``scan_out[1]``
+Input capacitance       FF      209    +0.25 fF    0.20 fF   ``s_axis_chan_tdata[5]``
 ======================  ======  =====  ==========  ========  ==========================
 
 No port path starts or ends at an SRAM, so none of these figures rests on

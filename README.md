@@ -117,22 +117,17 @@ synthesis, equivalence of the synthesized netlists, placement, `signoff run
 --early` on both placed layouts, the floorplan check, the layout of both
 levels to GDS, the check of the top's feed points against its straps, the
 equivalence proof of both final netlists, and the gate-level scan shift and
-reset checks. It ends with a line "N passed, M failed". A clean clone of
-commit a0f1b93 passed all 13 steps in about 46 minutes. For the present
-commits the steps were run on clean clones in parts, on a loaded machine:
-the unit tests and `make check` at commit dd0ca04 (the tile's four groups
-and the top's bench and coverage pass; the top's mutants pass at a952791),
-synthesis, equivalence, placement, the early runs, the floorplan check and
-the layout at a952791, and the feed-point check, final equivalence, scan
-shift and reset checks with the feed points of 3db505b, all passing. The
-bench and the port idle test of a1382e1 pass on their own.
+reset checks. The RTL checks and the layout build run side by side, and the
+run ends with the line "N passed, M failed". A clean clone of commit
+d363f57 passed all 13 steps in 1,905 s, while a sign-off run shared the
+machine, and rebuilt both levels' layouts byte for byte as signed off.
 
 `make signoff` builds every level from a clean checkout to GDS, runs the
 sign-off command whole on the tile and then on the top, and then the
 project's own checks: the final netlists' equivalence, the scan shift and
 reset simulations, and the layout reports (SLVT share, tile utilization,
 port-register skew, insertion delay, clock-tree slew and flat timing). The
-tile's whole run takes about an hour and the top's about two and a half hours, most of it in the layout checks. Other
+tile's whole run takes about 70 minutes on 7 threads and the top's TOP_RUN_TIME_README. Other
 targets: `make model` (vectors), `make synth`, `make place`, `make layout`,
 `make views` (hand-off views, read back), `make images`,
 `make images-routed`, `make check`, `make signoff-reports`.
