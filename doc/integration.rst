@@ -45,9 +45,10 @@ Top supply pin shapes on M7        64 ``VDD`` and 62 ``VSS``, 0.544 um wide
 Tile supply pin shapes on M6       19 ``VDD`` and 19 ``VSS``, 0.288 um wide
 Tile M6 bands free for the top     19
 Feed points of the top's analysis  193 on each supply net
-Static IR drop, top                TOP_IR_FIGURE
+Static IR drop, top                7.53% on ``VSS``, 5.90% on ``VDD``, with each tile
+                                   at its own run's power
 Static IR drop, tile               0.39% (2.7 mV)
-Worst slack, top alone             TOP_SLACK_FIGURE
+Worst slack, top alone             Setup +10.1 ps (``func``, SS), hold +7.6 ps (FF)
 Worst slack, tile alone            Setup +13.2 ps (``func``, SS), hold +6.9 ps (FF)
 Worst slack, flat                  Setup +8.4 ps (``func``, SS), hold +6.0 ps (FF)
 SLVT share of cells                Tile 16.8%, top 9.2%
@@ -400,7 +401,15 @@ GDS       One top cell, each child cell placed as often as in the DEF, no
 11. Known misses
 ================
 
-TOP_MISSES_PARAGRAPH
+The top's whole sign-off run ``signoff_top`` passes every group but ir,
+which is open in its pending list.
+
+* The static IR drop of the top is 7.53% on ``VSS`` and 5.90% on ``VDD``
+  against its 2.0% share (section 7), worst in the outer tile columns and
+  16 to 30 mV along the spine. The run counts each tile copy with the
+  44.9 mW of its own run, 0.466 W in all. The top's M7 straps, fed at
+  points 40 um apart, are too weak for that current, and a mesh on M8 and
+  M9 fed from above is the planned fix, not yet built.
 
 Further limits of the macro are listed below.
 

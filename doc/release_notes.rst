@@ -4,9 +4,10 @@ Shiraz-BDP release notes, 1.0
 
 Shiraz-BDP 1.0 is the hard macro ``shiraz_bdp`` in ASAP7 for 1.35 GHz at
 the slow corner, with its tile ``bdp_tile``, built from commit 760c092 of
-the RTL and flow. RELEASE_COMMIT_SENTENCE The integration datasheet
-(*Shiraz-BDP integration datasheet*) gives the pins, clocks, budgets, power
-and views, and its section 11 the known misses.
+the RTL and flow. It is a release of the tile and a routed, not signed-off,
+top, and it was not run through ``signoff run --release``. The integration
+datasheet (*Shiraz-BDP integration datasheet*) gives the pins, clocks,
+budgets, power and views, and its section 11 the known misses.
 
 
 1. State of the release
@@ -19,11 +20,12 @@ layouts of run ``closure_2``.
 Level           Sign-off              Run
 ==============  ====================  ==========================================
 ``bdp_tile``    SIGNOFF PASS          ``signoff_tile``, 28 groups pass
-``shiraz_bdp``  TOP_STATE             ``signoff_top``, TOP_GROUPS
+``shiraz_bdp``  SIGNOFF FAIL          ``signoff_top``, every group but ir
 ==============  ====================  ==========================================
 
-``signoff run --release`` was not run at either level: each whole run takes
-about an hour, and the release run was left for the next round. A clean
+``signoff run --release`` was not run at either level. At the top it fails
+by its own rule on the open ir item, and the tile's run, about an hour, was
+left for the next round. A clean
 clone of commit d363f57 passed the 13 steps of ``make ci`` in 1,905 s, and
 rebuilt both levels' layouts byte for byte.
 
@@ -49,7 +51,11 @@ rebuilt both levels' layouts byte for byte.
 3. Open
 =======
 
-TOP_OPEN_ITEMS* The tile's starting utilization is 71.8% against 66%, since the frozen
+* The top's static IR drop is 7.53% on ``VSS`` and 5.90% on ``VDD`` against
+  2.0%, with each tile copy at its own run's power (0.466 W in all). The
+  top's M7 grid is too weak for that current, and an M8 and M9 mesh is the
+  planned fix.
+* The tile's starting utilization is 71.8% against 66%, since the frozen
   outline now holds the per-column exponents' 879 added registers.
 * The design holds about 652,000 routed cells against the estimate of
   345,000.

@@ -147,3 +147,41 @@ Accumulator loops      setup +55.2 ps SS, hold +67.0 ps FF     pass
 The designed clock trunks of R15 were not attempted again. The hand-off
 views were built from these layouts only as far as the section on the
 release run says.
+
+8. Whole sign-off runs
+======================
+
+Both whole runs read the layouts of commit 760c092, built in the main build
+folder and rebuilt byte for byte by the clean clone of commit d363f57 in CI.
+
+``signoff_tile`` (``signoff run -j 7 signoff/bdp_tile.toml``, 70 minutes on
+a machine shared with CI)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        1 of 1 items passed
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS bdp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+An earlier whole run on the same layout failed only the pending row of the
+die area, which the outline had mended, and the record of the old figures;
+``runs/signoff.csv`` was then written from that run by
+``scripts/record_figures.py``.
+
+``signoff_top`` (``signoff run -j 13 signoff/shiraz_bdp.toml``)::
+
+TOP_RUN_LINES
+
+The ir group is the one miss. It is the first run in which the tiles have a
+passing run beside them, so each copy draws that run's 44.9 mW: the analysis
+reads 0.466 W in all, against 0.107 W in the --only runs of section 5 and
+of ``closure_1``, whose passing drops of 1.46% and 1.37% therefore left the
+tiles' current out. Binned by tile row and column, the drop on ``VSS`` is
+31 to 53 mV over the tiles, worst in the outer columns, and 16 to 30 mV
+along the spine. The top's only straps above the tiles are on M7, fed at
+points 40 um apart, so a mesh on M8 and M9, fed on M9, is the fix. It
+changes the top's grid and was not built in this round.

@@ -13,7 +13,12 @@ tile `bdp_tile` around a spine of sixteen 256x128 SRAMs, in the top level
 
 <img src="doc/images/shiraz_bdp_routed.png" width="560" alt="Routed top level: eight tiles in two rows around the SRAM spine">
 
-STATUS_PARAGRAPH
+Both levels are routed to GDS on the outline fixed at the RTL freeze. The
+tile `bdp_tile` is **signed off** (SIGNOFF PASS, run `signoff_tile`). The
+top level `shiraz_bdp` is **not signed off**: its whole run `signoff_top`
+passes every group but one, ir, whose static drop is 7.53% on `VSS` and
+5.90% on `VDD` against 2.0% once each tile copy draws the power of its own
+run. The miss is listed in `signoff/pending` and below.
 
 Since the RTL freeze at commit ab290e1 (`runs/first_pass.rst`, section 7)
 four RTL changes went in, each with a reason from a review or a report: the
@@ -41,19 +46,19 @@ own checks from `make signoff-reports` on the same layouts.
 | Unit norm (model) | | 1.4e-4 worst | same | measured |
 | Orthogonality of weight columns, nearly parallel layers | at most 3e-3 (bench bound) | 1.0e-3 model, 9.1e-4 bench | `model/bdp_stats.py --seed 1`; bench `parallel_layers` | met |
 | Setup and hold at every corner and mode, tile | no negative slack | setup +13.2 ps (func SS), hold +6.9 ps (FF) | `signoff_tile` | met |
-| Setup and hold at every corner and mode, top | no negative slack | TOP_SLACK | `signoff_top` | TOP_SLACK_STATUS |
+| Setup and hold at every corner and mode, top | no negative slack | setup +10.1 ps (func, SS), hold +7.6 ps | `signoff_top` | met |
 | Flat timing, every mode at SS and FF, with the accumulator loops | no negative slack | setup +8.4 ps (func SS), hold +6.0 ps (FF); loops +55.2 ps setup, +67.0 ps hold; `scan_out[7]` +98.1 ps | `make signoff-reports` | met |
 | Tile starting utilization | 66% | 71.8% at the floorplan, 77.1% routed, on the frozen outline | `closure_2` | missed |
 | Die area, fixed at RTL freeze | tile at most 16,210 um2, top at most 266,660 um2 | tile 16,208 um2, top 266,653 um2 | `signoff_tile`, `signoff_top` | met |
 | SLVT share per level | at most 35% of cells | tile 16.8%, top 9.2% | `make signoff-reports` | met |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.39%, top TOP_IR | `signoff_tile`, `signoff_top` | TOP_IR_STATUS |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.39%, top 7.53% (`VSS`) and 5.90% (`VDD`) with the tiles' power | `signoff_tile`, `signoff_top` | missed at the top |
 | Port-register skew | within 5% of the period (37 ps) | tile 11.5 ps | `signoff_tile` | met |
 | Power at the sustained workload | | tile 44.9 mW alone; top 106.5 mW, of it 92.5 mW in the macros with each SRAM at 2 mW | `signoff_tile`; top power group on the same layout | measured |
 | Size, routed cells without fill, taps and end caps | about 345,000 (requirements' estimate) | 651,830 (8 x 75,870 + 44,870), 89% over | `closure_2` | missed |
 | Equivalence, final netlists against RTL | proved | proved at both levels | `make equiv-final` in CI | met |
 | Coverage, all bench runs | 90% of lines and branches | 99.44% lines, 98.53% branches | `signoff_tile` | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 90% | `signoff_tile` | met |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS, top TOP_VERDICT | `signoff_tile`, `signoff_top` | TOP_VERDICT_STATUS |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS, top FAIL on ir alone | `signoff_tile`, `signoff_top` | open |
 | CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 13 of 13 steps in 1,905 s | clean clone of d363f57 | met |
 
 ## What is closed and what is open
@@ -66,7 +71,10 @@ Closed, with the runs that show it:
 - The tile on its frozen outline of 155.52 x 104.22 um: routed to GDS with no
   router marker, signed off by the whole run `signoff_tile` (SIGNOFF PASS,
   28 groups).
-- TOP_CLOSED_LINE
+- The top: routed to GDS with no router marker, and in its whole run
+  `signoff_top` every group but ir passes, among them slack, electrical,
+  crossings, clocks, gatesim (22 of 22), lvs, drc, levels against the
+  tile's passing run, and both die-area goals.
 - Review findings R1, R2, R4 to R12, R13 (per-column exponents), R14
   (reset bypass), R16 (flat timing with one port reference, `scan_out[7]`
   mended by the scan pins under their columns) and R17 (decap fill first).
@@ -79,7 +87,15 @@ Closed, with the runs that show it:
 
 Open, listed in `signoff/pending` where they belong to a check:
 
-TOP_OPEN_LINES- Tile utilization: the frozen outline now holds the R13 netlist at 71.8%
+- Static IR drop of the top (R15, `shiraz_bdp:ir` in `signoff/pending`):
+  7.53% on `VSS` and 5.90% on `VDD` against 2.0%, worst in the outer tile
+  columns (up to 52.7 mV) and 16 to 30 mV along the spine. The whole run
+  counts each tile copy with its own run's 44.9 mW, 0.466 W in all; the
+  earlier --only runs, which passed at 1.37% and 1.46%, drew 0.107 W, since
+  the tiles had no passing run beside them. The M7 straps at the top, fed
+  at 40 um points, carry too little for the tiles' current; a mesh on M8 and
+  M9 with points on M9 is the fix, not yet built.
+- Tile utilization: the frozen outline now holds the R13 netlist at 71.8%
   at the floorplan, above the requirements' 66%, and 77.1% routed, above the
   own check's accepted 65 to 76%. The die-area goal and the utilization
   target cannot both hold with 14,311 registers per tile.
@@ -127,7 +143,7 @@ sign-off command whole on the tile and then on the top, and then the
 project's own checks: the final netlists' equivalence, the scan shift and
 reset simulations, and the layout reports (SLVT share, tile utilization,
 port-register skew, insertion delay, clock-tree slew and flat timing). The
-tile's whole run takes about 70 minutes on 7 threads and the top's TOP_RUN_TIME_README. Other
+tile's whole run takes about 70 minutes on 7 threads and the top's TOP_RUNTIME. Other
 targets: `make model` (vectors), `make synth`, `make place`, `make layout`,
 `make views` (hand-off views, read back), `make images`,
 `make images-routed`, `make check`, `make signoff-reports`.
