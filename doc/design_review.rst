@@ -282,7 +282,8 @@ R16     closed  Run ``closure_2``: flat timing takes the top's own port
                 tile's chains end under its column.
 R17     closed  Fill takes decap cells first: 352,677 fill cells at the top
                 against 3,309,654; the top's whole run ``signoff_top`` took
-                TOP_RUN_TIME.
+                70.6 minutes, drc
+                included (2.5 hours at the first pass).
 ======  ======  ==============================================================
 
 3. Reading of the R13 change

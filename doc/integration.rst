@@ -52,8 +52,9 @@ Worst slack, top alone             Setup +10.1 ps (``func``, SS), hold +7.6 ps (
 Worst slack, tile alone            Setup +13.2 ps (``func``, SS), hold +6.9 ps (FF)
 Worst slack, flat                  Setup +8.4 ps (``func``, SS), hold +6.0 ps (FF)
 SLVT share of cells                Tile 16.8%, top 9.2%
-Power at the sustained workload    Tile 44.9 mW in its own run; top 106.5 mW, of it
-                                   92.5 mW in the tiles and SRAMs (2 mW each SRAM)
+Power at the sustained workload    Tile 44.9 mW in its own run; top 465.7 mW, of it
+                                   451.6 mW in the tiles and SRAMs (each tile at its
+                                   own run's power, each SRAM 2 mW)
 SPEF drivers without parasitics    Tile 64 (limit 71), top 24, none of them with a
                                    load
 =================================  ==================================================
@@ -401,8 +402,9 @@ GDS       One top cell, each child cell placed as often as in the DEF, no
 11. Known misses
 ================
 
-The top's whole sign-off run ``signoff_top`` passes every group but ir,
-which is open in its pending list.
+The top's whole sign-off run ``signoff_top`` passes every group but ir and
+record. ir is open in its pending list; record failed on the top's power
+figure, recorded before from a run without the tiles' power.
 
 * The static IR drop of the top is 7.53% on ``VSS`` and 5.90% on ``VDD``
   against its 2.0% share (section 7), worst in the outer tile columns and

@@ -20,7 +20,7 @@ layouts of run ``closure_2``.
 Level           Sign-off              Run
 ==============  ====================  ==========================================
 ``bdp_tile``    SIGNOFF PASS          ``signoff_tile``, 28 groups pass
-``shiraz_bdp``  SIGNOFF FAIL          ``signoff_top``, every group but ir
+``shiraz_bdp``  SIGNOFF FAIL          ``signoff_top``, 28 pass, ir and record fail
 ==============  ====================  ==========================================
 
 ``signoff run --release`` was not run at either level. At the top it fails

@@ -1028,8 +1028,8 @@ top. The top's analysis takes each SRAM as its Liberty power plus 2 mW.
 SLVT cells are at most 35% of the cells of each level. In the routed
 layouts they are 16.8% of the tile and 9.2% of the top (run ``closure_2``).
 At the sustained workload the tile takes 44.9 mW in its own run and the top
-106.5 mW, of which 92.5 mW is counted in the tiles and SRAMs
-(``signoff_tile`` and the top's power group on the same layout).
+465.7 mW, of which 451.6 mW is counted in the tiles and SRAMs
+(``signoff_tile`` and ``signoff_top``).
 
 
 11. Timing budgets

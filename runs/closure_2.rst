@@ -174,7 +174,25 @@ die area, which the outline had mended, and the record of the old figures;
 
 ``signoff_top`` (``signoff run -j 13 signoff/shiraz_bdp.toml``)::
 
-TOP_RUN_LINES
+    PASS  crossings    5 of 5 items passed, 160 s
+    PASS  electrical   13 of 13 items passed, 353 s
+    PASS  slack        45 of 45 items passed, 370 s
+    PASS  gatesim      22 of 22 items passed, 907 s
+    PASS  mutants      2 of 2 items passed, 1334 s
+    FAIL  ir           0 of 2 items passed, 2145 s
+            fail drop/VDD: 5.8999 % (at most 2), 41.3 mV at u_tile_3 (571.104, 353.787)
+            fail drop/VSS: 7.5313 % (at most 2), 52.7 mV at u_tile_4 (79.92, 56.187)
+    PASS  drc          3 of 3 items passed, 4222 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    FAIL  record       15 of 16 items passed, 0 s
+            fail power_mw: 465.68, recorded as 106.54 (within 2.13)
+    SIGNOFF FAIL shiraz_bdp (not signed off): 28 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, faults
+
+The run took 70.6 minutes, 70 of them in drc's 542 windows (fill with decaps
+first, R17). The record group failed on one figure: ``runs/signoff.csv``
+held the top's power from an --only run without the tiles' power
+(106.54 mW), and now holds this run's figures.
 
 The ir group is the one miss. It is the first run in which the tiles have a
 passing run beside them, so each copy draws that run's 44.9 mW: the analysis

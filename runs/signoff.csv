@@ -21,7 +21,7 @@ shiraz_bdp,exceptions,14
 shiraz_bdp,hold_slack_ns,0.007557
 shiraz_bdp,max_delays_ns,0.74
 shiraz_bdp,period_ns,0.74
-shiraz_bdp,power_mw,106.542
+shiraz_bdp,power_mw,465.684
 shiraz_bdp,setup_slack_ns,0.010144
 shiraz_bdp,synth_cells,22739
 shiraz_bdp,timed_endpoints,43190

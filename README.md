@@ -16,9 +16,12 @@ tile `bdp_tile` around a spine of sixteen 256x128 SRAMs, in the top level
 Both levels are routed to GDS on the outline fixed at the RTL freeze. The
 tile `bdp_tile` is **signed off** (SIGNOFF PASS, run `signoff_tile`). The
 top level `shiraz_bdp` is **not signed off**: its whole run `signoff_top`
-passes every group but one, ir, whose static drop is 7.53% on `VSS` and
-5.90% on `VDD` against 2.0% once each tile copy draws the power of its own
-run. The miss is listed in `signoff/pending` and below.
+ends in SIGNOFF FAIL with 28 groups passed and two failed. ir reads a static
+drop of 7.53% on `VSS` and 5.90% on `VDD` against 2.0% once each tile copy
+draws the power of its own run; it is listed in `signoff/pending` and below.
+record failed on the top's power figure, which `runs/signoff.csv` held from
+a run without the tiles' power, and the file now holds the whole run's
+figures; the run was not repeated.
 
 Since the RTL freeze at commit ab290e1 (`runs/first_pass.rst`, section 7)
 four RTL changes went in, each with a reason from a review or a report: the
@@ -41,7 +44,7 @@ own checks from `make signoff-reports` on the same layouts.
 | Job time, worst case (bench figure `job_cycles`) | at most 6,000 cycles | 5,586 (six sweeps) | `signoff_tile`, bench | met |
 | Output rate, sustained | two subbands per 6,000 cycles | two subbands per 4,487 cycles | `signoff_tile`, bench run workload | met |
 | Weights bit-exact against the model | every beat | all 11 bench runs pass | `signoff_tile`, `signoff_top` | met |
-| Bench time, all 11 runs | at most 40 s | 33.8 s | `signoff_tile` | met |
+| Bench time, all 11 runs | at most 40 s | 33.8 s; 40.2 s on a machine loaded by the top's run | `signoff_tile`; `signoff_top` | met in one run, missed by 0.2 s in the other |
 | Nulling of the other users (model) | | -65.9 dB worst, -81.6 dB median | `model/bdp_stats.py --seed 1` | measured |
 | Unit norm (model) | | 1.4e-4 worst | same | measured |
 | Orthogonality of weight columns, nearly parallel layers | at most 3e-3 (bench bound) | 1.0e-3 model, 9.1e-4 bench | `model/bdp_stats.py --seed 1`; bench `parallel_layers` | met |
@@ -52,13 +55,13 @@ own checks from `make signoff-reports` on the same layouts.
 | Die area, fixed at RTL freeze | tile at most 16,210 um2, top at most 266,660 um2 | tile 16,208 um2, top 266,653 um2 | `signoff_tile`, `signoff_top` | met |
 | SLVT share per level | at most 35% of cells | tile 16.8%, top 9.2% | `make signoff-reports` | met |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.39%, top 7.53% (`VSS`) and 5.90% (`VDD`) with the tiles' power | `signoff_tile`, `signoff_top` | missed at the top |
-| Port-register skew | within 5% of the period (37 ps) | tile 11.5 ps | `signoff_tile` | met |
-| Power at the sustained workload | | tile 44.9 mW alone; top 106.5 mW, of it 92.5 mW in the macros with each SRAM at 2 mW | `signoff_tile`; top power group on the same layout | measured |
+| Port-register skew | within 5% of the period (37 ps) | tile 11.5 ps, top 20.5 ps | `signoff_tile`, `signoff_top` | met |
+| Power at the sustained workload | | tile 44.9 mW; top 465.7 mW, of it 451.6 mW in the eight tiles (each at its own run's power) and the sixteen SRAMs (2 mW each) | `signoff_tile`, `signoff_top` | measured |
 | Size, routed cells without fill, taps and end caps | about 345,000 (requirements' estimate) | 651,830 (8 x 75,870 + 44,870), 89% over | `closure_2` | missed |
 | Equivalence, final netlists against RTL | proved | proved at both levels | `make equiv-final` in CI | met |
-| Coverage, all bench runs | 90% of lines and branches | 99.44% lines, 98.53% branches | `signoff_tile` | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 90% | `signoff_tile` | met |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS, top FAIL on ir alone | `signoff_tile`, `signoff_top` | open |
+| Coverage, all bench runs | 90% of lines and branches | 99.44% lines, 98.53% branches (tile run); 99.45% and 98.65% (top run) | `signoff_tile`, `signoff_top` | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile run 96.7% and 90%, top run 90% and 90% | `signoff_tile`, `signoff_top` | met |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS, top FAIL (ir, and record on the top's power figure) | `signoff_tile`, `signoff_top` | open |
 | CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 13 of 13 steps in 1,905 s | clean clone of d363f57 | met |
 
 ## What is closed and what is open
@@ -72,7 +75,7 @@ Closed, with the runs that show it:
   router marker, signed off by the whole run `signoff_tile` (SIGNOFF PASS,
   28 groups).
 - The top: routed to GDS with no router marker, and in its whole run
-  `signoff_top` every group but ir passes, among them slack, electrical,
+  `signoff_top` every group but ir and record passes, among them slack, electrical,
   crossings, clocks, gatesim (22 of 22), lvs, drc, levels against the
   tile's passing run, and both die-area goals.
 - Review findings R1, R2, R4 to R12, R13 (per-column exponents), R14
@@ -143,7 +146,7 @@ sign-off command whole on the tile and then on the top, and then the
 project's own checks: the final netlists' equivalence, the scan shift and
 reset simulations, and the layout reports (SLVT share, tile utilization,
 port-register skew, insertion delay, clock-tree slew and flat timing). The
-tile's whole run takes about 70 minutes on 7 threads and the top's TOP_RUNTIME. Other
+tile's whole run takes about 70 minutes on 7 threads and the top's about 70 minutes on 13 threads, most of it in drc. Other
 targets: `make model` (vectors), `make synth`, `make place`, `make layout`,
 `make views` (hand-off views, read back), `make images`,
 `make images-routed`, `make check`, `make signoff-reports`.
