@@ -355,8 +355,8 @@ extracted from the same rules, in sessions of their own, and hold the same
 values. They are named by corner so that corner rules can replace them.
 The SDC files are written by the timer from the routed layout, with every
 port budget resolved against its reference pin (section 1), so they need no
-helper script. The netlists leave out fill and tap cells, which carry no
-signal. The SPEF of each level leaves a few drivers without parasitics, all
+helper script. The netlists leave out fill, decap and tap cells, which carry
+no signal. The SPEF of each level leaves a few drivers without parasitics, all
 of them without a load (counts in section 1).
 
 The make targets below build and check the views. A view is rebuilt only
