@@ -144,9 +144,13 @@ Accumulator loops      setup +55.2 ps SS, hold +67.0 ps FF     pass
 7. Not run
 ==========
 
-The designed clock trunks of R15 were not attempted again. The hand-off
-views were built from these layouts only as far as the section on the
-release run says.
+The designed clock trunks of R15 were not attempted again, and
+``signoff run --release`` was not run at either level. ``make views`` built
+both levels' hand-off views from the closure layouts and read all 20 back,
+and ``make compare-views`` put the top's Liberty within 1.34 ps of flat
+timing. A clean clone of commit d363f57 passed the 13 CI steps in 1,905 s
+while the tile's first whole run shared the machine, and rebuilt both
+levels' final DEF and the tile's GDS byte for byte as signed off.
 
 8. Whole sign-off runs
 ======================
