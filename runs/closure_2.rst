@@ -149,7 +149,7 @@ The designed clock trunks of R15 were not attempted again, and
 both levels' hand-off views from the closure layouts and read all 20 back,
 and ``make compare-views`` put the top's Liberty within 1.34 ps of flat
 timing. A clean clone of commit d363f57 passed the 13 CI steps in 1,905 s
-while the tile's first whole run shared the machine, and rebuilt both
+while the tile's whole run shared the machine, and rebuilt both
 levels' final DEF and the tile's GDS byte for byte as signed off.
 
 8. Whole sign-off runs
