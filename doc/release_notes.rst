@@ -26,7 +26,7 @@ Level           Sign-off              Run
 ``signoff run --release`` was not run at either level. At the top it fails
 by its own rule on the open ir item, and the tile's run, about an hour, was
 left for the next round. A clean
-clone of commit d363f57 passed the 13 steps of ``make ci`` in 1,905 s, and
+clone of commit 50cc61f passed the 13 steps of ``make ci`` in 1,536 s, and
 rebuilt both levels' layouts byte for byte.
 
 

@@ -62,7 +62,7 @@ own checks from `make signoff-reports` on the same layouts.
 | Coverage, all bench runs | 90% of lines and branches | 99.44% lines, 98.53% branches (tile run); 99.45% and 98.65% (top run) | `signoff_tile`, `signoff_top` | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile run 96.7% and 90%, top run 90% and 90% | `signoff_tile`, `signoff_top` | met |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS, top FAIL (ir, and record on the top's power figure) | `signoff_tile`, `signoff_top` | open |
-| CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 13 of 13 steps in 1,905 s | clean clone of d363f57 | met |
+| CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 13 of 13 steps in 1,536 s (1,905 s beside a sign-off run) | clean clones of 50cc61f and d363f57 | met |
 
 ## What is closed and what is open
 
@@ -138,8 +138,9 @@ levels to GDS, the check of the top's feed points against its straps, the
 equivalence proof of both final netlists, and the gate-level scan shift and
 reset checks. The RTL checks and the layout build run side by side, and the
 run ends with the line "N passed, M failed". A clean clone of commit
-d363f57 passed all 13 steps in 1,905 s, while a sign-off run shared the
-machine, and rebuilt both levels' layouts byte for byte as signed off.
+50cc61f passed all 13 steps in 1,536 s on an idle machine, and one of
+d363f57 in 1,905 s while a sign-off run shared the machine; both rebuilt the
+layouts byte for byte as signed off.
 
 `make signoff` builds every level from a clean checkout to GDS, runs the
 sign-off command whole on the tile and then on the top, and then the
