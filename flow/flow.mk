@@ -131,7 +131,7 @@ TILE_LIBS := $(TILE_VIEWS)/bdp_tile_SS.lib $(TILE_VIEWS)/bdp_tile_FF.lib
 $(eval $(call layout_stage,shiraz_bdp,floorplan,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/floorplan.tcl $(NETLIST_shiraz_bdp) $(SDC_shiraz_bdp) $(TILE_VIEWS)/bdp_tile.lef $(TILE_VIEWS)/bdp_tile_SS.lib,$(TOP_ENV)))
 $(eval $(call layout_stage,shiraz_bdp,pdn,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/pdn.tcl $(TOP)/floorplan.odb,$(TOP_ENV)))
 $(eval $(call layout_stage,shiraz_bdp,place,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/place.tcl $(TOP)/pdn.odb $(SDC_shiraz_bdp) $(TILE_VIEWS)/bdp_tile_SS.lib,$(TOP_ENV)))
-$(eval $(call layout_stage,shiraz_bdp,cts,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/cts.tcl $(TOP)/place.odb $(SDC_shiraz_bdp) $(TILE_LIBS),$(TOP_ENV)))
+$(eval $(call layout_stage,shiraz_bdp,cts,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/cts.tcl $(FLOW_DIR)/shiraz_bdp/trunk.tcl $(TOP)/place.odb $(SDC_shiraz_bdp) $(TILE_LIBS),$(TOP_ENV)))
 $(eval $(call layout_stage,shiraz_bdp,grt,$(TOP_TCL) $(FLOW_DIR)/grt.tcl $(TOP)/cts.odb $(SDC_shiraz_bdp) $(TILE_LIBS),$(TOP_ENV)))
 $(eval $(call layout_stage,shiraz_bdp,route,$(TOP_TCL) $(FLOW_DIR)/route.tcl $(TOP)/grt.odb $(SDC_shiraz_bdp) $(TILE_LIBS) $(HOOKS_post_route),$(TOP_ENV)))
 $(eval $(call layout_stage,shiraz_bdp,eco,$(TOP_TCL) $(FLOW_DIR)/eco.tcl $(TOP)/route.odb $(SHIFT_SDC_shiraz_bdp) $(TILE_LIBS) $(HOOKS_post_eco),$(TOP_ENV) SHIFT_SDC=$(SHIFT_SDC_shiraz_bdp)))

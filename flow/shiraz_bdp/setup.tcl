@@ -153,6 +153,22 @@ set cts_distance   80
 set sram_lead      60.0
 set sram_tap_reach 90.0
 
+# Clock trunk (trunk.tcl): BUFx16f about every 70 um from the pin north to
+# the spine's centre, then an H along the centre strip to one tap for each
+# tile column. Delay buffers of about 30 ps even out the taps and bring
+# each tile's clock pin to the arrival that the tile's mean insertion
+# needs: 246.3 ps at SS in the tile's insertion report (run closure_2).
+# The builder's temporary clocks on the taps take the functional periods;
+# the period does not shape a tree.
+set trunk_cell       BUFx16f_ASAP7_75t_L
+set trunk_tap_cell   BUFx16f_ASAP7_75t_L
+set trunk_step       70.0
+set trunk_delay_cell BUFx4_ASAP7_75t_L
+set trunk_delay_step 30.0
+set tile_insertion   246.3
+set core_period      740
+set cfg_period       4000
+
 # Each SRAM clock pin gets a buffer of its own beside it, so that the tap
 # net keeps its slew. The buffer and its input wire took about 75 ps in
 # the first tree; each tap is then chosen again with the delay measured.
