@@ -28,8 +28,8 @@ detailed_placement
 # for each column the balanced tree that it would make from a clock port,
 # clock gates and the tiles' insertion delay included.
 foreach tap $taps {
-  set net [lindex $tap 0]
-  create_clock -name [$net getName] -period $core_period [get_pins [$net getName]/Y]
+  set driver [[[lindex $tap 0] getFirstOutput] getInst]
+  create_clock -name [$driver getName] -period $core_period [get_pins [$driver getName]/Y]
 }
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 estimate_parasitics -placement

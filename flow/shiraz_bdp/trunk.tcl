@@ -21,7 +21,8 @@ proc centre_of {box} {
 }
 
 # A trunk buffer centred on x y (um), fed from the net from. Its output
-# net takes the buffer's name.
+# net takes the buffer's name with _out, since a netlist can't give a cell
+# and a wire one name.
 proc trunk_buffer {name cell x y from} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -30,7 +31,7 @@ proc trunk_buffer {name cell x y from} {
     utl::error FLW 40 "no cell $cell for $name"
   }
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $from
   [$inst findITerm Y] connect $net
@@ -197,8 +198,8 @@ proc balance_taps {taps cell step} {
   foreach tap $taps mean $means {
     set net [lindex $tap 0]
     set count [expr {int(($latest - $mean + $step / 3.0) / $step)}]
-    puts [format "trunk: %s registers at %.1f ps, %d delay buffers" [$net getName] $mean $count]
     set tap_inst [[$net getFirstOutput] getInst]
+    puts [format "trunk: %s registers at %.1f ps, %d delay buffers" [$tap_inst getName] $mean $count]
     lassign [centre_of [$tap_inst getBBox]] x y
     for {set index 0} {$index < $count} {incr index} {
       set input [$tap_inst findITerm A]
