@@ -177,6 +177,13 @@ power-sources: $(BUILD)/shiraz_bdp/final.def $(TILE_VIEWS)/bdp_tile.lef
 	@cmp -s signoff/shiraz_bdp.sources.toml $(BUILD)/shiraz_bdp/sources.toml \
 	  || { echo "power-sources: signoff/shiraz_bdp.sources.toml differs from the layout's straps"; exit 1; }
 
+# Clock targets of the specification (section 6.2): the latest register's
+# insertion and the spread of register insertion, in ps, at each corner
+INSERTION_bdp_tile   := SS=300 TT=235 FF=200
+SKEW_bdp_tile        := SS=45 TT=35 FF=30
+INSERTION_shiraz_bdp := SS=620 TT=470 FF=390
+SKEW_shiraz_bdp      := SS=45 TT=35 FF=30
+
 # Layout figures of both levels: Vt share, tile utilization, port-register
 # skew, insertion delay, clock slew and flat timing. The top's insertion
 # report reads the tile's, so the tile runs first.
@@ -187,12 +194,14 @@ signoff-reports: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	$(REPORTS) vt-share    $(BUILD)/bdp_tile --level bdp_tile || status=1; \
 	$(REPORTS) utilization $(BUILD)/bdp_tile --level bdp_tile --target-pct 66 || status=1; \
 	$(REPORTS) port-skew   $(BUILD)/bdp_tile --level bdp_tile || status=1; \
-	$(REPORTS) insertion   $(BUILD)/bdp_tile --level bdp_tile || status=1; \
+	$(REPORTS) insertion   $(BUILD)/bdp_tile --level bdp_tile \
+	  --max-insertion-ps $(INSERTION_bdp_tile) --max-skew-ps $(SKEW_bdp_tile) || status=1; \
 	$(REPORTS) clock-slew  $(BUILD)/bdp_tile --level bdp_tile || status=1; \
 	$(REPORTS) vt-share    $(BUILD)/shiraz_bdp --level shiraz_bdp || status=1; \
 	$(REPORTS) port-skew   $(BUILD)/shiraz_bdp --level shiraz_bdp --block-views $(TILE_VIEWS) || status=1; \
 	$(REPORTS) insertion   $(BUILD)/shiraz_bdp --level shiraz_bdp --block-views $(TILE_VIEWS) \
-	  --block-insertion $(BUILD)/bdp_tile/reports/insertion.txt || status=1; \
+	  --block-insertion $(BUILD)/bdp_tile/reports/insertion.txt \
+	  --max-insertion-ps $(INSERTION_shiraz_bdp) --max-skew-ps $(SKEW_shiraz_bdp) || status=1; \
 	$(REPORTS) clock-slew  $(BUILD)/shiraz_bdp --level shiraz_bdp --block-views $(TILE_VIEWS) || status=1; \
 	$(REPORTS) flat-timing $(BUILD)/shiraz_bdp --level shiraz_bdp --block-build $(BUILD)/bdp_tile \
 	  --block-views $(TILE_VIEWS) || status=1; \

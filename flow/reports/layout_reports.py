@@ -276,6 +276,18 @@ def spread(values):
     return [ps(min(values)), ps(statistics.mean(values)), ps(max(values))]
 
 
+def corner_limits(entries, flag):
+    """{corner: ps} from CORNER=PS entries."""
+    limits = {}
+    for entry in entries:
+        corner, _, value = entry.partition("=")
+        try:
+            limits[corner] = float(value)
+        except ValueError:
+            raise SystemExit("%s: %r is not CORNER=PS" % (flag, entry))
+    return limits
+
+
 def read_block_insertion(path):
     """{(corner, clock): mean} from the registers rows of a block's table."""
     means = {}
@@ -297,6 +309,12 @@ def insertion(options):
     blocks = []
     memories = []
     block_means = read_block_insertion(options.block_insertion) if options.level != options.block else {}
+    insertion_limits = corner_limits(options.max_insertion_ps, "--max-insertion-ps")
+    skew_limits = corner_limits(options.max_skew_ps, "--max-skew-ps")
+    for corner in set(insertion_limits) | set(skew_limits):
+        if corner not in options.corners:
+            report.fail("a target is given at %s, which is not among the corners read" % corner)
+    targets = []
     for corner in options.corners:
         rows = run_session(options, "insertion.tcl", "insertion_%s_%s" % (corner, options.mode),
                            level_settings(options, corner, options.mode))
@@ -307,9 +325,17 @@ def insertion(options):
         for clock, pins in arrivals.items():
             if pins:
                 table.append([corner, clock, "registers", len(pins)] + spread(list(pins.values())))
-                if options.max_insertion_ps is not None and max(pins.values()) > options.max_insertion_ps:
-                    report.fail("%s %s: insertion up to %.1f ps, over %.1f ps" % (
-                        corner, clock, max(pins.values()), options.max_insertion_ps))
+                values = list(pins.values())
+                if clock == options.loop_clock:
+                    for name, figure, limits in (("insertion", max(values), insertion_limits),
+                                                 ("skew", max(values) - min(values), skew_limits)):
+                        if corner not in limits:
+                            continue
+                        verdict = "PASS" if figure <= limits[corner] else "FAIL"
+                        targets.append([corner, clock, name, ps(figure), ps(limits[corner]), verdict])
+                        if verdict == "FAIL":
+                            report.fail("%s %s: register %s %.1f ps, over the target of %.1f ps" % (
+                                corner, clock, name, figure, limits[corner]))
         macro_pins = {}
         for clock, pin, arrival, kind, cell in rows_of(rows, "macro_pin"):
             macro_pins[pin.rpartition("/")[0]] = (clock, float(arrival), kind, cell)
@@ -345,6 +371,12 @@ def insertion(options):
     report.add("The table at the head of this file gives the clock arrival from the clock port to each",
                "clock pin (ps), midway between early and late, so the derates cancel. Registers exclude",
                "macros and clock gates. The table ends at the first blank line.")
+    if targets:
+        report.add("", "Targets of the specification for %s: the latest register and the spread" % options.loop_clock,
+                   "between the earliest and the latest register (ps).", "")
+        report.table(["Corner", "Clock", "Figure", "Measured", "Target", "Result"], targets)
+    elif insertion_limits or skew_limits:
+        report.fail("targets were given but no register of %s was read" % options.loop_clock)
     if blocks:
         report.add("", "Hardened blocks: the clock pin plus the block's own mean insertion (%s), against" % (
             options.block_insertion),
@@ -768,7 +800,10 @@ def parse(argv):
     parser.add_argument("--above-pct", type=float, default=10.0)
     parser.add_argument("--share-pct", type=float, default=5.0, help="port skew limit, share of the period")
     parser.add_argument("--least-ps", type=float, default=30.0, help="port skew limit, least value")
-    parser.add_argument("--max-insertion-ps", type=float)
+    parser.add_argument("--max-insertion-ps", nargs="+", default=[], metavar="CORNER=PS",
+                        help="limit on the latest register's insertion at each corner")
+    parser.add_argument("--max-skew-ps", nargs="+", default=[], metavar="CORNER=PS",
+                        help="limit on the spread of register insertion at each corner")
     parser.add_argument("--align-corner", default="SS")
     parser.add_argument("--align-ps", type=float, default=30.0, help="block registers against their neighbours")
     parser.add_argument("--sram-lead-ps", type=float, default=60.0, help="planned SRAM clock lead, reported")
