@@ -259,7 +259,7 @@ R11     closed  ``malformed``, case ``malformed_repeat``
 R12     closed  ``workload``, including its output rate check
 R13     closed  Commit dd0ca04: the model's parallel-layers and parallel-users
                 sets reach 1.0e-3, as the random set does (9.3e-2 and 1.2e-1
-                before); every bench run checks |w_l^H w_m| against the bound
+                before); every bench run checks ``|w_l^H w_m|`` against the bound
                 of 3e-3 for jobs at the full sweep limit (9.12e-4 in
                 ``parallel_layers``, where the RTL before the change gave
                 7.77e-2 and failed). Both levels are laid out with it in run
@@ -277,9 +277,15 @@ R15     open    Run ``closure_2``: electrical passes at both levels (the test
                 1.59% against 2.0% with each tile at its own run's power
                 (7.53% before). Sign-off reads 2.85% and 2.70%, since its
                 solver draws each tile's current at its pins' centre line;
-                that item stays open as a fault of the command. The designed
-                clock trunks were measured worse on hold (``closure_1``) and
-                are not built.
+                that item stays open as a fault of the command. Run
+                ``closure_4``: the top's clock is the planned trunk from the
+                south pin to the spine centre and an H to one tap per tile
+                column, with the tree builder's tree below each tap; register
+                insertion at SS falls from 692.2 to 604.7 ps at the latest
+                (target 620 ps, specification section 6.2), flat setup rises
+                from +4.2 to +8.4 ps, and the SRAM leads are 42 to 64 ps at
+                SS. The tile keeps the balanced tree from its pin: its trunk
+                (``closure_1``) was worse on hold and was tried once.
 R16     closed  Run ``closure_2``: flat timing takes the top's own port
                 reference and passes at SS and FF in both modes with every
                 accumulator loop; ``scan_out[7]`` has +98.1 ps since each
@@ -291,7 +297,7 @@ R17     closed  Fill takes decap cells first: 352,677 fill cells at the top
 ======  ======  ==============================================================
 
 3. Reading of the R13 change
-===========================
+============================
 
 The change of commit dd0ca04 was read against the requirements' number
 formats and the changed specification sections by a reader who had not

@@ -21,28 +21,31 @@ table below and nowhere else, so that a new layout changes this table
 alone. The comparison of section 9 is the one exception, and names its own
 run. The figures are those of the tile of run ``closure_2`` (layout of commit
 760c092, whole sign-off run ``signoff_tile``) and the top of run
-``closure_3`` (layout of commit b718486, whole sign-off run
-``signoff_top3``), with ``make signoff-reports`` and ``make ir-drop`` on the
+``closure_4`` (layout of commit 71ad30f, whole sign-off run
+``signoff_top4``), with ``make signoff-reports`` and ``make ir-drop`` on the
 same layouts. The other
 sections state rules and budgets, which do not change with the layout, and
 name a figure of this table where they need one.
 
 =================================  ==================================================
-Figure                             Runs ``closure_2`` (tile) and ``closure_3`` (top)
+Figure                             Runs ``closure_2`` (tile) and ``closure_4`` (top)
 =================================  ==================================================
 Top outline                        651.024 x 409.590 um
 Tile outline                       155.520 x 104.220 um
-Top cells, without fill and taps   47,924 (47,900 standard cells, 8 tiles, 16 SRAMs)
+Top cells, without fill and taps   47,390 (47,366 standard cells, 8 tiles, 16 SRAMs)
 Tile cells, without fill and taps  75,870
 Scan chain lengths                 Chains 0 to 15 7,155 or 7,156 flops (even chains
                                    7,155), chain 16 8,891, chain 17 63
 Tile insertion delay, mean         246.3 ps at SS, 181.1 ps at TT, 144.4 ps at FF
-Top register clock arrival, mean   669.1 ps at SS, 390.7 ps at FF
-Port budget reference, core_clk    ``u_bank_port_0.g_bank[0].wdata_q[86]$_DFF_P_/CLK``
-                                   at SS, ``u_bank_port_3.mem_rdata[21]$_DFF_P_/CLK``
+Top register clock arrival, mean   585.3 ps at SS, 360.4 ps at FF
+Top register arrival, latest       604.7 ps at SS, 456.9 ps at TT, 374.1 ps at
+                                   FF (targets 620, 470 and 390 ps)
+Tile clock pins at the top         325.9 to 356.7 ps at SS, 208.5 to 229.2 ps at FF
+Port budget reference, core_clk    ``u_bank_port_3.mem_rdata[73]$_DFF_P_/CLK``
+                                   at SS, ``u_bank_port_1.gather_data[78]$_DFF_P_/CLK``
                                    at FF
-Port budget reference, cfg_clk     ``u_csr_port.csr_rdata[7]$_SDFFE_PP0P_/CLK`` at SS,
-                                   ``u_csr_port.hold_wdata[14]$_DFFE_PP_/CLK`` at FF
+Port budget reference, cfg_clk     ``u_csr_port.csr_rdata[21]$_SDFFE_PP0P_/CLK`` at SS,
+                                   ``u_csr_port.hold_wdata[8]$_DFFE_PP_/CLK`` at FF
 Top supply pin shapes on M7        358 ``VDD`` and 359 ``VSS``, 0.544 um wide
 Tile supply pin shapes on M6       19 ``VDD`` and 19 ``VSS``, 0.288 um wide
 Tile M6 bands free for the top     19, each with a top ``VDD`` and ``VSS`` pair
@@ -52,11 +55,11 @@ Static IR drop, top                1.70% on ``VDD``, 1.59% on ``VSS`` (own check
                                    whose solver puts each tile's current on its
                                    centre line (section 11)
 Static IR drop, tile               0.39% (2.7 mV)
-Worst slack, top alone             Setup +16.5 ps (``func``, SS), hold +9.4 ps (FF)
+Worst slack, top alone             Setup +16.7 ps (``func``, SS), hold +5.9 ps (FF)
 Worst slack, tile alone            Setup +13.2 ps (``func``, SS), hold +6.9 ps (FF)
-Worst slack, flat                  Setup +4.2 ps (``func``, SS), hold +6.3 ps (FF)
-SLVT share of cells                Tile 16.8%, top 8.9%
-Power at the sustained workload    Tile 44.9 mW in its own run; top 466.3 mW, of it
+Worst slack, flat                  Setup +8.4 ps (``func``, SS), hold +6.5 ps (FF)
+SLVT share of cells                Tile 16.8%, top 8.1%
+Power at the sustained workload    Tile 44.9 mW in its own run; top 467.4 mW, of it
                                    451.6 mW in the tiles and SRAMs (each tile at its
                                    own run's power, each SRAM 2 mW)
 SPEF drivers without parasitics    Tile 64 (limit 71), top 24, none of them with a
@@ -124,10 +127,16 @@ Clock         Mode ``func``       Mode ``shift``  Use
 ``cfg_clk``   250 MHz, 4.000 ns   100 MHz, 10 ns  Register port
 ============  ==================  ==============  =========================
 
-``core_clk`` enters at the middle of the south edge, and its tree is the
-layout tool's balanced tree from that pin, with the tiles balanced by the
-insertion delay of their Liberty. The mean clock arrival at the top's
-registers is given in section 1.
+``core_clk`` enters at the middle of the south edge. At the top it runs as
+a placed trunk north to the centre of the spine and as an H along the
+spine's centre strip to one tap for each tile column; below each tap is the
+layout tool's balanced tree, and each tile's clock pin is brought to the
+arrival that puts the tile's registers, at their mean insertion, beside the
+top's registers (specification, section 6.2). The tile's own tree is the
+layout tool's balanced tree from its pin on the spine edge. The mean clock
+arrival at the top's registers is given in section 1; a chip tree that
+reaches the macro's ``core_clk`` pin sees the macro as a sink with that
+insertion delay.
 
 The port budgets below are the part of the period that the chip may use
 outside the macro. They count from the mean clock arrival at the macro's
@@ -304,26 +313,26 @@ tile's, both SPEFs and the views' constraints, one session a corner. Both
 sides are timed from a zero delay at each port against its own clock, with
 the uncertainty taken off and the cell derate set in both. The figures are
 from ``make compare-views`` on the tile of run ``closure_2`` (commit
-760c092) and the top of run ``closure_3`` (commit b718486).
+760c092) and the top of run ``closure_4`` (commit 71ad30f).
 
 ======================  ======  =====  ==========  ========  ==========================
 Quantity                Corner  Ports  Largest     Mean      Port of the largest
 ======================  ======  =====  ==========  ========  ==========================
-Input setup time        SS      191    +0.01 ps    0.00 ps   ``s_axis_chan_tdata[37]``
+Input setup time        SS      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
 Input hold time         SS      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
-Clock to output, late   SS      196    +1.17 ps    0.72 ps   ``scan_out[14]``
-Clock to output, early  SS      196    -0.85 ps    0.21 ps   ``m_axis_wgt_tuser[0]``
-Input capacitance       SS      209    +0.54 fF    0.20 fF   ``scan_in[4]``
-Input setup time        FF      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
+Clock to output, late   SS      196    +1.33 ps    0.77 ps   ``scan_out[11]``
+Clock to output, early  SS      196    -0.72 ps    0.21 ps   ``m_axis_wgt_tdata[82]``
+Input capacitance       SS      209    +0.28 fF    0.20 fF   ``scan_in[7]``
+Input setup time        FF      191    +0.01 ps    0.00 ps   ``s_axis_chan_tdata[83]``
 Input hold time         FF      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
-Clock to output, late   FF      196    +1.06 ps    0.48 ps   ``scan_out[1]``
-Clock to output, early  FF      196    -0.39 ps    0.06 ps   ``scan_out[15]``
-Input capacitance       FF      209    +0.51 fF    0.19 fF   ``scan_in[4]``
+Clock to output, late   FF      196    +0.73 ps    0.47 ps   ``scan_out[1]``
+Clock to output, early  FF      196    -0.38 ps    0.05 ps   ``scan_out[6]``
+Input capacitance       FF      209    +0.25 fF    0.18 fF   ``s_axis_chan_tdata[87]``
 ======================  ======  =====  ==========  ========  ==========================
 
 No port path starts or ends at an SRAM, so none of these figures rests on
 the SRAM's typical-only model. The model's capacitance is larger than the
-flat net's load by up to 0.54 fF. The 18 ``scan_in`` pins have no setup or
+flat net's load by up to 0.28 fF. The 18 ``scan_in`` pins have no setup or
 hold arc in mode ``func``, where ``scan_en`` is 0.
 
 The model leaves out timing exceptions that name ``-to`` (the layout tool
@@ -410,7 +419,7 @@ GDS       One top cell, each child cell placed as often as in the DEF, no
 11. Known misses
 ================
 
-The top's whole sign-off run ``signoff_top3`` passes every group but ir,
+The top's whole sign-off run ``signoff_top4`` passes every group but ir,
 which stands open in its pending list as a fault of the command's drop
 model.
 
@@ -425,11 +434,9 @@ model.
 
 Further limits of the macro are listed below.
 
-* The clock trees of both levels are the layout tool's balanced trees from
-  the clock pins, not the trunk along the spine that the specification
-  describes. One SRAM (``u_bank_port_3.g_bank[1]``) is clocked 202 ps ahead
-  of its registers, where the others lead by 44 to 75 ps, because no tree
-  net near its clock pin has the arrival that the plan asks for.
+* The tile's clock tree is the layout tool's balanced tree from its pin,
+  not the trunk that the specification planned for it; one tile trunk was
+  tried and was worse on hold.
 * The tile's outline is held at its size of the RTL freeze, so the tile
   starts at 71.8% utilization against the 66% planned and routes at 77.1%.
 * The kit's ``fakeram_256x128`` has one typical Liberty view and no layout.

@@ -4,8 +4,9 @@ Shiraz-BDP release notes, 1.0
 
 Shiraz-BDP 1.0 is the hard macro ``shiraz_bdp`` in ASAP7 for 1.35 GHz at
 the slow corner, with its tile ``bdp_tile``. The tile's layout is that of
-commit 760c092 and the top's that of commit b718486; later commits change
-neither. The tile is signed off, also under the release bars. The top is
+commit 760c092 and the top's that of commit 71ad30f, whose clock is the
+planned trunk from the south pin to the spine centre with one tap per tile
+column; later commits change neither. The tile is signed off, also under the release bars. The top is
 routed and passes every sign-off group but its static IR drop, which stays
 open as a fault of the sign-off command's drop model, with the project's
 own drop check standing in. The integration datasheet (*Shiraz-BDP
@@ -22,7 +23,7 @@ The state of each level is given below from its whole sign-off runs.
 Level           Sign-off                                Runs
 ==============  ======================================  ==============================================
 ``bdp_tile``    SIGNOFF PASS, and PASS with --release   ``signoff_tile``, ``signoff_tile_release``
-``shiraz_bdp``  SIGNOFF OPEN (ir); release fails ir    ``signoff_top3``, ``signoff_top3_release``
+``shiraz_bdp``  SIGNOFF OPEN (ir); release fails ir    ``signoff_top4``; ``signoff_top3_release`` (b718486)
 ==============  ======================================  ==============================================
 
 The top's ir item reads 2.85% on ``VDD`` and 2.70% on ``VSS`` against 2.0%.
@@ -50,6 +51,9 @@ byte for byte.
 * Tile: signed off on its frozen outline of 155.52 x 104.22 um.
 * Top: every sign-off group but ir passes on the outline of
   651.024 x 409.590 um; the own drop check passes at 1.70% and 1.59%.
+* Top clock: the planned trunk and an H to one tap per tile column, within
+  the insertion and spread targets of the specification at SS, TT and FF,
+  with the SRAM clocks 41.9 to 64.0 ps ahead of their registers at SS.
 * Flat timing across the hierarchy meets at SS and FF in both modes, with
   every tile's accumulator loop, from one port reference.
 * Hand-off views of both levels build from ``make views`` and read back in
@@ -64,9 +68,10 @@ byte for byte.
   outline now holds the per-column exponents' 879 added registers.
 * The design holds about 655,000 routed cells against the estimate of
   345,000.
-* The clock trees are the layout tool's balanced trees, not the designed
-  trunk of the specification (review R15), and one SRAM is clocked 202 ps
-  ahead of its registers against the planned 60 ps.
+* The tile's clock tree is the layout tool's balanced tree, not the trunk
+  that the specification planned for it (review R15).
+* The top's bench took 41.4 s of simulation in ``signoff_top4`` against the
+  40 s that sign-off asks, on a loaded machine.
 * Review finding R3 and two low findings of the R13 reading stay open
   (*Shiraz-BDP design review*).
 * Every figure through the SRAMs rests on their typical-only model and is

@@ -693,20 +693,71 @@ valid flag is set.
 6.2 Clock tree
 --------------
 
-``core_clk`` enters on the south edge at the middle of the die. The planned
-structure is a trunk north to the centre of the spine and along its centre
-strip, with a tap for each tile column that drives the clock pins of the
-column's two tiles, its four SRAM clock pins and its bank port registers.
-That trunk is not built: a first one was measured worse on hold than the
-layout tool's balanced tree (run ``closure_1``, section 5). Both levels use
-the balanced tree from their clock pin. At the top it takes the tile's
-insertion delay from the tile's Liberty, so that tile registers and the
-top's registers are balanced, and the mean arrival at the top's registers
-is 592 ps at SS (run ``closure_2``), against 246 ps inside the tile.
+``core_clk`` enters on the south edge at the middle of the die. At the top
+it runs as a placed trunk north up the channel between the middle tile
+columns to the centre of the spine, and along the spine's centre strip as an
+H to one tap for each tile column (run ``closure_4``). The trunk is twelve
+BUFx16f cells placed by query from the pin, the SRAM rows and the tiles'
+clock pins: a root by the pin, two repeaters about 70 um apart, a centre
+buffer, on each side a repeater and a branch buffer midway between its two
+columns, so that every tap sees the same wire, and the four taps. Every clock pin on the
+port's net, clock gates, ungated registers and the tiles' clock pins, moves
+to its nearest tap. Below each tap the layout tool builds its balanced tree,
+with the tap as a clock of its own while it runs, so that clock gates and
+the tiles' Liberty insertion are handled as from a port. The tree builder
+balances a tile pin against the tile's latest register (the Liberty's
+``max_clock_tree_path``), which left the tile pins about 45 ps early; a
+delay buffer of about 30 ps then brings each tile pin within two thirds of
+a buffer of the arrival that puts the tile's registers, at their mean
+insertion, beside the top's registers. The taps are evened out the same
+way where their registers differ by more than two thirds of a buffer. The
+trunk cells are kept through repair.
 
-The SRAM clock pins hang on the register tree but take their clock about
-60 ps ahead of their bank input registers, from an earlier point of the
-column's branch. A bank input register beside its SRAM gives about 25 to 30 ps
+The tile uses the layout tool's balanced tree from its clock pin on the spine
+edge. A trunk in the tile, planned as the tile's part of this structure, was
+measured worse on hold than the balanced tree (run ``closure_1``, section 5)
+and is not built.
+
+The targets for the insertion delay and the spread of insertion over the
+registers of ``core_clk`` are derived from the structure. A clock stage,
+a BUFx16f with about 70 um of wire or a tree level, takes d = 35 ps at SS,
+27 ps at TT and 23 ps at FF (the trunk of run ``closure_4``, midway between
+early and late). In the tile, the deepest register is 182 um of wire from
+the pin and behind one of 86 clock gates, and 14,311 registers in clusters
+of 24 need five levels of fanout four, so a register is at most eight stages
+from the pin. At the top a tile pin is ten stages from the port (seven to
+the tap, two levels of the tap's tree and a delay buffer), and the top's
+registers are balanced to the tile pin plus the tile's mean insertion. The
+spread is the tree builder's 25 ps within one tree plus 20 ps for gated
+branches and for taps or tile pins evened out to two thirds of a 30 ps
+buffer, 45 ps at SS, scaled by d at the other corners. Insertion is taken
+at the latest register, the target's mean plus half the spread.
+
+==========  ======  ======================================  ==========  =============  ============
+Level       Corner  Latest register                         Target      Measured       Spread (target, measured)
+==========  ======  ======================================  ==========  =============  ============
+bdp_tile    SS      8 d + 22.5                              300 ps      265.2 ps       45, 34.7 ps
+bdp_tile    TT      8 d + 17.5                              235 ps      192.4 ps       35, 21.2 ps
+bdp_tile    FF      8 d + 15                                200 ps      154.7 ps       30, 17.4 ps
+shiraz_bdp  SS      10 d + tile mean (246.3) + 22.5         620 ps      604.7 ps       45, 38.1 ps
+shiraz_bdp  TT      10 d + tile mean (181.1) + 17.5         470 ps      456.9 ps       35, 28.7 ps
+shiraz_bdp  FF      10 d + tile mean (144.4) + 15           390 ps      374.1 ps       30, 26.5 ps
+==========  ======  ======================================  ==========  =============  ============
+
+The measured figures are from the insertion reports of ``make
+signoff-reports`` on the tile of run ``closure_2`` and the top of run
+``closure_4``, midway between early and late. The own insertion check
+judges these targets at each corner; on the top of run ``closure_3``, the
+layout tool's balanced tree from the pin, it fails at all three corners
+(692.2, 507.9 and 403.3 ps) and on the spread at SS (46.2 ps). The port
+registers' spread around the mean is judged separately against 5% of the
+period (section 11.1).
+
+The SRAM clock pins hang on their column's tree but take their clock about
+60 ps ahead of their bank input registers, each through a buffer of its own
+from the tree net whose arrival is nearest that lead. In run ``closure_4``
+the leads are 41.9 to 64.0 ps at SS (the tree from the pin had left one
+SRAM 202 ps ahead). A bank input register beside its SRAM gives about 25 to 30 ps
 of data delay, against the SRAM's hold of 50 ps, 55 ps with the 10% derate of
 its arcs (section 11), plus 8 ps of uncertainty. Without the offset each of the 138 inputs of each SRAM,
 2,208 pins in all, would need several hold buffers in the 14 um channels. The
@@ -916,24 +967,28 @@ logic fills a small part of the spine and the channels: 31,170 cells with
 
 The size of the block was fixed by its first routed pass, run
 ``first_pass``, in which the flow of commit 21ea429 built both levels from
-the RTL of commit ab290e1. The layouts as built now are those of run
-``closure_2`` (commit 760c092), with the per-column exponents of R13. Cells
+the RTL of commit ab290e1. The layouts as built now are the tile of run
+``closure_2`` (commit 760c092), with the per-column exponents of R13, and
+the top of run ``closure_4`` (commit 71ad30f), with the clock trunk of
+section 6.2. Cells
 are counted without fill, taps and end caps, and the tiles and SRAMs are not
 counted as cells of the top. The counts of each level are listed below
 against the requirements' estimate.
 
-=========================  ===========  =========  ========  ========  ========
-Level, run                 Synthesized  Registers  Placed    Routed    Estimate
-=========================  ===========  =========  ========  ========  ========
-``bdp_tile``, first pass        60,371     13,432    64,304    69,608    40,000
-``bdp_tile``, closure_2         66,550     14,311    70,502    75,870    40,000
-``shiraz_bdp``, first pass      22,628      8,962    31,170    47,806    25,000
-``shiraz_bdp``, closure_2       22,739      8,962    30,224    44,870    25,000
-Whole design, closure_2        555,139    123,450   594,240   651,830   345,000
-=========================  ===========  =========  ========  ========  ========
+============================  ===========  =========  ========  ========  ========
+Level, run                    Synthesized  Registers  Placed    Routed    Estimate
+============================  ===========  =========  ========  ========  ========
+``bdp_tile``, first pass           60,371     13,432    64,304    69,608    40,000
+``bdp_tile``, closure_2            66,550     14,311    70,502    75,870    40,000
+``shiraz_bdp``, first pass         22,628      8,962    31,170    47,806    25,000
+``shiraz_bdp``, closure_2          22,739      8,962    30,224    44,870    25,000
+``shiraz_bdp``, closure_4          22,739      8,962    30,087    47,366    25,000
+Whole design, closure_2           555,139    123,450   594,240   651,830   345,000
+Whole design, closure_4           555,139    123,450   594,103   654,326   345,000
+============================  ===========  =========  ========  ========  ========
 
 The block held about 605,000 cells at the first pass, 75% more than the
-estimate of 345,000, and holds about 652,000 now. Nine tenths of the excess
+estimate of 345,000, and holds about 654,000 now. Nine tenths of the excess
 lies in the tiles, and two causes account for it, as measured at the first
 pass.
 
@@ -1029,12 +1084,12 @@ The static IR drop is at most 3% of the supply. Drops inside the tile and at
 the top add, so the limit is shared as 1.0% inside the tile and 2.0% at the
 top. The top's analysis takes each SRAM as its Liberty power plus 2 mW.
 SLVT cells are at most 35% of the cells of each level. In the routed
-layouts they are 16.8% of the tile and 8.3% of the top (runs ``closure_2``
-and ``closure_3``). At the sustained workload the tile takes 44.9 mW in its
-own run and the top 466 mW, of which 452 mW is counted in the tiles and
-SRAMs (``signoff_tile`` and ``signoff_top_ir``).
+layouts they are 16.8% of the tile and 8.1% of the top (runs ``closure_2``
+and ``closure_4``). At the sustained workload the tile takes 44.9 mW in its
+own run and the top 467 mW, of which 452 mW is counted in the tiles and
+SRAMs (``signoff_tile`` and ``signoff_top4``).
 
-The grid is sized by the tiles, which draw 359 of the 466 mW. A tile takes
+The grid is sized by the tiles, which draw 359 of the 467 mW. A tile takes
 44.9 mW over 16,208 um2 (2.77 W/mm2, 64 mA a rail), so a feed point serves
 1,600 um2 of tile and about 6.3 mA. Around a point the current spreads
 through a mesh of M7 upright and M6 across. With M7 pairs every 10.8 um
@@ -1042,8 +1097,9 @@ and only the tile's 0.288 um M6 pins across, the mesh had about 8.0 ohm a
 square upright and 7.1 ohm across, and the top dropped 5.87%. M7 pairs every
 1.8 um bring the upright figure to 1.3 ohm, and the band pairs bring the
 across figure to 2.5 ohm; the drop is then 1.70% on ``VDD`` and 1.59% on
-``VSS`` (run ``closure_3``, own check ``make ir-drop``). The runs and the
-steps between are in ``runs/closure_3.rst``.
+``VSS`` (run ``closure_3``, own check ``make ir-drop``; the same on the top
+of run ``closure_4``). The runs and the steps between are in
+``runs/closure_3.rst``.
 
 The sign-off command's drop solver draws a hardened block's current at the
 centre of each of its pin rectangles, so at the top each tile's 64 mA

@@ -39,3 +39,6 @@ closure_3_top_place,2026-12-25,b718486,place,-9.0,-33.7,15.6,1,-,5224.5,30087
 closure_3_top_cts,2026-12-25,b718486,cts,-62.1,-2046.3,10.0,-,-,5631.6,34036
 closure_3_top_grt,2026-12-25,b718486,grt,-24.6,-1238.0,10.0,0,-,6682.5,47365
 closure_3_top_final,2026-12-25,b718486,final,3.7,0.0,7.2,0,0,6723.6,47900
+closure_4_top_cts,2026-12-25,71ad30f,cts,-38.4,-223.7,10.0,-,-,5715.5,34813
+closure_4_top_grt,2026-12-25,71ad30f,grt,-4.7,-14.7,10.1,2,-,6687.6,46856
+closure_4_top_final,2026-12-25,71ad30f,final,10.4,0.0,9.8,0,0,6727.7,47366

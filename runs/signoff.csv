@@ -13,16 +13,16 @@ bdp_tile,synth_cells,66550
 bdp_tile,timed_endpoints,57300
 bdp_tile,wire_length_um,416562
 shiraz_bdp,bench_job_cycles,4626
-shiraz_bdp,cell_area_um2,6723.64
+shiraz_bdp,cell_area_um2,6727.68
 shiraz_bdp,core_area_um2,262090
 shiraz_bdp,die_area_um2,266653
 shiraz_bdp,excepted_endpoints,256
 shiraz_bdp,exceptions,14
-shiraz_bdp,hold_slack_ns,0.009365
+shiraz_bdp,hold_slack_ns,0.00591
 shiraz_bdp,max_delays_ns,0.74
 shiraz_bdp,period_ns,0.74
-shiraz_bdp,power_mw,466.287
-shiraz_bdp,setup_slack_ns,0.016481
+shiraz_bdp,power_mw,467.399
+shiraz_bdp,setup_slack_ns,0.016716
 shiraz_bdp,synth_cells,22739
 shiraz_bdp,timed_endpoints,43190
-shiraz_bdp,wire_length_um,658658
+shiraz_bdp,wire_length_um,659014
