@@ -284,8 +284,9 @@ R15     open    Run ``closure_2``: electrical passes at both levels (the test
                 insertion at SS falls from 692.2 to 604.7 ps at the latest
                 (target 620 ps, specification section 6.2), flat setup rises
                 from +4.2 to +8.4 ps, and the SRAM leads are 42 to 64 ps at
-                SS. The tile keeps the balanced tree from its pin: its trunk
-                (``closure_1``) was worse on hold and was tried once.
+                SS. The tile keeps the balanced tree from its pin: three tile
+                trunks (``closure_1``; ``closure_4``, section 6) were worse
+                on insertion, cells and hold, for the cause recorded there.
 R16     closed  Run ``closure_2``: flat timing takes the top's own port
                 reference and passes at SS and FF in both modes with every
                 accumulator loop; ``scan_out[7]`` has +98.1 ps since each

@@ -435,8 +435,8 @@ model.
 Further limits of the macro are listed below.
 
 * The tile's clock tree is the layout tool's balanced tree from its pin,
-  not the trunk that the specification planned for it; one tile trunk was
-  tried and was worse on hold.
+  not the trunk that the specification planned for it; three tile trunks
+  were tried and each was worse.
 * The tile's outline is held at its size of the RTL freeze, so the tile
   starts at 71.8% utilization against the 66% planned and routes at 77.1%.
 * The kit's ``fakeram_256x128`` has one typical Liberty view and no layout.

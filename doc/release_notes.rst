@@ -69,7 +69,8 @@ byte for byte.
 * The design holds about 655,000 routed cells against the estimate of
   345,000.
 * The tile's clock tree is the layout tool's balanced tree, not the trunk
-  that the specification planned for it (review R15).
+  that the specification planned for it (review R15): three tile trunks
+  were tried and each was worse.
 * The top's bench took 41.4 s of simulation in ``signoff_top4`` against the
   40 s that sign-off asks, on a loaded machine.
 * Review finding R3 and two low findings of the R13 reading stay open

@@ -715,8 +715,11 @@ trunk cells are kept through repair.
 
 The tile uses the layout tool's balanced tree from its clock pin on the spine
 edge. A trunk in the tile, planned as the tile's part of this structure, was
-measured worse on hold than the balanced tree (run ``closure_1``, section 5)
-and is not built.
+tried three times (run ``closure_1``, section 5, and run ``closure_4``,
+section 6: to four and to sixteen taps) and was worse each time, by about
+90 ps of insertion and 1,000 to 2,000 cells: the tile's registers fill its
+area evenly, so the builder's tree from the pin is already the structure a
+trunk would draw, and a trunk only adds its own stages. It is not built.
 
 The targets for the insertion delay and the spread of insertion over the
 registers of ``core_clk`` are derived from the structure. A clock stage,

@@ -203,12 +203,54 @@ The top's hold at FF in sign-off fell from +9.4 to +5.9 ps on a port path
 whose input delay counts from the port reference; the flow's own hold was
 +9.8 ps and flat timing reads +6.5 ps on the same path.
 
-6. What is left
+6. The tile's trunk, second and third attempts
+==============================================
+
+The same method was tried in the tile, in a scratch folder from the
+placement of run ``closure_2`` on 3 threads (not reproducible from a
+commit; the script sourced the committed ``trunk.tcl``): a BUFx16f root by
+the tile's pin on the spine edge, a centre buffer, and an H to four taps at
+the quadrants' centres (second attempt) or on to sixteen taps at the
+centres of a 4 x 4 split (third attempt), every sink on its nearest tap,
+the builder's tree below each tap as a clock of its own, and the taps
+evened out by 30 ps delay buffers. The first attempt is that of run
+``closure_1``, section 5.
+
+=================================  ======  =======  =======  ======  =========
+Tile, from the ``closure_2``       Stage   WNS      Hold     Cells   Latency
+placement
+=================================  ======  =======  =======  ======  =========
+Balanced tree from the pin         tree    -27.8    -63.6    71,547  270.0
+Balanced tree from the pin         cts     +7.0     +10.0    74,619  270.1
+Balanced tree from the pin         grt     +12.3    +10.0    75,870  283.8
+Trunk to 4 taps                    tree    -46.2    -70.6    71,691  355.1
+Trunk to 4 taps                    cts     +6.1     -5.9     75,640  357.0
+Trunk to 4 taps                    grt     +9.0     +10.0    76,998  372.8
+Trunk to 16 taps                   tree    -42.5    -78.8    72,291  371.4
+Trunk to 16 taps                   cts     +0.2     -1.5     76,679  372.2
+=================================  ======  =======  =======  ======  =========
+
+Slack in ps from the flow's timing at SS and FF, latency the mean late
+arrival at the registers in ps. Both trunks were worse than the balanced
+tree on every figure: about 90 ps more insertion, 1,100 to 2,100 more cells,
+and hold still open after the tree stage's repair. The cause differs from
+the top's. The tile's 14,311 registers and 86 clock gates fill its area
+evenly, which is the case the builder's own H-tree is made for, so its tree
+from the pin is already the structure that a trunk would draw; a trunk only
+adds its own stages (root, centre, branches: three to four of about 35 ps),
+and the tree below each tap is nearly as deep as the whole tile's, since its
+depth follows the sinks' spread more than their number. With sixteen taps
+the taps' trees differed by up to 130 ps (252 to 382 ps), because each holds
+a different share of gated branches, and evening them out to the slowest
+added the rest. The tile's trunk is therefore not built: three different
+attempts (``closure_1`` and the two above) missed, each for the cause
+stated.
+
+7. What is left
 ===============
 
-* The tile keeps the layout tool's balanced tree from its pin; the tile
-  trunk of run ``closure_1`` was worse on hold and no second one was built,
-  since a tile change needs the tile signed off again.
+* The tile keeps the layout tool's balanced tree from its pin, after three
+  trunk attempts that were worse (section 6).
 * The delay buffers come in steps of about 30 ps, so the tile pins lie
   within about 20 ps of their target, not closer.
 * ``tile_insertion`` in ``flow/shiraz_bdp/setup.tcl`` is the tile's mean
