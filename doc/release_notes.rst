@@ -23,7 +23,7 @@ The state of each level is given below from its whole sign-off runs.
 Level           Sign-off                                Runs
 ==============  ======================================  ==============================================
 ``bdp_tile``    SIGNOFF PASS, and PASS with --release   ``signoff_tile``, ``signoff_tile_release``
-``shiraz_bdp``  SIGNOFF OPEN (ir); release fails ir    ``signoff_top4``; ``signoff_top3_release`` (b718486)
+``shiraz_bdp``  SIGNOFF OPEN (ir); release fails ir    ``signoff_top4``; release run of ``runs/release_1_0.rst``
 ==============  ======================================  ==============================================
 
 The top's ir item reads 2.85% on ``VDD`` and 2.70% on ``VSS`` against 2.0%.
@@ -32,9 +32,11 @@ the tile's 19 M6 pin rectangles, so a tile's whole current enters on its
 centre line. The own check ``make ir-drop``, whose solver spreads a block's
 current over the nodes of its supply pins, reads 1.70% and 1.59%. The item
 stands in ``signoff/pending`` with a reason that starts with 'tool:'. The
-release bars let no item stay open. A clean clone of commit 75f7581 passed
-the 13 steps of ``make ci`` in 1,432 s and rebuilt both levels' final DEF and GDS
-byte for byte.
+release bars let no item stay open. A clean clone of commit 74615d5 ran
+``make signoff``, ``make views`` and the top's release run, rebuilt both
+levels' final DEF and GDS byte for byte and gave the figures of the
+README's table (``runs/release_1_0.rst``); another passed the 13 steps of
+``make ci`` in 2,071 s.
 
 
 2. Closed

@@ -22,10 +22,10 @@ stands open in `signoff/pending` as a fault of the sign-off command. Its
 solver draws each tile's current at the centre of the tile's pin
 rectangles and reads 2.85% on `VDD` and 2.70% on `VSS` against 2.0%; the
 own check `make ir-drop`, whose solver spreads that current along the pins,
-reads 1.70% and 1.59% and stands in. The top's release run
-`signoff_top3_release`, on the previous top of commit b718486, ended in
-SIGNOFF FAIL on ir alone, as the release bars let no item stay open; the
-other 29 groups passed, record included. The top's clock is now the
+reads 1.70% and 1.59% and stands in. The top's release run on this
+layout, from a clean clone of commit 74615d5 (`runs/release_1_0.rst`),
+ends in SIGNOFF FAIL on ir alone, as the release bars let no item stay
+open; the other 28 groups pass, drc and record included. The top's clock is now the
 planned trunk from the south pin to the spine centre with one tap per tile
 column (commit 9014b0c, run `closure_4`, `runs/closure_4.rst`).
 
@@ -51,7 +51,7 @@ checks from `make signoff-reports` and `make ir-drop` on the same layouts.
 | Job time, worst case (bench figure `job_cycles`) | at most 6,000 cycles | 5,586 (six sweeps) | `signoff_tile`, `signoff_top4`, bench | met |
 | Output rate, sustained | two subbands per 6,000 cycles | two subbands per 4,487 cycles | `signoff_tile`, bench run workload | met |
 | Weights bit-exact against the model | every beat | all 11 bench runs pass | `signoff_tile`, `signoff_top4` | met |
-| Bench time, all 11 runs | at most 40 s | 33.8 s and 35.5 s (tile runs), 41.4 s (top run, beside the own checks; 37.4 s in `signoff_top3`) | `signoff_tile`, `signoff_tile_release`, `signoff_top4` | missed in the top's run by 1.4 s on a loaded machine |
+| Bench time, all 11 runs | at most 40 s | tile 33.8 s, 35.5 s and 38.0 s (the last beside CI); top 41.4 s beside the own checks, 29.1 s in the clean clone's run | `signoff_tile`, `signoff_tile_release`, `signoff_top4`, `runs/release_1_0.rst` | missed in `signoff_top4` by 1.4 s on a loaded machine |
 | Nulling of the other users (model) | | -65.9 dB worst, -81.6 dB median | `model/bdp_stats.py --seed 1` | measured |
 | Unit norm (model) | | 1.4e-4 worst | same | measured |
 | Orthogonality of weight columns, nearly parallel layers | at most 3e-3 (bench bound) | 1.0e-3 model, 9.1e-4 bench | `model/bdp_stats.py --seed 1`; bench `parallel_layers` | met |
@@ -72,8 +72,8 @@ checks from `make signoff-reports` and `make ir-drop` on the same layouts.
 | Coverage, all bench runs | 90% of lines and branches | 99.44% lines, 98.53% branches (tile run); 99.45% and 98.65% (top run) | `signoff_tile`, `signoff_top4` | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile run 96.7% and 90%, top run 90% and 90% | `signoff_tile`, `signoff_top4` | met |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS; top OPEN (ir, a fault of the command) | `signoff_tile`, `signoff_top4` | tile closed, top open |
-| Release (`signoff run --release`) | both levels | tile PASS; top FAIL on ir alone (an open item), 29 groups pass, on the previous top of commit b718486 | `signoff_tile_release`, `signoff_top3_release` | tile closed, top open |
-| CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 13 of 13 steps in 1,432 s beside the top's release run | clean clone of 75f7581 | met |
+| Release (`signoff run --release`) | both levels | tile PASS; top FAIL on ir alone (an open item), 28 groups pass, drc and record among them | `signoff_tile_release`; the clean clone's release run of the top (`runs/release_1_0.rst`) | tile closed, top open |
+| CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 13 of 13 steps in 2,071 s beside the clean clone's `make signoff` (1,432 s for 75f7581) | clean clone of 74615d5 | met, 34.5 minutes on a loaded machine |
 
 ## What is closed and what is open
 
@@ -108,6 +108,12 @@ Closed, with the runs that show it:
   check, SLVT share, port-register skew, insertion delay, clock-tree slew,
   flat timing and the top's drop pass. Each check was seen to fail on a
   damaged input.
+- Release run from a clean clone (`runs/release_1_0.rst`): a clean clone of
+  commit 74615d5 with no sign-off lock beside it ran `make signoff`, `make
+  views` and `make compare-views` in 1 h 58 min. It rebuilt both layouts
+  byte for byte, signed off the tile (SIGNOFF PASS) and left the top OPEN
+  on ir alone with the record check passing, and every own report equalled
+  the working tree's; the README's table was compared with it row by row.
 - Hand-off views: `make views` builds both levels' views from the final
   layouts into `build/handoff` and reads every one back (20 checks), and
   `make compare-views` puts the top's Liberty within 1.33 ps of flat timing.
@@ -145,6 +151,9 @@ Open, listed in `signoff/pending` where they belong to a check:
 - Bench time: 41.4 s of simulation in `signoff_top4` against the 40 s that
   sign-off asks, with the own checks running beside it (37.4 s in
   `signoff_top3`); the bench was not made faster.
+- Mutant results depend on the machine's load: the tile's mutant 100, proved
+  equivalent in `signoff_tile`, counted as a survivor in the clean clone's
+  run beside CI (control mutants 85% against 90%, bar 70%).
 - The top's scan outputs 16 and 17 are unknown after reset until the first
   register write, because those chains end on register-port flops without
   reset.
@@ -168,9 +177,10 @@ levels to GDS, the check of the top's feed points against its straps, the
 equivalence proof of both final netlists, and the gate-level scan shift and
 reset checks. The RTL checks and the layout build run side by side, and the
 run ends with the line "N passed, M failed". A clean clone of commit
-75f7581 passed all 13 steps in 1,432 s while the top's release run shared
-the machine, and rebuilt both levels' final DEF and GDS byte for byte as
-signed off.
+74615d5 passed all 13 steps in 2,071 s while a clean clone's `make signoff`
+shared the machine, and rebuilt both levels' final DEF and GDS byte for byte
+as signed off. `make signoff` ends with status 2 while the tile's
+utilization report fails (a listed miss).
 
 `make signoff` builds every level from a clean checkout to GDS, runs the
 sign-off command whole on the tile and then on the top, and then the
