@@ -227,3 +227,145 @@ proc link_tile_chains {master} {
   }
   puts "scan: $linked tile chains linked to the top's scan outputs"
 }
+
+# ----------------------------------------------------------------------------
+# Chain order by clock leaf
+# ----------------------------------------------------------------------------
+
+# The driver of a net, as an instance terminal or a port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The flops of one chain, from its scan input to its scan output. A link
+# may pass the buffers and inverter pairs that placement repair put on a
+# shared net.
+proc chain_members {out_port} {
+  set block [ord::get_db_block]
+  set port_buffer [[net_driver [[$block findBTerm $out_port] getNet]] getInst]
+  set driver [net_driver [[$port_buffer findITerm A] getNet]]
+  set members {}
+  set inverted 0
+  while {$driver ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {$inverted} {
+        utl::error FLW 12 "scan chain of $out_port inverts between [$inst getName] and its successor"
+      }
+      set members [linsert $members 0 $inst]
+      set driver [net_driver [[$inst findITerm SI] getNet]]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[string match INV* $master]} {
+        set inverted [expr {!$inverted}]
+      }
+      set driver [net_driver [[$inst findITerm A] getNet]]
+    } else {
+      utl::error FLW 11 "scan chain of $out_port passes [$inst getName] ($master)"
+    }
+  }
+  return $members
+}
+
+# Centre of an instance in database units
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Greedy tour over items of {x y payload}, from the point x y
+proc nearest_tour {items x y} {
+  set tour {}
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lassign $item x y
+    lappend tour $item
+  }
+  return $tour
+}
+
+# After the tree, each chain keeps its flops and both ends, and visits its
+# inner flops one clock leaf at a time, on a nearest-neighbour tour of the
+# leaves and of the flops inside each. A link inside a leaf sees no skew,
+# so it needs no hold buffer: in location order alone about one link in
+# six missed hold at the fast corner. Each flop keeps the net that fed its
+# old successor's scan input, buffers that placement repair put on it
+# included, so that no functional net takes a new load.
+proc scan_order_by_leaf {out_ports} {
+  set moved 0
+  set links 0
+  set split 0
+  foreach out_port $out_ports {
+    set members [chain_members $out_port]
+    set taps [dict create]
+    set place [dict create]
+    set index 0
+    foreach previous [lrange $members 0 end-1] next [lrange $members 1 end] {
+      dict set taps [$previous getName] [[$next findITerm SI] getNet]
+      dict set place [$previous getName] $index
+      incr index
+    }
+    dict set place [[lindex $members end] getName] $index
+
+    set groups [dict create]
+    foreach inst [lrange $members 1 end-1] {
+      lassign [inst_centre $inst] x y
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $x $y $inst]
+    }
+    set leaves {}
+    dict for {leaf items} $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach item $items {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+      }
+      lappend leaves [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}] $items]
+    }
+    lassign [inst_centre [lindex $members 0]] x y
+    set order [list [lindex $members 0]]
+    foreach leaf [nearest_tour $leaves $x $y] {
+      foreach item [nearest_tour [lindex $leaf 2] $x $y] {
+        lappend order [lindex $item 2]
+        lassign $item x y
+      }
+    }
+    lappend order [lindex $members end]
+
+    foreach inst [lrange $order 1 end] {
+      [$inst findITerm SI] disconnect
+    }
+    set previous [lindex $order 0]
+    foreach inst [lrange $order 1 end] {
+      set tap [dict get $taps [$previous getName]]
+      [$inst findITerm SI] connect $tap
+      if {[dict get $place [$inst getName]] != [dict get $place [$previous getName]] + 1} {
+        incr moved
+      }
+      if {[[[$previous findITerm CLK] getNet] getName] ne [[[$inst findITerm CLK] getNet] getName]} {
+        incr split
+      }
+      incr links
+      set previous $inst
+    }
+    puts "scan: chain $out_port, [llength $members] flops on [dict size $groups] clock leaves"
+  }
+  puts "scan: $moved of $links links moved, $split links join two clock leaves"
+}

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/bdp_tile/setup.tcl
 
 read_corner_libraries {SS FF}
@@ -20,6 +21,7 @@ set_layers
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root \
   -sink_clustering_size $cts_cluster -max_skew $cts_max_skew -no_gate_clones
+scan_order_by_leaf $scan_out
 
 # Port budgets now count from the tree's mean arrival: read the SDC again
 set ::clock_tree_built 1

@@ -157,7 +157,7 @@ set sram_tap_reach 90.0
 # the spine's centre, then an H along the centre strip to one tap for each
 # tile column. Delay buffers of about 30 ps even out the taps and bring
 # each tile's clock pin to the arrival that the tile's mean insertion
-# needs: 246.3 ps at SS in the tile's insertion report (run closure_2).
+# needs: 246.8 ps at SS in the tile's insertion report (run closure_5).
 # The builder's temporary clocks on the taps take the functional periods;
 # the period does not shape a tree.
 set trunk_cell       BUFx16f_ASAP7_75t_L
@@ -165,7 +165,7 @@ set trunk_tap_cell   BUFx16f_ASAP7_75t_L
 set trunk_step       70.0
 set trunk_delay_cell BUFx4_ASAP7_75t_L
 set trunk_delay_step 30.0
-set tile_insertion   246.3
+set tile_insertion   246.8
 set core_period      740
 set cfg_period       4000
 
