@@ -279,7 +279,15 @@ def update_scalar(inner, tau, exp_inner, exp_base):
 
 
 def jacobi_parameters(norm_p, norm_q, cross, eps, exp_p=0, exp_q=0):
-    """Rotation of one pair: (rotate, c, sigma, sigma exponent).
+    """Rotation of one pair: (rotate, c, sigma, sigma exponent)."""
+    return jacobi_rotation(norm_p, norm_q, cross, eps, exp_p, exp_q)[:4]
+
+
+def jacobi_rotation(norm_p, norm_q, cross, eps, exp_p=0, exp_q=0):
+    """Rotation of one pair and the sine's exponent before its hold.
+
+    Returns (rotate, c, sigma, sigma exponent, sine exponent), where the
+    last is the one that SINE_EXP_MIN holds.
 
     The norms are taken at exponents 2 exp_p and 2 exp_q and the cross
     product at exp_p + exp_q. Their difference is formed at the larger
@@ -293,7 +301,7 @@ def jacobi_parameters(norm_p, norm_q, cross, eps, exp_p=0, exp_q=0):
     eps_f = from_int(eps, -16)
     threshold = fmul(fmul(eps_f, eps_f), fmul(from_int(norm_p, 2 * exp_p), from_int(norm_q, 2 * exp_q)))
     if not fgreater(cross_sq, threshold):
-        return False, 0, (0, 0), 0
+        return False, 0, (0, 0), 0, 0
     top = max(exp_p, exp_q)
     difference = (norm_q >> (2 * (top - exp_q))) - (norm_p >> (2 * (top - exp_p)))
     inverse = frsqrt(cross_sq)
@@ -304,10 +312,11 @@ def jacobi_parameters(norm_p, norm_q, cross, eps, exp_p=0, exp_q=0):
     tangent = frecip(Float(zeta.sign, denominator.mag, denominator.exp))
     cosine = frsqrt(fadd_positive(ONE, fmul(tangent, tangent)))
     sine = fmul(cosine, tangent)
-    sine_exp = max(SINE_EXP_MIN, min(0, sine.exp + FLOAT_BITS)) if sine.mag else 0
+    sine_top = min(0, sine.exp + FLOAT_BITS) if sine.mag else 0
+    sine_exp = max(SINE_EXP_MIN, sine_top)
     sigma = (to_fixed16(fmul(sine, fmul(cross_re, inverse)), sine_exp),
              to_fixed16(fmul(sine, fmul(cross_im, inverse)), sine_exp))
-    return True, to_fixed16(cosine, 0), sigma, sine_exp
+    return True, to_fixed16(cosine, 0), sigma, sine_exp, sine_top
 
 
 def rotated_exponent(norm_own, exp_own, norm_other, exp_other, sigma, sigma_exp):
@@ -413,6 +422,7 @@ class JobResult:
     sweeps: int
     saturated: bool
     rotations: int
+    held_sines: int
 
 
 def run_job(channel, user, eps, max_sweeps):
@@ -469,6 +479,7 @@ def run_job(channel, user, eps, max_sweeps):
     # Round-based cyclic Jacobi
     sweeps = 0
     rotations = 0
+    held_sines = 0
     while True:
         sweeps += 1
         rotated = False
@@ -477,13 +488,14 @@ def run_job(channel, user, eps, max_sweeps):
             plans = []
             for first, second in pairs:
                 cross = inner_product(projection[first], projection[second], 0, sat)
-                plans.append(jacobi_parameters(lengths[first], lengths[second], cross, eps,
-                                               layer_exponents[first], layer_exponents[second]))
-            for (first, second), (rotate, cosine, sigma, sigma_exp) in zip(pairs, plans):
+                plans.append(jacobi_rotation(lengths[first], lengths[second], cross, eps,
+                                             layer_exponents[first], layer_exponents[second]))
+            for (first, second), (rotate, cosine, sigma, sigma_exp, sine_top) in zip(pairs, plans):
                 if not rotate:
                     continue
                 rotated = True
                 rotations += 1
+                held_sines += sine_top < SINE_EXP_MIN
                 exp_p = layer_exponents[first]
                 exp_q = layer_exponents[second]
                 out_p = rotated_exponent(lengths[first], exp_p, lengths[second], exp_q, sigma, sigma_exp)
@@ -521,4 +533,4 @@ def run_job(channel, user, eps, max_sweeps):
                 updated.append(lane_update(weights[layer][row], scalar, reflector[row], 0, sat, shift))
             weights[layer] = updated
 
-    return JobResult(weights, sweeps, sat.seen, rotations)
+    return JobResult(weights, sweeps, sat.seen, rotations, held_sines)

@@ -185,6 +185,7 @@ class Job:
     saturated: bool
     cycles: int
     weights: list
+    held_sines: int
 
 
 @dataclass
@@ -217,6 +218,6 @@ def run_stream(beats, eps=EPS_RESET, max_sweeps_written=MAX_SWEEPS_RESET):
         for user in range(bdp_model.USERS):
             result = bdp_model.run_job(channel, user, eps, limit)
             jobs.append(Job(subband, user, result.sweeps, result.saturated,
-                            bdp_cycles.job_cycles(result.sweeps), result.weights))
+                            bdp_cycles.job_cycles(result.sweeps), result.weights, result.held_sines))
             output.extend(job_beats(subband, user, result.weights))
     return StreamResult([number for number, _ in fed.good], fed.dropped, fed.err_subband, jobs, output)
