@@ -135,6 +135,34 @@ def peak_channel(rng, user=0, split=12, scale=0.06, antenna=14, peak=7000):
     return channel
 
 
+def tiny_sine_channel(rng, user=0, split=12, std=12000):
+    """Layer 1 of the user is one unit element, which layer 0 also holds.
+
+    Layers 0 and 3 are orthogonal on the other antennas, in pairs (x, 2x)
+    against (2y, -y), and layer 2 is zero. With EPS at 0 the rotation of
+    layers 0 and 1 moves layer 1 to an exponent near -13, and its rounding
+    leaves it a cross product with layer 3 of a few units of that grid. The
+    rotation of layers 1 and 3 then has a sine below 2**-33, under the hold
+    of the sine exponent at -32.
+    """
+    channel = split_channel(rng, user, split)
+    first = user * bdp_model.LAYERS
+    strong = channel[first]
+    partner = [(0, 0)] * bdp_model.ANTENNAS
+    for antenna in range(split + 1, bdp_model.ANTENNAS - 1, 2):
+        x = tuple(max(-16384, min(16383, part)) for part in gaussian_element(rng, std))
+        y = tuple(max(-16384, min(16383, part)) for part in gaussian_element(rng, std))
+        strong[antenna] = x
+        strong[antenna + 1] = (2 * x[0], 2 * x[1])
+        partner[antenna] = (2 * y[0], 2 * y[1])
+        partner[antenna + 1] = (-y[0], -y[1])
+    channel[first + 1] = [(0, 0)] * bdp_model.ANTENNAS
+    channel[first + 1][split] = (1, 0)
+    channel[first + 2] = [(0, 0)] * bdp_model.ANTENNAS
+    channel[first + 3] = partner
+    return channel
+
+
 def lone_element_channel(rng, lone, split=12, apart=None):
     """Every layer of a user in lone is one element that all other rows lack.
 
@@ -275,6 +303,10 @@ def case_split_users(builder):
     builder.good(near_orthogonal_channel)
 
 
+def case_tiny_sine(builder):
+    builder.good(tiny_sine_channel)
+
+
 def case_saturation(builder):
     builder.good(lambda rng: lone_element_channel(rng, {0: (12, (0, 14150)), 1: (16, (-14150, 0))}, apart=2))
     builder.good(lambda rng: lone_element_channel(rng, {2: (12, (0, -14150)), 3: (16, (14150, 0))}))
@@ -296,6 +328,10 @@ def saturated_users(*users):
     return lambda result: tuple(job.user for job in result.jobs if job.saturated) == users
 
 
+def held_sines(*users):
+    return lambda result: tuple(job.user for job in result.jobs if job.held_sines) == users
+
+
 # name, seed, EPS, MAX_SWEEPS as written, beats, property the result must have
 CASES = [
     ('random',                101, 0x0040, 6, case_random,          no_drop),
@@ -314,6 +350,7 @@ CASES = [
     ('parallel_layers',       114, 0x0040, 6, case_parallel_layers, no_drop),
     ('split_users',           115, 0x0000, 1, case_split_users,     all_sweeps(1)),
     ('saturation',            116, 0x0040, 6, case_saturation,      saturated_users(0, 1, 2, 3)),
+    ('tiny_sine',             137, 0x0000, 1, case_tiny_sine,       held_sines(0)),
 ]
 
 

@@ -1552,8 +1552,11 @@ module shiraz_bdp_tb;
 
     // counting goes on after CLEAR
     // The case starts on tile group 0, so it must follow an even number of
-    // good subbands. Its users then reach tiles 0 and 5.
+    // good subbands. Its users then reach tiles 0 and 5. tiny_sine comes
+    // next on group 0 with the same settings, and its user 0 reaches tile
+    // 0, the tile that the tile's own sign-off mutates.
     start_case("split_users");
+    start_case("tiny_sine");
     wait_drain();
     check_counters("after CLEAR and traffic");
   endtask
