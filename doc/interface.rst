@@ -211,6 +211,15 @@ core side has lowered its acknowledge. Core registers keep their values.
 The first cycle after a reset's release in which a port accepts a transfer is
 a legal access, and is tested.
 
+With ``test_mode`` at 1 and ``scan_en`` at 0 the synchronizers are bypassed
+and each reset pin drives its domain's logic directly. The logic then enters
+reset on the first edge of its clock at which the pin is low and leaves it on
+the first edge after the pin rises, and the tiles follow two ``core_clk``
+cycles later through the reset pipeline. The minimum lengths above still
+apply. ``test_mode`` must change only while both resets have been released
+for at least four cycles of their clocks, so that no synchronizer output is
+low.
+
 6. Tile ports
 =============
 
