@@ -1736,6 +1736,127 @@ module shiraz_bdp_tb;
     run_steps(1'b1);
     wait_drain();
     check_counters("end");
+
+    test_mode_resets();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets in test mode
+  // --------------------------------------------------------------------------
+
+  // Counted on the falling cfg_clk edge, after the rising edge that sets
+  // csr_ack
+  task automatic count_ack_edges(output int edges);
+    edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      edges++;
+      @(negedge cfg_clk);
+    end while (csr_ack !== 1'b1 && edges <= CSR_TIMEOUT);
+  endtask
+
+  // With test_mode at 1 each reset pin drives its domain's logic directly.
+  // Entry shows one edge after the pin falls, where the synchronizer and its
+  // retiming take three. Release is judged against a plain access, which
+  // takes one cfg_clk edge to capture the request and three more to
+  // acknowledge it. The core reset is released just after a cfg_clk edge, so
+  // the four core_clk cycles of the synchronizer would move csr_ack by one
+  // cfg_clk edge.
+  task automatic test_mode_resets();
+    int          reference;
+    int          edges;
+    logic [31:0] rdata;
+    bit          done;
+
+    // settings and ENABLE for the core reset to clear
+    put_settings(32'h0000_2468, 4);
+    put_write(REG_CTRL, 32'd1);
+    run_steps();
+    core_cycles(8);
+    test_mode = 1'b1;
+    core_cycles(4);
+
+    // plain access
+    csr_raised = 1'b0;
+    fork
+      csr_access(1'b0, REG_ID, '0, rdata, done, 1'b0);
+      begin
+        wait (csr_raised);
+        count_ack_edges(reference);
+      end
+    join
+    $display("TEST MODE an access is acknowledged on the cfg_clk edge %0d after its request", reference);
+    core_cycles(2);
+
+    // core reset
+    if (s_axis_chan_tready !== 1'b1) begin
+      report_error("s_axis_chan_tready is not 1 with CTRL.ENABLE set before the test mode core reset");
+    end
+    core_rst_n = 1'b0;
+    core_assert_time = $realtime;
+    flush_core_side();
+    $display("RESET core in test mode at cycle %0d", core_cycle);
+    core_cycles(1);
+    if (s_axis_chan_tready !== 1'b0) begin
+      report_error($sformatf("s_axis_chan_tready is %b one core_clk edge into a core reset in test mode",
+                             s_axis_chan_tready));
+    end
+    csr_raised = 1'b0;
+    fork
+      csr_access(1'b0, REG_EPS, '0, rdata, done, 1'b0);
+      begin
+        wait (csr_raised);
+        core_cycles(CORE_RESET_MIN);
+        @(posedge cfg_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        count_ack_edges(edges);
+      end
+    join
+    if (edges >= reference) begin
+      report_error($sformatf("csr_ack on cfg_clk edge %0d after a core reset in test mode, expected before %0d",
+                             edges, reference));
+    end
+    if (rdata !== EPS_RESET) begin
+      report_error($sformatf("EPS reads %08h after a core reset in test mode", rdata));
+    end
+
+    // register port reset, with the request held high through it
+    off_cfg_edge();
+    csr_we = 1'b0;
+    csr_addr = REG_ID;
+    csr_req = 1'b1;
+    count_ack_edges(edges);
+    cfg_rst_n = 1'b0;
+    $display("RESET cfg in test mode at cycle %0d", core_cycle);
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    if (csr_ack !== 1'b0) begin
+      report_error($sformatf("csr_ack is %b one cfg_clk edge into a register port reset in test mode", csr_ack));
+    end
+    csr_req = 1'b0;
+    repeat (CFG_RESET_MIN) @(posedge cfg_clk);
+    #(CFG_PERIOD * 0.3);
+    cfg_rst_n = 1'b1;
+    fork
+      csr_access(1'b0, REG_MAX_SWEEPS, '0, rdata, done, 1'b1);
+      count_ack_edges(edges);
+    join
+    if (edges > reference) begin
+      report_error($sformatf("csr_ack on cfg_clk edge %0d after a cfg reset in test mode, expected by %0d",
+                             edges, reference));
+    end
+    if (rdata !== reg_max) begin
+      report_error($sformatf("MAX_SWEEPS reads %08h after a register port reset in test mode", rdata));
+    end
+
+    // Both synchronizers have released by now, so test_mode falls without
+    // a reset edge.
+    core_cycles(8);
+    test_mode = 1'b0;
+    core_cycles(4);
+    put_all_registers("after test mode");
+    run_steps();
   endtask
 
   // --------------------------------------------------------------------------
