@@ -66,6 +66,28 @@ imaginary part) was drawn in a lane that the ``saturation`` case did not
 saturate then. The case now saturates I and Q at both signs in all four
 lanes (section 3.2).
 
+The last whole runs, ``signoff_top4`` and ``signoff_tile``, left one more
+survivor at each level, top survivor 27 of the draw over all modules and
+tile survivor 109 of the control draw, which sections 3.1 and 3.2 now catch.
+Both levels were run again on commit 85a04af (``signoff run --only
+bench,mutants``, 4 cores, beside other work), with the results listed below.
+
+=====  ==================  ==================  ======================================
+Level  All                 Control             Survivors
+=====  ==================  ==================  ======================================
+Top    28 of 30 (93.3%)    18 of 20 (90%)      10 and 22 (all), 97 and 100 (control)
+Tile   29 of 30 (96.7%)    18 of 20 (90%)      28 (all), 97 and 100 (control)
+=====  ==================  ==================  ======================================
+
+Before, ``signoff_top4`` read 27 of 30 and 18 of 20, and ``signoff_tile``
+29 of 30 and 18 of 20. Mutant 27 is now caught by ``cfg_reset`` and mutant
+109 by ``registers``. The tile's control figure did not rise, because mutant
+100 (``tile_seq.sv`` line 1006, ``scalar_item[11]`` stuck at 1), which
+``signoff_tile`` proved equivalent, was not decided in its time on the loaded
+machine and counts as a survivor here. *Release 1.0: make signoff and make
+views from a clean clone*, section 1, records the same dependence on load.
+The other survivors are those argued below.
+
 3.1 Survivors at the top
 ------------------------
 
@@ -76,6 +98,26 @@ the norm unit's zeta exponent, and gives tile 0 a projection element with
 bits 13:11 equal to 100, which exposes the radix-4 digit -2 of the norm
 squarer. Both were injected by hand into a copy of the RTL and into the
 sign-off command's mutated netlist, and both fail ``registers``.
+
+Survivor 27 of the draw over all modules holds the input of the core
+synchronizer's bypass inverter at 0 (``test_mux.sv:16``). With ``test_mode``
+at 1 the core reset is then the OR of the pin and the synchronized reset, so
+the core logic enters reset two edges late. No run raised ``test_mode``.
+Run ``cfg_reset`` now ends in test mode, with ``scan_en`` at 0, and asserts
+the core reset and then the register port reset at their minimum lengths. It
+checks that ``s_axis_chan_tready`` and ``csr_ack`` are 0 one edge after each
+pin falls, and that a request waiting across each release is acknowledged no
+later than a plain access allows (*Shiraz-BDP interface*, section 5, which
+now states this behaviour). The core reset is released just after a
+``cfg_clk`` edge, so the four cycles of a synchronizer would move ``csr_ack``
+by one ``cfg_clk`` edge. The run then returns to functional mode and reads
+every register. The survivor was injected by hand into a copy of the RTL and
+fails ``cfg_reset`` at the first check::
+
+    ERROR [7937240] s_axis_chan_tready is 1 one core_clk edge into a core reset in test mode
+    BENCH FAIL (1 errors)
+
+With both bypasses removed from the copy, all four checks fail.
 
 Four survivors change no output:
 
@@ -107,6 +149,31 @@ from the first pair alone. It shows the negative saturation value of the write-b
 sweep in which only the second pair of each round rotates. Each was injected
 by hand into a copy of the RTL and fails ``corner_values``.
 
+Survivor 109 of the control draw removes the hold of the Jacobi sine exponent
+at -32 (``tile_normrot.sv:1178``), so that a lower exponent wraps in its
+6-bit register. A sine below 2^-33 needs a cross product of a few units of
+the finer column's grid against a large norm difference. The case
+``tiny_sine`` (one subband, one sweep) sets ``EPS`` to 0 so that such a pair
+still rotates. It is played after ``split_users`` in run ``registers``, so
+that its user 0 runs on tile 0. Layer 1 of that user is one unit element that layer 0
+also holds, layer 3 is orthogonal to layer 0 and layer 2 is zero. The
+rotation of layers 0 and 1 moves layer 1 to exponent -13, and its rounding
+leaves a cross product of a few units with layer 3. The rotation of layers 1
+and 3 then has a sine exponent of -33. The model counts the held sines of
+each job, and the generator requires one in user 0 alone.
+
+In the model, the survivor's wrap (-33 read as 31) drives the rotated
+exponent of layer 1 beyond its range of 15, which the model's own check
+rejects. Without that check, 20 elements of layer 1 change. An exponent taken
+below -32 without a wrap changes no weight, because sigma then only gains
+bits below the rounding of layer 1. The survivor was injected by hand into a
+copy of the RTL, where tile 0 returns five wrong beats of layer 1 and
+``registers`` fails::
+
+    ERROR [13788050] weight beat 523 (job 16 beat 11): expected 0941 0 003c0020ff38ffa4ff9cffd400007ff6,
+                     got 0941 0 00380020ff38ffa8ffa0ffd800007ff6
+    BENCH FAIL (5 errors)
+
 Three survivors change no output:
 
 * The reset value of one stage of the sequencer's result valid pipeline
@@ -117,3 +184,24 @@ Three survivors change no output:
 * The pair-0 sine register of the norm unit is also written by other
   results of the same Jacobi operation, but the sine is always written last,
   before the result is used.
+
+3.3 Bench time
+--------------
+
+The two tests above lengthen two runs, as listed below. Simulated time is
+taken at the end of each run. The CPU times come from the sign-off command's
+build of the testbench, with each run made before and after the change side
+by side on the shared machine.
+
+=============  =====================  =====================  ==========  ==========
+Run            Before                 After                  CPU before  CPU after
+=============  =====================  =====================  ==========  ==========
+``registers``  11,579 ns (15,648 cy)  14,111 ns (19,069 cy)  3.42 s      4.93 s
+``cfg_reset``  7,755 ns (10,480 cy)   8,367 ns (11,307 cy)   2.70 s      2.98 s
+=============  =====================  =====================  ==========  ==========
+
+The two tests add about 1.8 s of CPU time to the bench. The sign-off
+command's own bench figure was 45.3 s at the top and 41.2 s at the tile in
+the runs of section 3, with four runs at a time beside other work, and it
+notes both as above 40 s. The release run gave 29.1 s for the top on a
+quieter machine.
