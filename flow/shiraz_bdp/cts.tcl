@@ -43,7 +43,7 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_trunk cts_trunk
-balance_taps $taps $trunk_delay_cell $trunk_delay_step
+balance_taps $taps $trunk_trim_cells
 global_connect
 detailed_placement
 estimate_parasitics -placement

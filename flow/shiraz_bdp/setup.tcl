@@ -155,9 +155,10 @@ set sram_tap_reach 90.0
 
 # Clock trunk (trunk.tcl): BUFx16f about every 70 um from the pin north to
 # the spine's centre, then an H along the centre strip to one tap for each
-# tile column. Delay buffers of about 30 ps even out the taps and bring
-# each tile's clock pin to the arrival that the tile's mean insertion
-# needs: 246.8 ps at SS in the tile's insertion report (run closure_5).
+# tile column. Each tap may take one trim buffer of the sizes listed, and
+# delay buffers of about 30 ps bring each tile's clock pin to the arrival
+# that the tile's mean insertion needs: 246.8 ps at SS in the tile's
+# insertion report (run closure_5).
 # The builder's temporary clocks on the taps take the functional periods;
 # the period does not shape a tree.
 set trunk_cell       BUFx16f_ASAP7_75t_L
@@ -165,6 +166,7 @@ set trunk_tap_cell   BUFx16f_ASAP7_75t_L
 set trunk_step       70.0
 set trunk_delay_cell BUFx4_ASAP7_75t_L
 set trunk_delay_step 30.0
+set trunk_trim_cells {BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set tile_insertion   246.8
 set core_period      740
 set cfg_period       4000

@@ -184,31 +184,87 @@ proc mean_arrival {pins} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals])}]
 }
 
-# Delay buffers ahead of each tap whose registers' mean arrival lies more
-# than two thirds of a buffer's delay before the latest tap's. Run with the
+# Delay buffers ahead of the taps whose registers come early. Run with the
 # constraints read and the clocks propagated.
-proc balance_taps {taps cell step} {
-  set means {}
-  foreach tap $taps {
-    set net [lindex $tap 0]
-    lappend means [mean_arrival [tree_registers $net]]
+proc tap_means {taps} {
+  return [lmap tap $taps {mean_arrival [tree_registers [lindex $tap 0]]}]
+}
+
+proc tap_delay {tap cell index} {
+  set tap_inst [[[lindex $tap 0] getFirstOutput] getInst]
+  set input [$tap_inst findITerm A]
+  set from [$input getNet]
+  lassign [centre_of [$tap_inst getBBox]] x y
+  set delay [trunk_buffer "[$tap_inst getName]_delay_$index" $cell [expr {$x - 2.0 - $index}] $y $from]
+  $input disconnect
+  $input connect $delay
+  return [list $input $from $delay]
+}
+
+proc remove_tap_delay {inserted} {
+  lassign $inserted input from delay
+  set inst [[$delay getFirstOutput] getInst]
+  $input disconnect
+  $input connect $from
+  set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $inst]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $delay
+}
+
+# Each candidate cell's delay ahead of a tap is measured on the first tap.
+# Each tap then takes none or one of them, in the combination that gives
+# the narrowest spread of the taps' mean arrivals, and of equal spreads the
+# earliest. A single 30 ps buffer is too coarse: taps 16 to 22 ps early
+# either stayed so or moved the spread to the other side.
+proc balance_taps {taps cells} {
+  set means [tap_means $taps]
+  set options {0.0}
+  foreach cell $cells {
+    set inserted [tap_delay [lindex $taps 0] $cell 0]
+    estimate_parasitics -placement
+    lappend options [expr {[lindex [tap_means [lrange $taps 0 0]] 0] - [lindex $means 0]}]
+    remove_tap_delay $inserted
   }
-  set latest [tcl::mathfunc::max {*}$means]
-  set block [ord::get_db_block]
-  foreach tap $taps mean $means {
-    set net [lindex $tap 0]
-    set count [expr {int(($latest - $mean + $step / 3.0) / $step)}]
-    set tap_inst [[$net getFirstOutput] getInst]
-    puts [format "trunk: %s registers at %.1f ps, %d delay buffers" [$tap_inst getName] $mean $count]
-    lassign [centre_of [$tap_inst getBBox]] x y
-    for {set index 0} {$index < $count} {incr index} {
-      set input [$tap_inst findITerm A]
-      set from [$input getNet]
-      set delay [trunk_buffer "[$tap_inst getName]_delay_$index" $cell [expr {$x - 2.0 - $index}] $y $from]
-      $input disconnect
-      $input connect $delay
+  estimate_parasitics -placement
+  puts "trunk: tap delay options [lmap option $options {format %.1f $option}] ps"
+
+  set best {}
+  set best_spread 0.0
+  set best_latest 0.0
+  set choices [list {}]
+  foreach mean $means {
+    set next {}
+    foreach choice $choices {
+      for {set option 0} {$option < [llength $options]} {incr option} {
+        lappend next [concat $choice $option]
+      }
+    }
+    set choices $next
+  }
+  foreach choice $choices {
+    set shifted [lmap mean $means option $choice {expr {$mean + [lindex $options $option]}}]
+    set latest [tcl::mathfunc::max {*}$shifted]
+    set spread [expr {$latest - [tcl::mathfunc::min {*}$shifted]}]
+    if {$best eq "" || $spread < $best_spread - 0.5 ||
+        (abs($spread - $best_spread) <= 0.5 && $latest < $best_latest)} {
+      set best $choice
+      set best_spread $spread
+      set best_latest $latest
     }
   }
+
+  foreach tap $taps mean $means option $best {
+    set tap_inst [[[lindex $tap 0] getFirstOutput] getInst]
+    if {$option == 0} {
+      puts [format "trunk: %s registers at %.1f ps, no delay buffer" [$tap_inst getName] $mean]
+      continue
+    }
+    set cell [lindex $cells [expr {$option - 1}]]
+    puts [format "trunk: %s registers at %.1f ps, %s of %.1f ps" [$tap_inst getName] $mean \
+      [regsub {_ASAP7_75t_.*} $cell {}] [lindex $options $option]]
+    tap_delay $tap $cell 0
+  }
+  puts [format "trunk: tap means within %.1f ps" $best_spread]
 }
 
 # Arrival at each trunk buffer's output and at the registers below it
