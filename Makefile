@@ -21,7 +21,7 @@ CHECK_ONLY       = $(CHECK_GROUPS)$(if $(MUTANTS_IN_CHECK),$(comma)mutants)
 
 .PRECIOUS: $(BUILD)/%/synth.hash
 
-.PHONY: all model design design-check lint unit synth equiv equiv-final power-sources signoff-reports ir-drop images-ir place early check signoff ci ci-steps sim clean FORCE
+.PHONY: all model design design-check lint unit synth equiv equiv-final power-sources signoff-reports ir-drop images-ir bench-profile place early check signoff ci ci-steps sim clean FORCE
 FORCE:
 
 all: synth
@@ -215,6 +215,11 @@ ir-drop: $(BUILD)/shiraz_bdp/final.odb
 	$(REPORTS) ir-drop $(BUILD)/shiraz_bdp --level shiraz_bdp --block-views $(TILE_VIEWS) \
 	  --signoff-run $(BUILD)/signoff/shiraz_bdp --block-report $(BUILD)/signoff/bdp_tile/report.json \
 	  --sources signoff/shiraz_bdp.sources.toml --macro-mw fakeram_256x128=2.0 --limits signoff/shiraz_bdp.limits.toml
+
+# Where the bench runs spend their time: each run of the top's sign-off
+# bench build under perf, shared out by module and evaluation region
+bench-profile:
+	$(PYTHON) scripts/bench_profile.py --bench $(BUILD)/signoff/shiraz_bdp/bench/obj/bench
 
 # Picture of the own check's drop, red at the top's limit of 14 mV
 images-ir:
