@@ -709,9 +709,11 @@ balances a tile pin against the tile's latest register (the Liberty's
 ``max_clock_tree_path``), which left the tile pins about 45 ps early; a
 delay buffer of about 30 ps then brings each tile pin within two thirds of
 a buffer of the arrival that puts the tile's registers, at their mean
-insertion, beside the top's registers. The taps are evened out the same
-way where their registers differ by more than two thirds of a buffer. The
-trunk cells are kept through repair.
+insertion, beside the top's registers. Each tap may take one trim buffer
+of BUFx16f, BUFx8, BUFx4 or BUFx2, whose delays (about 20 to 29 ps at SS)
+are measured on the layout, in the combination that gives the narrowest
+spread of the taps' mean register arrivals. The trunk cells are kept
+through repair.
 
 The tile uses the layout tool's balanced tree from its clock pin on the spine
 edge. A trunk in the tile, planned as the tile's part of this structure, was
@@ -732,24 +734,24 @@ from the pin. At the top a tile pin is ten stages from the port (seven to
 the tap, two levels of the tap's tree and a delay buffer), and the top's
 registers are balanced to the tile pin plus the tile's mean insertion. The
 spread is the tree builder's 25 ps within one tree plus 20 ps for gated
-branches and for taps or tile pins evened out to two thirds of a 30 ps
+branches, trimmed taps and tile pins evened out to two thirds of a 30 ps
 buffer, 45 ps at SS, scaled by d at the other corners. Insertion is taken
 at the latest register, the target's mean plus half the spread.
 
 ==========  ======  ======================================  ==========  =============  ============
 Level       Corner  Latest register                         Target      Measured       Spread (target, measured)
 ==========  ======  ======================================  ==========  =============  ============
-bdp_tile    SS      8 d + 22.5                              300 ps      265.2 ps       45, 34.7 ps
-bdp_tile    TT      8 d + 17.5                              235 ps      192.4 ps       35, 21.2 ps
-bdp_tile    FF      8 d + 15                                200 ps      154.7 ps       30, 17.4 ps
-shiraz_bdp  SS      10 d + tile mean (246.3) + 22.5         620 ps      604.7 ps       45, 38.1 ps
-shiraz_bdp  TT      10 d + tile mean (181.1) + 17.5         470 ps      456.9 ps       35, 28.7 ps
-shiraz_bdp  FF      10 d + tile mean (144.4) + 15           390 ps      374.1 ps       30, 26.5 ps
+bdp_tile    SS      8 d + 22.5                              300 ps      267.8 ps       45, 38.2 ps
+bdp_tile    TT      8 d + 17.5                              235 ps      194.1 ps       35, 23.3 ps
+bdp_tile    FF      8 d + 15                                200 ps      154.3 ps       30, 17.3 ps
+shiraz_bdp  SS      10 d + tile mean (246.8) + 22.5         620 ps      619.8 ps       45, 34.6 ps
+shiraz_bdp  TT      10 d + tile mean (181.3) + 17.5         470 ps      466.6 ps       35, 26.0 ps
+shiraz_bdp  FF      10 d + tile mean (144.5) + 15           390 ps      383.5 ps       30, 26.0 ps
 ==========  ======  ======================================  ==========  =============  ============
 
 The measured figures are from the insertion reports of ``make
-signoff-reports`` on the tile of run ``closure_2`` and the top of run
-``closure_4``, midway between early and late. The own insertion check
+signoff-reports`` on both levels of run ``closure_5``, midway between early
+and late. The own insertion check
 judges these targets at each corner; on the top of run ``closure_3``, the
 layout tool's balanced tree from the pin, it fails at all three corners
 (692.2, 507.9 and 403.3 ps) and on the spread at SS (46.2 ps). The port
@@ -892,7 +894,8 @@ accumulators. The outline was derived from the cell area of the frozen RTL
 was fixed at the RTL freeze. The plan's outline of 117 x 78 um assumed
 5,970 um2 of cells. The per-column exponents of review R13 added 879
 registers, and the tile now holds the frozen outline at a higher
-utilization, as listed below (run ``closure_2``).
+utilization, as listed below (placed in run ``closure_2``, routed in run
+``closure_5``, whose scan chains follow the clock leaves).
 
 ===============  ======================================  ====================
 Item             Basis                                   Value
@@ -908,12 +911,12 @@ R13 cells        66,550 cells, 14,311 registers, scan    11,245 um2
                  flops included
 Floorplan        R13 cells in the frozen core            71.8%
 Placed           70,514 cells, 11,523 um2                73.6%
-Routed           77,244 cells, 12,188 um2                77.9%
+Routed           73,253 cells, 11,876 um2                75.9%
 ===============  ======================================  ====================
 
 The die area is a locked goal of at most 16,210 um2. Placement runs at a
 density of 0.80, above the floorplan's 71.8%, and the routed tile leaves no
-router marker at 77.9%. The memory port has 266 pins in the middle half of
+router marker at 75.9%. The memory port has 266 pins in the middle half of
 the edge, about 78 um. Shared between M3 and M5, that is one pin every 0.58 um on each layer,
 which is 16 M3 or 12 M5 tracks.
 
@@ -1283,11 +1286,15 @@ Run                   Content
                       (``malformed_repeat``), each followed by good subbands
 ``registers``         All registers, reset values, ignored writes, ``CLEAR``,
                       then two subbands whose users sit on separate antennas
-                      (``split_users``)
+                      (``split_users``), then a subband with ``EPS`` = 0 whose
+                      Jacobi sine falls below the exponent floor
+                      (``tiny_sine``)
 ``core_reset``        Core reset alone in mid-traffic, access in the first
                       cycle after it
 ``cfg_reset``         Register port reset alone, asserted in each cycle of a
-                      transfer, access in the first cycle after it
+                      transfer, access in the first cycle after it, then both
+                      resets in test mode, entry and release checked against
+                      the synchronizers' bypass
 ``both_resets``       Both resets at their minimum length from a random start
                       state
 ``parallel_layers``   Nearly parallel layers of one user and nearly parallel

@@ -123,10 +123,10 @@ Four survivors change no output:
 
 * ``job_dispatch.sv:156`` forces a bank state branch that only states 6 and
   7 take, which reset and the transitions never produce.
-* ``chan_feeder.sv:180`` would pulse ``load_open`` inside an open subband,
+* ``chan_feeder.sv:184`` would pulse ``load_open`` inside an open subband,
   when the target banks are already loading, and ``load_open`` acts only on
   free banks.
-* ``tile_seq.sv:1120`` changes the reset of ``layer`` in the Jacobi phase,
+* ``tile_seq.sv:1205`` changes the reset of ``layer`` in the Jacobi phase,
   where ``layer`` is already 0.
 * ``job_dispatch.sv:151`` forces the done match of a bank at the one moment
   when the bank is always done, because only the gather's unload start takes
