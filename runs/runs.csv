@@ -42,3 +42,11 @@ closure_3_top_final,2026-12-25,b718486,final,3.7,0.0,7.2,0,0,6723.6,47900
 closure_4_top_cts,2026-12-25,71ad30f,cts,-38.4,-223.7,10.0,-,-,5715.5,34813
 closure_4_top_grt,2026-12-25,71ad30f,grt,-4.7,-14.7,10.1,2,-,6687.6,46856
 closure_4_top_final,2026-12-25,71ad30f,final,10.4,0.0,9.8,0,0,6727.7,47366
+closure_5_tile_place,2026-12-25,6575f4f,place,1.5,0.0,-9.5,5,-,11519.4,70502
+closure_5_tile_cts,2026-12-25,6575f4f,cts,7.2,0.0,10.1,-,-,11785.2,72642
+closure_5_tile_grt,2026-12-25,6575f4f,grt,13.1,0.0,10.4,327,-,11875.9,73253
+closure_5_tile_final,2026-12-25,6575f4f,final,14.9,0.0,8.6,453,0,11875.9,73253
+closure_5_top_place,2026-12-25,98646a2,place,-39.6,-169.8,14.6,0,-,5353.4,30193
+closure_5_top_cts,2026-12-25,98646a2,cts,-83.0,-8237.5,3.0,-,-,5669.5,34496
+closure_5_top_grt,2026-12-25,98646a2,grt,-58.2,-4625.3,10.1,0,-,6632.6,46097
+closure_5_top_final,2026-12-25,98646a2,final,2.3,0.0,9.5,0,0,6654.1,46360
