@@ -1,28 +1,28 @@
 name,figure,value
 bdp_tile,bench_job_cycles,4626
-bdp_tile,cell_area_um2,12067.9
+bdp_tile,cell_area_um2,11875.9
 bdp_tile,core_area_um2,15651.9
 bdp_tile,die_area_um2,16208.3
 bdp_tile,excepted_endpoints,0
 bdp_tile,exceptions,4
-bdp_tile,hold_slack_ns,0.006886
+bdp_tile,hold_slack_ns,0.008159
 bdp_tile,period_ns,0.74
-bdp_tile,power_mw,44.8927
-bdp_tile,setup_slack_ns,0.013162
+bdp_tile,power_mw,44.8051
+bdp_tile,setup_slack_ns,0.020812
 bdp_tile,synth_cells,66550
 bdp_tile,timed_endpoints,57300
-bdp_tile,wire_length_um,416562
+bdp_tile,wire_length_um,427413
 shiraz_bdp,bench_job_cycles,4626
-shiraz_bdp,cell_area_um2,6727.68
+shiraz_bdp,cell_area_um2,6654.09
 shiraz_bdp,core_area_um2,262090
 shiraz_bdp,die_area_um2,266653
 shiraz_bdp,excepted_endpoints,256
 shiraz_bdp,exceptions,14
-shiraz_bdp,hold_slack_ns,0.00591
+shiraz_bdp,hold_slack_ns,0.009218
 shiraz_bdp,max_delays_ns,0.74
 shiraz_bdp,period_ns,0.74
-shiraz_bdp,power_mw,467.399
-shiraz_bdp,setup_slack_ns,0.016716
+shiraz_bdp,power_mw,466.042
+shiraz_bdp,setup_slack_ns,0.006479
 shiraz_bdp,synth_cells,22739
 shiraz_bdp,timed_endpoints,43190
-shiraz_bdp,wire_length_um,659014
+shiraz_bdp,wire_length_um,655723
