@@ -1,0 +1,88 @@
+==============
+Bench run time
+==============
+
+The sign-off command builds the testbench with Verilator and runs its
+eleven runs one after another. It asks for all of them together to take
+under 40 s, because gate simulation and the mutant runs repeat them many
+times, and it reports their CPU time as ``rtl_simulation_s``. This record
+finds where that time goes.
+
+1. Figures
+==========
+
+The table lists the bench time of the sign-off runs, each on the RTL and
+testbench of its commit.
+
+==========================  ==========  ===============================
+Run                         Bench time  Machine
+==========================  ==========  ===============================
+``signoff_tile``            33.8 s      idle but for the run itself
+``signoff_top4``            41.4 s      own checks on 2 threads beside
+clean clone, top            29.1 s      idle but for the run itself
+clean clone, tile           38.0 s      CI beside
+``signoff_tile5``           33.6 s      CI beside
+``signoff_top5``            41.7 s      the run's own checks on 14 threads
+plain runs, no profiler     38.3 s      idle (load average 0.7)
+==========================  ==========  ===============================
+
+The last two rows run the testbench of commit 26e5238, with the checks
+for the mutant survivors of ``runs/verification.rst`` (section 3), which
+added about 1.8 s. The last row is the sign-off build of ``signoff_top5``
+run by hand, one run after another, on a machine with nothing else to do.
+The same runs took 29 to 42 s of CPU, from one run to the next and from
+the load, so the bench has no margin.
+
+2. Profile
+==========
+
+``make bench-profile`` runs each bench run of the top's sign-off build
+under perf and shares the samples out by design module and by the
+simulator's evaluation region. The table lists the run ``bench_profile5``,
+on the sign-off build of ``signoff_top5`` as the machine emptied after that
+run (161,190 core cycles in 39.4 s of CPU under the profiler):
+
+=====================  ============  =====  =====
+Module                 Region        CPU s  Share
+=====================  ============  =====  =====
+``tile_lane``          non-blocking  9.37   23.8%
+``bdp_tile``           non-blocking  8.89   22.6%
+``bdp_tile``           active        4.50   11.4%
+``tile_refbuf``        active        4.25   10.8%
+scheduler              non-blocking  2.39   6.1%
+scheduler              triggers      2.23   5.7%
+``tile_lane``          active        2.15   5.5%
+runtime and testbench  other         1.93   4.9%
+scheduler              active        1.92   4.9%
+top level              non-blocking  0.74   1.9%
+top level              active        0.69   1.7%
+``tile_refbuf``        non-blocking  0.24   0.6%
+=====================  ============  =====  =====
+
+The tile's modules are counted over all eight copies, and ``bdp_tile``
+holds the modules that the simulator inlines into it (sequencer, norm
+unit, memory interface, accumulators).
+
+3. Cause
+========
+
+The design's own evaluation takes 78% of the time, the tiles 75%; the testbench,
+the simulator's runtime and its scheduler take the rest. The active region
+holds the registers whose outputs reach a clock-gate enable, since the
+simulator must settle every gated clock before the non-blocking updates:
+the reflector buffers alone have 32 entry gates each, two buffers a tile.
+The runs simulate 161,190 core cycles in all, almost all of them jobs that
+a check needs (the workload run's rate check needs four subbands a tile
+group, for example), at about 4,100 cycles per CPU second for the eight
+tiles.
+
+4. What stays open
+==================
+
+The testbench has little to give, since with the simulator's runtime it
+is under 5% of the time. The runs' cycles are the jobs that the checks
+judge, so fewer cycles would drop or shorten a check. A faster bench needs
+a design that simulates faster, such as fewer, wider clock gates in the
+reflector buffers, which changes the netlist, its area and its power, and
+is not done. The bench time stays a listed miss: it has no margin under
+40 s, loaded or not.
