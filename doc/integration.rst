@@ -19,50 +19,49 @@ off, and its misses are listed in section 11.
 Every figure in this datasheet that follows from the layout stands in the
 table below and nowhere else, so that a new layout changes this table
 alone. The comparison of section 9 is the one exception, and names its own
-run. The figures are those of the tile of run ``closure_2`` (layout of commit
-760c092, whole sign-off run ``signoff_tile``) and the top of run
-``closure_4`` (layout of commit 71ad30f, whole sign-off run
-``signoff_top4``), with ``make signoff-reports`` and ``make ir-drop`` on the
-same layouts. The other
+run. The figures are those of both levels of run ``closure_5`` (tile
+layout of commit 6575f4f, whole sign-off run ``signoff_tile5``; top layout
+of commit 98646a2, whole sign-off run ``signoff_top5``), with ``make
+signoff-reports`` and ``make ir-drop`` on the same layouts. The other
 sections state rules and budgets, which do not change with the layout, and
 name a figure of this table where they need one.
 
 =================================  ==================================================
-Figure                             Runs ``closure_2`` (tile) and ``closure_4`` (top)
+Figure                             Run ``closure_5``
 =================================  ==================================================
 Top outline                        651.024 x 409.590 um
 Tile outline                       155.520 x 104.220 um
-Top cells, without fill and taps   47,390 (47,366 standard cells, 8 tiles, 16 SRAMs)
-Tile cells, without fill and taps  75,870
+Top cells, without fill and taps   46,384 (46,360 standard cells, 8 tiles, 16 SRAMs)
+Tile cells, without fill and taps  73,253
 Scan chain lengths                 Chains 0 to 15 7,155 or 7,156 flops (even chains
                                    7,155), chain 16 8,891, chain 17 63
-Tile insertion delay, mean         246.3 ps at SS, 181.1 ps at TT, 144.4 ps at FF
-Top register clock arrival, mean   585.3 ps at SS, 360.4 ps at FF
-Top register arrival, latest       604.7 ps at SS, 456.9 ps at TT, 374.1 ps at
+Tile insertion delay, mean         246.8 ps at SS, 181.3 ps at TT, 144.5 ps at FF
+Top register clock arrival, mean   603.0 ps at SS, 369.4 ps at FF
+Top register arrival, latest       619.8 ps at SS, 466.6 ps at TT, 383.5 ps at
                                    FF (targets 620, 470 and 390 ps)
-Tile clock pins at the top         325.9 to 356.7 ps at SS, 208.5 to 229.2 ps at FF
-Port budget reference, core_clk    ``u_bank_port_3.mem_rdata[73]$_DFF_P_/CLK``
-                                   at SS, ``u_bank_port_1.gather_data[78]$_DFF_P_/CLK``
+Tile clock pins at the top         352.2 to 368.6 ps at SS, 225.6 to 234.2 ps at FF
+Port budget reference, core_clk    ``u_chan_feeder.drop_subband[9]$_SDFF_PP0_/CLK``
+                                   at SS, ``u_bank_port_2.g_bank[0].wdata_q[53]$_DFF_P_/CLK``
                                    at FF
-Port budget reference, cfg_clk     ``u_csr_port.csr_rdata[21]$_SDFFE_PP0P_/CLK`` at SS,
-                                   ``u_csr_port.hold_wdata[8]$_DFFE_PP_/CLK`` at FF
+Port budget reference, cfg_clk     ``u_csr_port.hold_addr[4]$_DFFE_PP_/CLK`` at SS,
+                                   ``u_csr_port.req_level$_SDFFE_PP0P_/CLK`` at FF
 Top supply pin shapes on M7        358 ``VDD`` and 359 ``VSS``, 0.544 um wide
 Tile supply pin shapes on M6       19 ``VDD`` and 19 ``VSS``, 0.288 um wide
 Tile M6 bands free for the top     19, each with a top ``VDD`` and ``VSS`` pair
 Feed points of the top's analysis  199 on each supply net
-Static IR drop, top                1.70% on ``VDD``, 1.59% on ``VSS`` (own check
-                                   ``make ir-drop``); 2.85% and 2.70% in sign-off,
+Static IR drop, top                1.69% on ``VDD``, 1.59% on ``VSS`` (own check
+                                   ``make ir-drop``); 2.85% and 2.69% in sign-off,
                                    whose solver puts each tile's current on its
                                    centre line (section 11)
-Static IR drop, tile               0.39% (2.7 mV)
-Worst slack, top alone             Setup +16.7 ps (``func``, SS), hold +5.9 ps (FF)
-Worst slack, tile alone            Setup +13.2 ps (``func``, SS), hold +6.9 ps (FF)
-Worst slack, flat                  Setup +8.4 ps (``func``, SS), hold +6.5 ps (FF)
-SLVT share of cells                Tile 16.8%, top 8.1%
-Power at the sustained workload    Tile 44.9 mW in its own run; top 467.4 mW, of it
-                                   451.6 mW in the tiles and SRAMs (each tile at its
+Static IR drop, tile               0.36% (2.5 mV)
+Worst slack, top alone             Setup +6.5 ps (``func``, SS), hold +9.2 ps (FF)
+Worst slack, tile alone            Setup +20.8 ps (``func``, SS), hold +8.2 ps (FF)
+Worst slack, flat                  Setup +3.3 ps (``func``, SS), hold +8.6 ps (FF)
+SLVT share of cells                Tile 16.7%, top 8.3%
+Power at the sustained workload    Tile 44.8 mW in its own run; top 466.0 mW, of it
+                                   450.9 mW in the tiles and SRAMs (each tile at its
                                    own run's power, each SRAM 2 mW)
-SPEF drivers without parasitics    Tile 64 (limit 71), top 24, none of them with a
+SPEF drivers without parasitics    Tile 63 (limit 71), top 24, none of them with a
                                    load
 =================================  ==================================================
 
@@ -312,22 +311,22 @@ and the mean of the differences. Flat timing is the top's netlist with the
 tile's, both SPEFs and the views' constraints, one session a corner. Both
 sides are timed from a zero delay at each port against its own clock, with
 the uncertainty taken off and the cell derate set in both. The figures are
-from ``make compare-views`` on the tile of run ``closure_2`` (commit
-760c092) and the top of run ``closure_4`` (commit 71ad30f).
+from ``make compare-views`` on both levels of run ``closure_5`` (commits
+6575f4f and 98646a2).
 
 ======================  ======  =====  ==========  ========  ==========================
 Quantity                Corner  Ports  Largest     Mean      Port of the largest
 ======================  ======  =====  ==========  ========  ==========================
 Input setup time        SS      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
-Input hold time         SS      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
-Clock to output, late   SS      196    +1.33 ps    0.77 ps   ``scan_out[11]``
-Clock to output, early  SS      196    -0.72 ps    0.21 ps   ``m_axis_wgt_tdata[82]``
-Input capacitance       SS      209    +0.28 fF    0.20 fF   ``scan_in[7]``
-Input setup time        FF      191    +0.01 ps    0.00 ps   ``s_axis_chan_tdata[83]``
+Input hold time         SS      191    +0.01 ps    0.00 ps   ``s_axis_chan_tdata[43]``
+Clock to output, late   SS      196    +1.29 ps    0.79 ps   ``scan_out[11]``
+Clock to output, early  SS      196    -0.70 ps    0.12 ps   ``m_axis_wgt_tuser[13]``
+Input capacitance       SS      209    +0.28 fF    0.20 fF   ``s_axis_chan_tuser[7]``
+Input setup time        FF      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
 Input hold time         FF      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
-Clock to output, late   FF      196    +0.73 ps    0.47 ps   ``scan_out[1]``
-Clock to output, early  FF      196    -0.38 ps    0.05 ps   ``scan_out[6]``
-Input capacitance       FF      209    +0.25 fF    0.18 fF   ``s_axis_chan_tdata[87]``
+Clock to output, late   FF      196    +0.76 ps    0.46 ps   ``scan_out[3]``
+Clock to output, early  FF      196    -0.41 ps    0.06 ps   ``scan_out[0]``
+Input capacitance       FF      209    +0.25 fF    0.18 fF   ``s_axis_chan_tdata[39]``
 ======================  ======  =====  ==========  ========  ==========================
 
 No port path starts or ends at an SRAM, so none of these figures rests on
@@ -419,16 +418,16 @@ GDS       One top cell, each child cell placed as often as in the DEF, no
 11. Known misses
 ================
 
-The top's whole sign-off run ``signoff_top4`` passes every group but ir,
+The top's whole sign-off run ``signoff_top5`` passes every group but ir,
 which stands open in its pending list as a fault of the command's drop
 model.
 
-* Sign-off reads the top's static IR drop as 2.85% on ``VDD`` and 2.70% on
+* Sign-off reads the top's static IR drop as 2.85% on ``VDD`` and 2.69% on
   ``VSS`` against its 2.0% share (section 7). Its solver draws each tile's
-  44.9 mW at the centre of each of the tile's 19 M6 pin rectangles, so the
+  44.8 mW at the centre of each of the tile's 19 M6 pin rectangles, so the
   whole current of a tile enters on its centre line. The own check
   ``make ir-drop``, whose solver spreads a block's current over the nodes
-  of its supply pins, reads 1.70% and 1.59% (section 1) and stands in.
+  of its supply pins, reads 1.69% and 1.59% (section 1) and stands in.
   The chip's analysis should take the tiles' current along their pins, or
   from their cells, when it reads the macro.
 
@@ -438,7 +437,7 @@ Further limits of the macro are listed below.
   not the trunk that the specification planned for it; three tile trunks
   were tried and each was worse.
 * The tile's outline is held at its size of the RTL freeze, so the tile
-  starts at 71.8% utilization against the 66% planned and routes at 77.1%.
+  starts at 71.8% utilization against the 66% planned and routes at 75.9%.
 * The kit's ``fakeram_256x128`` has one typical Liberty view and no layout.
   Timing through the SRAMs uses the typical figures at every corner, with a
   10% derate, and is an estimate. The SRAM power is an assumption, and the

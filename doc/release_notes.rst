@@ -100,3 +100,30 @@ Command                    Result
 ``make images-routed``     The layout pictures in ``doc/images``
 ``make images-ir``         The top's drop map, after ``make ir-drop``
 =========================  ===================================================
+
+
+5. Changes since 1.0
+====================
+
+The layouts of both levels were rebuilt in run ``closure_5``, and the
+figures of the README and the integration datasheet now come from them.
+The release runs of section 1 were made on the 1.0 layouts and were not
+repeated on these.
+
+* The tile's scan chains follow its clock leaves after the tree, so that
+  hold repair puts 1,254 buffers in a tile where it put 3,783. The routed
+  tile fills 75.9% of its core (77.1% in 1.0) and has 73,253 cells
+  (75,870). Its whole run ``signoff_tile5`` passes, setup +20.8 ps and hold
+  +8.2 ps.
+* The top's four clock taps each take a trim buffer whose delay is
+  measured on the layout, so that their registers lie within 4.5 ps of one
+  another. Its whole run ``signoff_top5`` passes every group but ir
+  (2.85% and 2.69%, the open 'tool:' item), with setup +6.5 ps and hold
+  +9.2 ps; the own drop check reads 1.69% and 1.59%.
+* The testbench catches the two mutant survivors of the 1.0 runs, the
+  reset bypass in test mode and the Jacobi sine's exponent floor (runs
+  ``cfg_reset`` and ``registers``), and the interface states the resets'
+  behaviour in test mode.
+* The bench took 41.7 s in ``signoff_top5`` and 38.3 s run by hand on an
+  idle machine, against 40 s; ``runs/bench_time.rst`` records where the
+  time goes.

@@ -760,8 +760,8 @@ period (section 11.1).
 
 The SRAM clock pins hang on their column's tree but take their clock about
 60 ps ahead of their bank input registers, each through a buffer of its own
-from the tree net whose arrival is nearest that lead. In run ``closure_4``
-the leads are 41.9 to 64.0 ps at SS (the tree from the pin had left one
+from the tree net whose arrival is nearest that lead. In run ``closure_5``
+the leads are 31.2 to 64.6 ps at SS (the tree from the pin had left one
 SRAM 202 ps ahead). A bank input register beside its SRAM gives about 25 to 30 ps
 of data delay, against the SRAM's hold of 50 ps, 55 ps with the 10% derate of
 its arcs (section 11), plus 8 ps of uncertainty. Without the offset each of the 138 inputs of each SRAM,
@@ -973,10 +973,11 @@ logic fills a small part of the spine and the channels: 31,170 cells with
 
 The size of the block was fixed by its first routed pass, run
 ``first_pass``, in which the flow of commit 21ea429 built both levels from
-the RTL of commit ab290e1. The layouts as built now are the tile of run
-``closure_2`` (commit 760c092), with the per-column exponents of R13, and
-the top of run ``closure_4`` (commit 71ad30f), with the clock trunk of
-section 6.2. Cells
+the RTL of commit ab290e1. Later rows are the tile of run ``closure_2``
+(commit 760c092), with the per-column exponents of R13, the top of run
+``closure_4`` (commit 71ad30f), with the clock trunk of section 6.2, and
+both levels as built now, run ``closure_5`` (commits 6575f4f and 98646a2),
+with the tile's scan chains in clock-leaf order. Cells
 are counted without fill, taps and end caps, and the tiles and SRAMs are not
 counted as cells of the top. The counts of each level are listed below
 against the requirements' estimate.
@@ -989,12 +990,15 @@ Level, run                    Synthesized  Registers  Placed    Routed    Estima
 ``shiraz_bdp``, first pass         22,628      8,962    31,170    47,806    25,000
 ``shiraz_bdp``, closure_2          22,739      8,962    30,224    44,870    25,000
 ``shiraz_bdp``, closure_4          22,739      8,962    30,087    47,366    25,000
+``bdp_tile``, closure_5            66,550     14,311    70,502    73,253    40,000
+``shiraz_bdp``, closure_5          22,739      8,962    30,193    46,360    25,000
 Whole design, closure_2           555,139    123,450   594,240   651,830   345,000
 Whole design, closure_4           555,139    123,450   594,103   654,326   345,000
+Whole design, closure_5           555,139    123,450   594,209   632,384   345,000
 ============================  ===========  =========  ========  ========  ========
 
 The block held about 605,000 cells at the first pass, 75% more than the
-estimate of 345,000, and holds about 654,000 now. Nine tenths of the excess
+estimate of 345,000, and holds about 632,000 now. Nine tenths of the excess
 lies in the tiles, and two causes account for it, as measured at the first
 pass.
 
@@ -1065,7 +1069,8 @@ Taps and end caps (not in total)              -          -     22,569          0
 The port buffers are the synthesized drivers of the scan outputs, which scan
 stitching replaces. The outlines of sections 9.1 and 9.2 were fixed at the
 RTL freeze for these counts. A later change to the cell count must fit them.
-With the R13 change the routed tile fills 77.9% of its core (section 9.1).
+With the R13 change the routed tile fills 75.9% of its core (section 9.1,
+run ``closure_5``).
 
 
 10. Power and routing
@@ -1090,10 +1095,10 @@ The static IR drop is at most 3% of the supply. Drops inside the tile and at
 the top add, so the limit is shared as 1.0% inside the tile and 2.0% at the
 top. The top's analysis takes each SRAM as its Liberty power plus 2 mW.
 SLVT cells are at most 35% of the cells of each level. In the routed
-layouts they are 16.8% of the tile and 8.1% of the top (runs ``closure_2``
-and ``closure_4``). At the sustained workload the tile takes 44.9 mW in its
-own run and the top 467 mW, of which 452 mW is counted in the tiles and
-SRAMs (``signoff_tile`` and ``signoff_top4``).
+layouts they are 16.7% of the tile and 8.3% of the top (run
+``closure_5``). At the sustained workload the tile takes 44.8 mW in its
+own run and the top 466 mW, of which 451 mW is counted in the tiles and
+SRAMs (``signoff_tile5`` and ``signoff_top5``).
 
 The grid is sized by the tiles, which draw 359 of the 467 mW. A tile takes
 44.9 mW over 16,208 um2 (2.77 W/mm2, 64 mA a rail), so a feed point serves
@@ -1104,7 +1109,7 @@ square upright and 7.1 ohm across, and the top dropped 5.87%. M7 pairs every
 1.8 um bring the upright figure to 1.3 ohm, and the band pairs bring the
 across figure to 2.5 ohm; the drop is then 1.70% on ``VDD`` and 1.59% on
 ``VSS`` (run ``closure_3``, own check ``make ir-drop``; the same on the top
-of run ``closure_4``). The runs and the steps between are in
+of run ``closure_4``, and 1.69% and 1.59% on that of run ``closure_5``). The runs and the steps between are in
 ``runs/closure_3.rst``.
 
 The sign-off command's drop solver draws a hardened block's current at the
@@ -1301,8 +1306,9 @@ Run                   Content
                       users
 ====================  ==========================================================
 
-All eleven runs pass at commit dcb6234. The bench checks of the sign-off
-command pass as well, 14 of 14 for the tile and 15 of 15 for the top.
+All eleven runs pass at commit 26e5238. The bench checks of the sign-off
+command pass as well, 14 of 14 for the tile and 15 of 15 for the top (runs
+``signoff_tile5`` and ``signoff_top5``).
 
 Scripts of the project cover a scan shift through every chain, a
 four-state simulation in which no control output is unknown after reset, flat
