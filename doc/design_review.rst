@@ -287,6 +287,10 @@ R15     open    Run ``closure_2``: electrical passes at both levels (the test
                 SS. The tile keeps the balanced tree from its pin: three tile
                 trunks (``closure_1``; ``closure_4``, section 6) were worse
                 on insertion, cells and hold, for the cause recorded there.
+                Run ``closure_5``: each tap takes a measured trim buffer, the
+                taps' registers lie within 4.5 ps, insertion at SS is
+                619.8 ps and its spread 34.6 ps; ``signoff_top5`` reads the
+                drop as 2.85% and 2.69%, the own check 1.69% and 1.59%.
 R16     closed  Run ``closure_2``: flat timing takes the top's own port
                 reference and passes at SS and FF in both modes with every
                 accumulator loop; ``scan_out[7]`` has +98.1 ps since each
