@@ -75,7 +75,7 @@ signoff-reports` and `make ir-drop` on the same layouts.
 | Mutants | 85% of 30, 70% of 20 in control | tile run 96.7% and 95%, top run 93.3% and 90% | `signoff_tile5`, `signoff_top5` | met |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS; top OPEN (ir, a fault of the command) | `signoff_tile5`, `signoff_top5` | tile closed, top open |
 | Release (`signoff run --release`) | both levels | on the earlier layouts: tile PASS; top FAIL on ir alone (an open item), 28 groups pass; not repeated on the `closure_5` layouts | `signoff_tile_release`; `runs/release_1_0.rst` | open for the current layouts |
-| CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 13 of 13 steps in 1,564 s beside the tile's whole run; final DEF and GDS of both levels byte for byte as signed off | clean clone of ea4f882 | met, 26 minutes on a loaded machine |
+| CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 13 of 13 steps in 1,185 s on an idle machine (1,564 s for ea4f882 beside the tile's whole run); final DEF and GDS of both levels byte for byte as signed off | clean clones of 64e710b and ea4f882 | met, 20 minutes |
 
 ## What is closed and what is open
 
@@ -185,9 +185,9 @@ levels to GDS, the check of the top's feed points against its straps, the
 equivalence proof of both final netlists, and the gate-level scan shift and
 reset checks. The RTL checks and the layout build run side by side, and the
 run ends with the line "N passed, M failed". A clean clone of commit
-ea4f882 passed all 13 steps in 1,564 s while the tile's whole sign-off run
-shared the machine, and rebuilt both levels' final DEF and GDS byte for byte
-as signed off.
+64e710b passed all 13 steps in 1,185 s on an idle machine, and one of
+ea4f882 in 1,564 s while the tile's whole sign-off run shared the machine;
+both rebuilt both levels' final DEF and GDS byte for byte as signed off.
 
 `make signoff` builds every level from a clean checkout to GDS, runs the
 sign-off command whole on the tile and then on the top, and then the
