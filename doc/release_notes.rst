@@ -107,8 +107,9 @@ Command                    Result
 
 The layouts of both levels were rebuilt in run ``closure_5``, and the
 figures of the README and the integration datasheet now come from them.
-The release runs of section 1 were made on the 1.0 layouts and were not
-repeated on these.
+The tile's release run was repeated on its new layout
+(``signoff_tile5_release``, SIGNOFF PASS); the top's release run of
+section 1 was made on the 1.0 layout and was not repeated.
 
 * The tile's scan chains follow its clock leaves after the tree, so that
   hold repair puts 1,254 buffers in a tile where it put 3,783. The routed

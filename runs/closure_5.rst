@@ -202,5 +202,16 @@ and flat timing read thinnest; its worst hold path is ``csr_wdata[14]``
 into the register port at FF (+9.2 ps). Both mutant survivors of the last
 whole runs are caught (top 27, tile 109), and the tile's mutant 100 was
 proved equivalent in this run. The bench is a listed miss at the top
-(``runs/bench_time.rst``). The release runs were not repeated on these
-layouts.
+(``runs/bench_time.rst``).
+
+The tile's release run ``signoff_tile5_release`` (``signoff run
+signoff/bdp_tile.toml -j 14 --release``, commit 008d3ec, 40 minutes on an
+otherwise idle machine) passes under the release bars, the record of
+``signoff_tile5`` included::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS bdp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its bench took 30.0 s. The top's release run was not repeated on its new
+layout; it would fail on the open ir item, as the release bars let no
+item stay open.

@@ -15,7 +15,7 @@ tile `bdp_tile` around a spine of sixteen 256x128 SRAMs, in the top level
 
 Both levels are routed to GDS on the outline fixed at the RTL freeze. The
 tile `bdp_tile` is **signed off** (SIGNOFF PASS in its whole run
-`signoff_tile5`). The top level `shiraz_bdp` is **not signed off**: its
+`signoff_tile5`, and again with the release bars in `signoff_tile5_release`). The top level `shiraz_bdp` is **not signed off**: its
 whole run `signoff_top5` ends in SIGNOFF OPEN, with every group passed but
 ir, which stands open in `signoff/pending` as a fault of the sign-off
 command. Its solver draws each tile's current at the centre of the tile's
@@ -25,9 +25,8 @@ pins, reads 1.69% and 1.59% and stands in. The layouts are those of run `closure
 (`runs/closure_5.rst`): the tile's scan chains now follow its clock leaves,
 which took 2,529 hold buffers out of each tile and brought its routed
 utilization to 75.9%, and the top's clock taps are trimmed to one another.
-The release runs (`signoff_tile_release`, and the top's in
-`runs/release_1_0.rst`) were made on the earlier layouts and were not
-repeated on these. The top's clock is the planned trunk from the south pin
+The top's release run (`runs/release_1_0.rst`) was made on the earlier
+layout and was not repeated on this one. The top's clock is the planned trunk from the south pin
 to the spine centre with one tap per tile column (run `closure_4`,
 `runs/closure_4.rst`).
 
@@ -53,7 +52,7 @@ signoff-reports` and `make ir-drop` on the same layouts.
 | Job time, worst case (bench figure `job_cycles`) | at most 6,000 cycles | 5,586 (six sweeps) | `signoff_tile5`, `signoff_top5`, bench | met |
 | Output rate, sustained | two subbands per 6,000 cycles | two subbands per 4,487 cycles | `signoff_tile5`, bench run workload | met |
 | Weights bit-exact against the model | every beat | all 11 bench runs pass | `signoff_tile5`, `signoff_top5` | met |
-| Bench time, all 11 runs | at most 40 s | tile 33.6 s beside CI; top 41.7 s within its own run on 14 threads; 38.3 s when run by hand on an idle machine | `signoff_tile5`, `signoff_top5`, `make bench-profile` (`runs/bench_time.rst`) | missed in `signoff_top5` on a loaded machine |
+| Bench time, all 11 runs | at most 40 s | tile 33.6 s beside CI and 30.0 s in its release run; top 41.7 s within its own run on 14 threads; 38.3 s when run by hand on an idle machine | `signoff_tile5`, `signoff_tile5_release`, `signoff_top5`, `make bench-profile` (`runs/bench_time.rst`) | missed in `signoff_top5` on a loaded machine |
 | Nulling of the other users (model) | | -65.9 dB worst, -81.6 dB median | `model/bdp_stats.py --seed 1` | measured |
 | Unit norm (model) | | 1.4e-4 worst | same | measured |
 | Orthogonality of weight columns, nearly parallel layers | at most 3e-3 (bench bound) | 1.0e-3 model, 9.1e-4 bench | `model/bdp_stats.py --seed 1`; bench `parallel_layers` | met |
@@ -74,7 +73,7 @@ signoff-reports` and `make ir-drop` on the same layouts.
 | Coverage, all bench runs | 90% of lines and branches | 99.50% lines, 98.70% branches (tile run); 99.51% and 98.80% (top run) | `signoff_tile5`, `signoff_top5` | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile run 96.7% and 95%, top run 93.3% and 90% | `signoff_tile5`, `signoff_top5` | met |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS; top OPEN (ir, a fault of the command) | `signoff_tile5`, `signoff_top5` | tile closed, top open |
-| Release (`signoff run --release`) | both levels | on the earlier layouts: tile PASS; top FAIL on ir alone (an open item), 28 groups pass; not repeated on the `closure_5` layouts | `signoff_tile_release`; `runs/release_1_0.rst` | open for the current layouts |
+| Release (`signoff run --release`) | both levels | tile PASS, 28 groups, record 15 of 15; top, on its `closure_4` layout only, FAIL on ir alone (an open item), 28 groups pass | `signoff_tile5_release`; `runs/release_1_0.rst` | tile closed; top open, not repeated on the `closure_5` layout |
 | CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 13 of 13 steps in 1,185 s on an idle machine (1,564 s for ea4f882 beside the tile's whole run); final DEF and GDS of both levels byte for byte as signed off | clean clones of 64e710b and ea4f882 | met, 20 minutes |
 
 ## What is closed and what is open
@@ -86,7 +85,8 @@ Closed, with the runs that show it:
 - The RTL at full size, four lanes, eight tiles, with the changes above.
 - The tile on its frozen outline of 155.52 x 104.22 um: routed to GDS with no
   router marker and signed off by the whole run `signoff_tile5` (SIGNOFF
-  PASS, 27 groups). Its scan chains follow the clock leaves after the tree
+  PASS, 27 groups) and by the release run `signoff_tile5_release` (SIGNOFF
+  PASS, 28 groups, record 15 of 15). Its scan chains follow the clock leaves after the tree
   (run `closure_5`), so that hold repair puts 1,254 buffers in the tile
   where it put 3,783, and the routed tile fills 75.9% of its core, inside
   the own check's 65 to 76% (77.1% before).
@@ -158,7 +158,7 @@ Open, listed in `signoff/pending` where they belong to a check:
   `signoff_tile5`). `make bench-profile` (`runs/bench_time.rst`) shows the
   design's own evaluation as 78% of the time, so the bench was not
   made faster without a design change.
-- The release runs were not repeated on the `closure_5` layouts.
+- The top's release run was not repeated on the `closure_5` layout.
 - Mutant results depend on the machine's load: a mutant that one run proves
   equivalent can count as a survivor in a run on a loaded machine (tile
   mutant 100, `runs/verification.rst`, section 3).
