@@ -77,13 +77,44 @@ a check needs (the workload run's rate check needs four subbands a tile
 group, for example), at about 4,100 cycles per CPU second for the eight
 tiles.
 
-4. What stays open
+4. Reflector buffers without clock gates
+========================================
+
+The run ``bench_refbuf_ungated`` measures how much of the time the
+reflector buffers' clock gates take. A copy of the RTL of commit c0387b6
+wrote each entry of ``tile_refbuf`` on the core clock under its write
+enable, with no clock gate, and the bench was built with the sign-off
+command's own build line and run eleven times, one run after another. The
+unchanged RTL was built and run the same way beside it, while a sign-off
+run of the top's power and ir groups used 6 threads.
+
+The table lists the CPU time of the eleven runs of both builds.
+
+===============================  ==========  ===========
+Build                            CPU s       Every run
+===============================  ==========  ===========
+RTL of commit c0387b6            30.9        BENCH PASS
+reflector buffers without gates  24.5        BENCH PASS
+===============================  ==========  ===========
+
+The 512 gates of the eight tiles' reflector buffers cost 6.4 s, 21% of the
+bench. The simulator settles every gated clock as a clock of its own, and
+each of these gates serves one 32-bit entry. Without them each entry
+needs a hold multiplexer on every bit (2,048 a tile) and its clock pins
+toggle in every cycle, which adds area to a tile that is already over its
+starting utilization (``runs/tile_utilization.rst``) and adds clock power.
+Coarser gates, one for each word of all four lanes, would also need a
+multiplexer per bit, since a lane is written alone when the pivot element
+is put in place. The change was not made.
+
+5. What stays open
 ==================
 
 The testbench has little to give, since with the simulator's runtime it
 is under 5% of the time. The runs' cycles are the jobs that the checks
-judge, so fewer cycles would drop or shorten a check. A faster bench needs
-a design that simulates faster, such as fewer, wider clock gates in the
-reflector buffers, which changes the netlist, its area and its power, and
-is not done. The bench time stays a listed miss: it has no margin under
-40 s, loaded or not.
+judge, so fewer cycles would drop or shorten a check. The one large share
+that the design could give up, the reflector buffers' clock gates, costs
+area and clock power in the silicon to save simulation time, and is not
+taken. The bench time stays a listed miss (``bench_time`` in
+``signoff/pending``): 30 to 42 s, with no margin under 40 s on a loaded
+machine.
