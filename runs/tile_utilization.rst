@@ -76,7 +76,12 @@ fixed at the RTL freeze were set from the netlist before review R13 added
 The tile keeps the netlist in use, at 71.8% at the floorplan and 75.9%
 routed (run ``closure_5``), which passes the own utilization check and
 routes with no marker. The miss stands in ``signoff/pending`` as
-``tile_starting_utilization`` with this figure. The 236 constant
-registers are a possible RTL saving of up to 2.9% that was not made, since
-it would not reach the target and every RTL change needs its layouts built
-and signed off again.
+``tile_starting_utilization`` with this figure.
+
+The try also lists the registers that serve no function: 236 bits that are
+constant or unread, most of them bits of carry-save pipeline stages that
+are always 0 (64 partial-product carries in the lanes, 48 term bits in
+``tile_norms``, 68 offset bits in the multipliers of ``tile_normrot``). Taking them out of
+the RTL would save about 1% of the area and would not reach the target.
+It was not done, since every RTL change needs both levels laid out and
+signed off again, and it stands as an open finding.
