@@ -916,7 +916,11 @@ Routed           73,253 cells, 11,876 um2                75.9%
 
 The die area is a locked goal of at most 16,210 um2. Placement runs at a
 density of 0.80, above the floorplan's 71.8%, and the routed tile leaves no
-router marker at 75.9%. The memory port has 266 pins in the middle half of
+router marker at 75.9%. The starting utilization of 66% would need a
+netlist of at most 10,330 um2 in this core. The registers take 46% of the
+starting area, and synthesis for area, for a slower clock or without the
+constant and equal registers came no lower than 69.7% (run record *Tile
+starting utilization: three tries*), so the target is missed. The memory port has 266 pins in the middle half of
 the edge, about 78 um. Shared between M3 and M5, that is one pin every 0.58 um on each layer,
 which is 16 M3 or 12 M5 tracks.
 
