@@ -50,3 +50,7 @@ closure_5_top_place,2026-12-25,98646a2,place,-39.6,-169.8,14.6,0,-,5353.4,30193
 closure_5_top_cts,2026-12-25,98646a2,cts,-83.0,-8237.5,3.0,-,-,5669.5,34496
 closure_5_top_grt,2026-12-25,98646a2,grt,-58.2,-4625.3,10.1,0,-,6632.6,46097
 closure_5_top_final,2026-12-25,98646a2,final,2.3,0.0,9.5,0,0,6654.1,46360
+tile_area_reference,2026-12-25,c0387b6,synth,-172.7,-76097.3,-,-,-,10201.3,66550
+tile_area_goal,2026-12-25,c0387b6,synth,-213.5,-93884.9,-,-,-,10167.7,66209
+tile_area_tradeoff,2026-12-25,c0387b6,synth,-149.9,-22362.1,-,-,-,10145.9,64232
+tile_area_registers,2026-12-25,c0387b6,synth,-204.9,-213262.4,-,-,-,9902.3,64781

@@ -29,13 +29,15 @@ core. The slack is the synthesis estimate at 740 ps, before placement and
 repair; the reference netlist reads -172.7 ps and is closed by the layout
 flow.
 
-The table lists the tries against the netlist in use.
+The table lists the tries against the netlist in use
+(``tile_area_reference``, as synthesized for run ``closure_2``). The same
+figures are in ``runs/runs.csv`` at the stage ``synth``.
 
 ===========================  ==========  =========  ==========  ==========  ========  ==========
 Run                          Cells       Registers  Area (um2)  Starting    Worst     Total
                                                                             slack     negative
 ===========================  ==========  =========  ==========  ==========  ========  ==========
-in use (``closure_2``)       66,550      14,311     10,201.3    71.8%       -172.7    -76,097
+``tile_area_reference``      66,550      14,311     10,201.3    71.8%       -172.7    -76,097
 ``tile_area_goal``           66,209      14,311     10,167.7    71.6%       -213.5    -93,885
 ``tile_area_tradeoff``       64,232      14,311     10,145.9    71.5%       -149.9    -22,362
 ``tile_area_registers``      64,781      13,804     9,902.3     69.7%       -204.9    -213,262
