@@ -107,9 +107,10 @@ Command                    Result
 
 The layouts of both levels were rebuilt in run ``closure_5``, and the
 figures of the README and the integration datasheet now come from them.
-The tile's release run was repeated on its new layout
-(``signoff_tile5_release``, SIGNOFF PASS); the top's release run of
-section 1 was made on the 1.0 layout and was not repeated.
+The release runs were repeated on the new layouts: the tile's
+(``signoff_tile5_release``) gives SIGNOFF PASS, and the top's
+(``top_release5``) fails on the open ir item alone, with 29 groups passed
+and its record 16 of 16, as in section 1.
 
 * The tile's scan chains follow its clock leaves after the tree, so that
   hold repair puts 1,254 buffers in a tile where it put 3,783. The routed
@@ -125,6 +126,10 @@ section 1 was made on the 1.0 layout and was not repeated.
   reset bypass in test mode and the Jacobi sine's exponent floor (runs
   ``cfg_reset`` and ``registers``), and the interface states the resets'
   behaviour in test mode.
-* The bench took 41.7 s in ``signoff_top5`` and 38.3 s run by hand on an
-  idle machine, against 40 s; ``runs/bench_time.rst`` records where the
-  time goes.
+* The bench took 41.7 s in ``signoff_top5``, 34.8 s in ``top_release5``
+  and 38.3 s run by hand on an idle machine, against 40 s;
+  ``runs/bench_time.rst`` records where the time goes, and that the
+  reflector buffers' clock gates take 21% of it.
+* Three synthesis tries for the tile's starting utilization came to 69.7%
+  at best against 66% (``runs/tile_utilization.rst``); the miss stands
+  with the others in ``signoff/pending``.

@@ -212,6 +212,19 @@ otherwise idle machine) passes under the release bars, the record of
     PASS  record       15 of 15 items passed, 0 s
     SIGNOFF PASS bdp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-Its bench took 30.0 s. The top's release run was not repeated on its new
-layout; it would fail on the open ir item, as the release bars let no
-item stay open.
+Its bench took 30.0 s.
+
+The top's release run ``top_release5`` (``signoff run
+signoff/shiraz_bdp.toml -j 14 --release``, commit fe3b21e, 63 minutes on
+an otherwise idle machine) fails on the open ir item alone, which the
+release bars do not let stand. Every other group passes, the record of
+``signoff_top5`` included::
+
+    FAIL  ir           0 of 2 items passed, 1905 s
+    PASS  drc          3 of 3 items passed, 3729 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL shiraz_bdp (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+It read the same figures as ``signoff_top5`` (setup +6.5 ps, hold +9.2 ps,
+power 466.0 mW, drop 2.85% and 2.69%, mutants 93.3% and 90%), and its
+bench took 34.8 s with its own checks on 14 threads beside it.

@@ -25,8 +25,9 @@ pins, reads 1.69% and 1.59% and stands in. The layouts are those of run `closure
 (`runs/closure_5.rst`): the tile's scan chains now follow its clock leaves,
 which took 2,529 hold buffers out of each tile and brought its routed
 utilization to 75.9%, and the top's clock taps are trimmed to one another.
-The top's release run (`runs/release_1_0.rst`) was made on the earlier
-layout and was not repeated on this one. The top's clock is the planned trunk from the south pin
+The top's release run on this layout, `top_release5`, fails on
+that open ir item alone, which the release bars do not let stand, with
+29 groups passed and its record 16 of 16. The top's clock is the planned trunk from the south pin
 to the spine centre with one tap per tile column (run `closure_4`,
 `runs/closure_4.rst`).
 
@@ -44,15 +45,16 @@ The figures come from the layouts of run `closure_5` (`runs/closure_5.rst`),
 the tile's of commit 6575f4f and the top's of commit 98646a2, which later
 commits leave unchanged. The sign-off figures come from the whole runs
 `signoff_tile5` and `signoff_top5` on those layouts (signoff 1.6d, on
-commits 26e5238 and ea4f882), and the own checks from `make
-signoff-reports` and `make ir-drop` on the same layouts.
+commits 26e5238 and ea4f882), the release runs `signoff_tile5_release`
+and `top_release5` on commits 008d3ec and fe3b21e, and the own checks
+from `make signoff-reports` and `make ir-drop` on the same layouts.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Job time, worst case (bench figure `job_cycles`) | at most 6,000 cycles | 5,586 (six sweeps) | `signoff_tile5`, `signoff_top5`, bench | met |
 | Output rate, sustained | two subbands per 6,000 cycles | two subbands per 4,487 cycles | `signoff_tile5`, bench run workload | met |
 | Weights bit-exact against the model | every beat | all 11 bench runs pass | `signoff_tile5`, `signoff_top5` | met |
-| Bench time, all 11 runs | at most 40 s | tile 33.6 s beside CI and 30.0 s in its release run; top 41.7 s within its own run on 14 threads; 38.3 s when run by hand on an idle machine | `signoff_tile5`, `signoff_tile5_release`, `signoff_top5`, `make bench-profile`, `bench_refbuf_ungated` (`runs/bench_time.rst`) | missed in `signoff_top5` on a loaded machine |
+| Bench time, all 11 runs | at most 40 s | tile 33.6 s beside CI and 30.0 s in its release run; top 41.7 s within its own run on 14 threads and 34.8 s in its release run; 38.3 s when run by hand on an idle machine | `signoff_tile5`, `signoff_tile5_release`, `signoff_top5`, `top_release5`, `make bench-profile`, `bench_refbuf_ungated` (`runs/bench_time.rst`) | missed in `signoff_top5` on a loaded machine |
 | Nulling of the other users (model) | | -65.9 dB worst, -81.6 dB median | `model/bdp_stats.py --seed 1` | measured |
 | Unit norm (model) | | 1.4e-4 worst | same | measured |
 | Orthogonality of weight columns, nearly parallel layers | at most 3e-3 (bench bound) | 1.0e-3 model, 9.1e-4 bench | `model/bdp_stats.py --seed 1`; bench `parallel_layers` | met |
@@ -73,7 +75,7 @@ signoff-reports` and `make ir-drop` on the same layouts.
 | Coverage, all bench runs | 90% of lines and branches | 99.50% lines, 98.70% branches (tile run); 99.51% and 98.80% (top run) | `signoff_tile5`, `signoff_top5` | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile run 96.7% and 95%, top run 93.3% and 90% | `signoff_tile5`, `signoff_top5` | met |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS; top OPEN (ir, a fault of the command) | `signoff_tile5`, `signoff_top5` | tile closed, top open |
-| Release (`signoff run --release`) | both levels | tile PASS, 28 groups, record 15 of 15; top, on its `closure_4` layout only, FAIL on ir alone (an open item), 28 groups pass | `signoff_tile5_release`; `runs/release_1_0.rst` | tile closed; top open, not repeated on the `closure_5` layout |
+| Release (`signoff run --release`) | both levels | tile PASS, 28 groups, record 15 of 15; top FAIL on ir alone (an open item), 29 groups pass, record 16 of 16 | `signoff_tile5_release`, `top_release5` (`runs/closure_5.rst`, section 5) | tile closed; top open on ir |
 | CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 13 of 13 steps in 1,185 s on an idle machine (1,564 s for ea4f882 beside the tile's whole run); final DEF and GDS of both levels byte for byte as signed off | clean clones of 64e710b and ea4f882 | met, 20 minutes |
 
 ## What is closed and what is open
@@ -168,7 +170,6 @@ Open, listed in `signoff/pending` where they belong to a check:
   buffers' 512 clock gates take 21% of it (30.9 s against 24.5 s without
   them, run `bench_refbuf_ungated`), and were kept, since without them
   each entry needs a hold multiplexer on every bit and more clock power.
-- The top's release run was not repeated on the `closure_5` layout.
 - Mutant results depend on the machine's load: a mutant that one run proves
   equivalent can count as a survivor in a run on a loaded machine (tile
   mutant 100, `runs/verification.rst`, section 3).
