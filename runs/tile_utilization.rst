@@ -52,14 +52,13 @@ Run                          Cells       Registers  Area (um2)  Starting    Wors
   per cent of period gave 10,237.2 um2 at the same 878 ps, no gain.
 * ``tile_area_registers``: registers that are constant from reset on or
   equal to another were removed or merged. Synthesis took out 236 constant
-  registers (96 in ``tile_normrot``, 51 in ``tile_norms``, 16 in each lane)
-  and merged 283 into an equal one (108 in ``tile_norms``), 2.9% of the
-  area. The
-  merged flops drive the loads of both, and the total negative slack grew
-  2.8 times. Sign-off's register check pairs the netlist's registers with
-  the RTL's one by one, so the project keeps every register (tools/
-  README.rst, section 4); the constant registers would have to go from the
-  RTL itself, which saves at most the same 2.9%.
+  or unread registers (96 in ``tile_normrot``, 51 in ``tile_norms``, 16
+  in each lane) and merged 283 into an equal one (108 in ``tile_norms``),
+  for 2.9% of the area. The merged flops drive the loads of both, and the
+  total negative slack grew 2.8 times. Sign-off's register check pairs the
+  netlist's registers with the RTL's one by one, so the project keeps
+  every register (``tools/README.rst``, section 4), and only the constant
+  and unread ones could go, from the RTL itself (section 4 below).
 
 3. Cause
 ========
@@ -67,10 +66,10 @@ Run                          Cells       Registers  Area (um2)  Starting    Wors
 The registers are almost half of the starting area, and none of the tries
 can remove a register that the function needs. The logic is already
 mapped close to its smallest: sizing it for area, or giving it a slower
-clock, saved under 1%. All three together would leave the tile at about 69%,
-and 66% needs a netlist 9% smaller. The target and the outline
-fixed at the RTL freeze were set from the netlist before review R13 added
-879 registers, and both cannot hold with the R13 netlist.
+clock, saved under 1%. All three together would leave the tile at about
+69%, and 66% needs a netlist 9% smaller. The outline was sized at 66%
+from the netlist of the RTL freeze, before review R13 added 879
+registers, and it cannot hold the R13 netlist at 66%.
 
 4. What stands
 ==============
