@@ -291,6 +291,8 @@ R15     open    Run ``closure_2``: electrical passes at both levels (the test
                 taps' registers lie within 4.5 ps, insertion at SS is
                 619.8 ps and its spread 34.6 ps; ``signoff_top5`` reads the
                 drop as 2.85% and 2.69%, the own check 1.69% and 1.59%.
+                ``top_ir_retry6`` reads the same, and the release run
+                ``top_release5`` fails on that item alone.
 R16     closed  Run ``closure_2``: flat timing takes the top's own port
                 reference and passes at SS and FF in both modes with every
                 accumulator loop; ``scan_out[7]`` has +98.1 ps since each
