@@ -129,7 +129,7 @@ and its record 16 of 16, as in section 1.
 * The bench took 41.7 s in ``signoff_top5``, 34.8 s in ``top_release5``
   and 38.3 s run by hand on an idle machine, against 40 s;
   ``runs/bench_time.rst`` records where the time goes, and that the
-  reflector buffers' clock gates take 21% of it.
+  reflector buffers' clock gates take about a sixth of it.
 * Three synthesis tries for the tile's starting utilization came to 69.7%
   at best against 66% (``runs/tile_utilization.rst``); the miss stands
   with the others in ``signoff/pending``.

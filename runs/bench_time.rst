@@ -77,35 +77,40 @@ a check needs (the workload run's rate check needs four subbands a tile
 group, for example), at about 4,100 cycles per CPU second for the eight
 tiles.
 
-4. Reflector buffers without clock gates
-========================================
+4. Coarser clock gates in the reflector buffers
+==============================================
 
-The run ``bench_refbuf_ungated`` measures how much of the time the
-reflector buffers' clock gates take. A copy of the RTL of commit c0387b6
-wrote each entry of ``tile_refbuf`` on the core clock under its write
-enable, with no clock gate, and the bench was built with the sign-off
-command's own build line and run eleven times, one run after another. The
-unchanged RTL was built and run the same way beside it, while a sign-off
-run of the top's power and ir groups used 6 threads.
+The runs ``bench_refbuf_ungated`` and ``bench_refbuf_word`` measure how much
+of the time the reflector buffers' clock gates take. Each changed one copy
+of ``tile_refbuf`` of commit c0387b6: the first writes every entry on the
+core clock under its write enable, with no clock gate, and the second has
+one gate for each word of all four lanes (8 a buffer in place of 32), with
+a hold on each lane, since a lane is written alone when the pivot element
+is put in place. Each bench was built with the sign-off command's own
+build line and run eleven times, one run after another, beside the
+unchanged RTL built the same way. The tile was also synthesized from each
+copy by the project's synthesis script on 4 threads, to give the area.
 
-The table lists the CPU time of the eleven runs of both builds.
+The table lists the CPU time of the eleven runs of the three builds, on a
+machine otherwise idle, and the tile's synthesized area and estimated
+worst slack.
 
-===============================  ==========  ===========
-Build                            CPU s       Every run
-===============================  ==========  ===========
-RTL of commit c0387b6            30.9        BENCH PASS
-reflector buffers without gates  24.5        BENCH PASS
-===============================  ==========  ===========
+=============================  ==========  ===========  ==========  ========
+Build                          CPU s       Every run    Area (um2)  Slack
+=============================  ==========  ===========  ==========  ========
+RTL of commit c0387b6          30.6        BENCH PASS   10,201.3    -172.7
+one gate a word, lane holds    25.9        BENCH PASS   10,505.5    -212.5
+no gates                       24.9        BENCH PASS   10,502.5    -307.7
+=============================  ==========  ===========  ==========  ========
 
-The 512 gates of the eight tiles' reflector buffers cost 6.4 s, 21% of the
-bench. The simulator settles every gated clock as a clock of its own, and
-each of these gates serves one 32-bit entry. Without them each entry
-needs a hold multiplexer on every bit (2,048 a tile) and its clock pins
-toggle in every cycle, which adds area to a tile that is already over its
-starting utilization (``runs/tile_utilization.rst``) and adds clock power.
-Coarser gates, one for each word of all four lanes, would also need a
-multiplexer per bit, since a lane is written alone when the pivot element
-is put in place. The change was not made.
+The 512 gates of the eight tiles' reflector buffers cost about 5 s, a
+sixth of the bench, since the simulator settles every gated clock as a
+clock of its own. Either coarser form needs a hold multiplexer on every
+bit of the buffers (2,048 a tile), which adds 3% to the tile's area, on a
+tile that is already over its starting utilization
+(``runs/tile_utilization.rst``), and clocks the four lanes' 128 bits of a
+word, or all 1,024 bits of a buffer in every cycle, where one 32-bit entry
+is written. Neither change was made.
 
 5. What stays open
 ==================
@@ -113,8 +118,8 @@ is put in place. The change was not made.
 The testbench has little to give, since with the simulator's runtime it
 is under 5% of the time. The runs' cycles are the jobs that the checks
 judge, so fewer cycles would drop or shorten a check. The one large share
-that the design could give up, the reflector buffers' clock gates, costs
-area and clock power in the silicon to save simulation time, and is not
-taken. The bench time stays a listed miss (``bench_time`` in
-``signoff/pending``): 30 to 42 s, with no margin under 40 s on a loaded
-machine.
+that the design could give up, the reflector buffers' fine clock gates,
+would cost 3% of the tile's area and clock power in the silicon to save a
+sixth of the simulation time, and is not taken. The bench time stays a
+listed miss (``bench_time`` in ``signoff/pending``): 30 to 42 s, with no
+margin under 40 s on a loaded machine.

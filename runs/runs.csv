@@ -54,3 +54,5 @@ tile_area_reference,2026-12-25,c0387b6,synth,-172.7,-76097.3,-,-,-,10201.3,66550
 tile_area_goal,2026-12-25,c0387b6,synth,-213.5,-93884.9,-,-,-,10167.7,66209
 tile_area_tradeoff,2026-12-25,c0387b6,synth,-149.9,-22362.1,-,-,-,10145.9,64232
 tile_area_registers,2026-12-25,c0387b6,synth,-204.9,-213262.4,-,-,-,9902.3,64781
+bench_refbuf_word,2026-12-25,c0387b6,synth,-212.5,-97417.1,-,-,-,10505.5,70916
+bench_refbuf_ungated,2026-12-25,c0387b6,synth,-307.7,-250318.0,-,-,-,10502.5,70440
