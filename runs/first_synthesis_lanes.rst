@@ -30,7 +30,7 @@ lanes. The norm and rotation unit alone takes about 11,800 cells, of which
 would come nearer the planned size (about a third off, so roughly 360,000
 cells). Two lanes give jobs near 9,500 cycles, however, and the specification's
 throughput target of one job within 6,000 cycles can then not be met. The RTL
-is built and verified at four lanes only, and the size check of the sign-off
+is built and tested at four lanes only, and the size check of the sign-off
 command (at most 1.5 times the tile's planned 80,000 cells) passes at 58,948.
 
 2. Open
