@@ -62,9 +62,9 @@ sweeps, like the random set.
 ===========
 
 Weights and channel are taken as Q1.15 values. The nulling depth is
-|h_r w| / ||h_r|| for every row h_r of the other three users and every weight
-column w of the job. The unit-norm error is | ||w|| - 1 |, and the
-orthogonality is |w_l^H w_m| for the six pairs of columns of one job. The
+``|h_r w| / ||h_r||`` for every row h_r of the other three users and every
+weight column w of the job. The unit-norm error is ``| ||w|| - 1 |``, and the
+orthogonality is ``|w_l^H w_m|`` for the six pairs of columns of one job. The
 results are listed in the table below. The last column gives the worst
 orthogonality of the same run before each column of B had its own exponent.
 

@@ -19,12 +19,12 @@ and its section 11 the known misses.
 
 The state of each level is given below from its whole sign-off runs.
 
-==============  ======================================  ==============================================
+==============  ======================================  ==========================================================
 Level           Sign-off                                Runs
-==============  ======================================  ==============================================
+==============  ======================================  ==========================================================
 ``bdp_tile``    SIGNOFF PASS, and PASS with --release   ``signoff_tile``, ``signoff_tile_release``
-``shiraz_bdp``  SIGNOFF OPEN (ir); release fails ir    ``signoff_top4``; release run of ``runs/release_1_0.rst``
-==============  ======================================  ==============================================
+``shiraz_bdp``  SIGNOFF OPEN (ir); release fails ir     ``signoff_top4``; release run of ``runs/release_1_0.rst``
+==============  ======================================  ==========================================================
 
 The top's ir item reads 2.85% on ``VDD`` and 2.70% on ``VSS`` against 2.0%.
 The command's solver attaches each tile's 44.9 mW to the centre of each of

@@ -78,7 +78,7 @@ group, for example), at about 4,100 cycles per CPU second for the eight
 tiles.
 
 4. Coarser clock gates in the reflector buffers
-==============================================
+===============================================
 
 The runs ``bench_refbuf_ungated`` and ``bench_refbuf_word`` measure how much
 of the time the reflector buffers' clock gates take. Each changed one copy

@@ -46,14 +46,14 @@ A first version that also kept every port buffer fixed a weak buffer on the
 long ``scan_in[6]`` path and missed setup by 40.8 ps (``closure_1_top4``);
 it was dropped.
 
-======================  ======  ===================================  ============
-Layout                  Flow    electrical                           Setup, SS
-======================  ======  ===================================  ============
-``first_pass``          21ea429 40 ``scan_en`` pins at 354 ps        +179.7 ps
-``closure_1_top2``      8b2d095 42 pins at 346 ps, 1 port unbuffered not run
-``closure_1_top4``      \-      slew passes, 2 ports unbuffered      -40.8 ps
-``closure_1_top6``      109a8ef see section 6                        see section 6
-======================  ======  ===================================  ============
+======================  =======  ====================================  ============
+Layout                  Flow     electrical                            Setup, SS
+======================  =======  ====================================  ============
+``first_pass``          21ea429  40 ``scan_en`` pins at 354 ps         +179.7 ps
+``closure_1_top2``      8b2d095  42 pins at 346 ps, 1 port unbuffered  not run
+``closure_1_top4``      \-       slew passes, 2 ports unbuffered       -40.8 ps
+``closure_1_top6``      109a8ef  see section 6                         see section 6
+======================  =======  ====================================  ============
 
 3. Static drop (R15)
 ====================

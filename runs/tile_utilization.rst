@@ -1,6 +1,6 @@
-=====================================
+======================================
 Tile starting utilization: three tries
-=====================================
+======================================
 
 The requirements ask for a starting utilization of 66% in the tile. The
 outline fixed at the RTL freeze has a core of 153.36 x 102.06 um
