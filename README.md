@@ -74,7 +74,7 @@ from `make signoff-reports` and `make ir-drop` on the same layouts.
 | Equivalence, final netlists against RTL | proved | proved at both levels | `make equiv-final` in CI | met |
 | Coverage, all bench runs | 90% of lines and branches | 99.50% lines, 98.70% branches (tile run); 99.51% and 98.80% (top run) | `signoff_tile5`, `signoff_top5` | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile run 96.7% and 95%, top run 93.3% and 90% | `signoff_tile5`, `signoff_top5` | met |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS; top OPEN (ir, a fault of the command) | `signoff_tile5`, `signoff_top5` | tile closed, top open |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS; top OPEN (ir, a fault of the command); the same from `make signoff` in a clean clone | `signoff_tile5`, `signoff_top5`, `clean_signoff_dec769a` | tile closed, top open |
 | Release (`signoff run --release`) | both levels | tile PASS, 28 groups, record 15 of 15; top FAIL on ir alone (an open item), 29 groups pass, record 16 of 16 | `signoff_tile5_release`, `top_release5` (`runs/closure_5.rst`, section 5) | tile closed; top open on ir |
 | CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 13 of 13 steps in 1,153 s on an idle machine (1,185 s for 64e710b, 1,564 s for ea4f882 beside the tile's whole run); final DEF and GDS of both levels byte for byte as signed off | clean clones of fe3b21e, 64e710b and ea4f882 | met, 19 minutes |
 
@@ -208,9 +208,11 @@ project's own checks: the final netlists' equivalence, the scan shift and
 reset simulations, the layout reports (SLVT share, tile utilization,
 port-register skew, insertion delay, clock-tree slew and flat timing), and
 the top's static drop (`make ir-drop`), which reads the power of both
-levels' sign-off runs. The
-tile's whole run takes about 60 to 70 minutes on 7 threads and the top's
-about 70 minutes on 14 threads, most of it in drc. Other
+levels' sign-off runs. A clean clone of commit dec769a ran it with
+`SIGNOFF_THREADS=14 THREADS=8` in 1 h 50 min on an idle machine (run
+`clean_signoff_dec769a`, `runs/clean_signoff_dec769a.rst`): the tile
+SIGNOFF PASS in 38 minutes, the top SIGNOFF OPEN on ir alone in 47, every
+own check passing, and both layouts byte for byte those signed off. Other
 targets: `make model` (vectors), `make synth`, `make place`, `make layout`,
 `make views` (hand-off views, read back), `make images`,
 `make images-routed`, `make images-ir` (drop map), `make check`,
