@@ -24,10 +24,13 @@ clean clone, tile           38.0 s      CI beside
 ``signoff_tile5``           33.6 s      CI beside
 ``signoff_top5``            41.7 s      the run's own checks on 14 threads
 ``signoff_tile5_release``   30.0 s      the run's own checks on 14 threads
+``top_release5``            34.8 s      the run's own checks on 14 threads
+``clean_signoff_dec769a``   38.3 s      tile run, own checks on 14 threads
+``clean_signoff_dec769a``   29.0 s      top run, own checks on 14 threads
 plain runs, no profiler     38.3 s      idle (load average 0.7)
 ==========================  ==========  ===============================
 
-The last three rows run the testbench of commit 26e5238, with the checks
+The rows from ``signoff_top5`` on run the testbench of commit 26e5238, with the checks
 for the mutant survivors of ``runs/verification.rst`` (section 3), which
 added about 1.8 s. The last row is the sign-off build of ``signoff_top5``
 run by hand, one run after another, on a machine with nothing else to do.

@@ -54,7 +54,7 @@ from `make signoff-reports` and `make ir-drop` on the same layouts.
 | Job time, worst case (bench figure `job_cycles`) | at most 6,000 cycles | 5,586 (six sweeps) | `signoff_tile5`, `signoff_top5`, bench | met |
 | Output rate, sustained | two subbands per 6,000 cycles | two subbands per 4,487 cycles | `signoff_tile5`, bench run workload | met |
 | Weights bit-exact against the model | every beat | all 11 bench runs pass | `signoff_tile5`, `signoff_top5` | met |
-| Bench time, all 11 runs | at most 40 s | tile 33.6 s beside CI and 30.0 s in its release run; top 41.7 s within its own run on 14 threads and 34.8 s in its release run; 38.3 s when run by hand on an idle machine | `signoff_tile5`, `signoff_tile5_release`, `signoff_top5`, `top_release5`, `make bench-profile`, `bench_refbuf_ungated`, `bench_refbuf_word` (`runs/bench_time.rst`) | missed in `signoff_top5` on a loaded machine |
+| Bench time, all 11 runs | at most 40 s | tile 33.6 s beside CI and 30.0 s in its release run; top 41.7 s within its own run on 14 threads and 34.8 s in its release run; tile 38.3 s and top 29.0 s in `make signoff` from a clean clone; 38.3 s when run by hand on an idle machine | `signoff_tile5`, `signoff_tile5_release`, `signoff_top5`, `top_release5`, `clean_signoff_dec769a`, `make bench-profile`, `bench_refbuf_ungated`, `bench_refbuf_word` (`runs/bench_time.rst`) | missed in `signoff_top5` on a loaded machine |
 | Nulling of the other users (model) | | -65.9 dB worst, -81.6 dB median | `model/bdp_stats.py --seed 1` | measured |
 | Unit norm (model) | | 1.4e-4 worst | same | measured |
 | Orthogonality of weight columns, nearly parallel layers | at most 3e-3 (bench bound) | 1.0e-3 model, 9.1e-4 bench | `model/bdp_stats.py --seed 1`; bench `parallel_layers` | met |
