@@ -76,7 +76,7 @@ from `make signoff-reports` and `make ir-drop` on the same layouts.
 | Mutants | 85% of 30, 70% of 20 in control | tile run 96.7% and 95%, top run 93.3% and 90% | `signoff_tile5`, `signoff_top5` | met |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS; top OPEN (ir, a fault of the command); the same from `make signoff` in a clean clone | `signoff_tile5`, `signoff_top5`, `clean_signoff_dec769a` | tile closed, top open |
 | Release (`signoff run --release`) | both levels | tile PASS, 28 groups, record 15 of 15; top FAIL on ir alone (an open item), 29 groups pass, record 16 of 16 | `signoff_tile5_release`, `top_release5` (`runs/closure_5.rst`, section 5) | tile closed; top open on ir |
-| CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 13 of 13 steps in 1,153 s on an idle machine (1,185 s for 64e710b, 1,564 s for ea4f882 beside the tile's whole run); final DEF and GDS of both levels byte for byte as signed off | clean clones of fe3b21e, 64e710b and ea4f882 | met, 19 minutes |
+| CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 13 of 13 steps in 1,126 s on an idle machine (1,153 s for fe3b21e, 1,185 s for 64e710b, 1,564 s for ea4f882 beside the tile's whole run); final DEF and GDS of both levels byte for byte as signed off | clean clones of f967f23, fe3b21e, 64e710b and ea4f882 | met, 19 minutes |
 
 ## What is closed and what is open
 
@@ -197,8 +197,8 @@ levels to GDS, the check of the top's feed points against its straps, the
 equivalence proof of both final netlists, and the gate-level scan shift and
 reset checks. The RTL checks and the layout build run side by side, and the
 run ends with the line "N passed, M failed". A clean clone of commit
-fe3b21e passed all 13 steps in 1,153 s on an idle machine, as one of
-64e710b did in 1,185 s, and one of ea4f882 in 1,564 s while the tile's
+f967f23 passed all 13 steps in 1,126 s on an idle machine, as ones of
+fe3b21e and 64e710b did in 1,153 s and 1,185 s, and one of ea4f882 in 1,564 s while the tile's
 whole sign-off run shared the machine; each rebuilt both levels' final DEF
 and GDS byte for byte as signed off.
 
