@@ -153,7 +153,9 @@ Unit                       Function
                            normalization scale and update scalar, in the
                            scalar float of section 3.4 (section 2.6)
 ``tile_refbuf`` (x2)       Reflector buffer of 32 complex values, four banks
-                           of 8 entries, one bank for each lane
+                           of 8 entries, one bank for each lane, each entry
+                           behind its own clock gate, all behind one gate
+                           enabled in write cycles
 ``tile_colbuf`` (x2)       Streamed column buffer of 32 complex values
 ``tile_wb``                Rounding, saturation and packing to 128 bits
 ``tile_memif``             SRAM port registers at the tile edge
@@ -188,6 +190,24 @@ Write      ``tile_memif``  ``mem_wdata`` register at the pins
 
 Conjugation is done in M1 by flipping the Booth digits, and no 16-bit operand
 is ever negated, because negating -1.0 (0x8000) in 16 bits gives -1.0 again.
+
+The lanes and the sequencer's lane fields from stage 2 on run on a clock of
+their own, ``lane_clk``, behind one clock gate. The lanes form a pipeline
+without feedback, and a lane register loaded at one edge depends only on the
+lane fields (operand selects, conjugations, negation, shifts, X select,
+invert and guard) of the operations issued two to eight cycles before it.
+When all of those fields were idle (selects ``SRC_ZERO``, ``X_ZERO``, a shift
+of 15 on the element and 0 on the product, the rest 0), every lane register
+already holds the value that the idle fields give, and a further edge would
+load it again. The gate is therefore enabled while the stage 1 registers or
+any of the seven issues before them are busy, and a register history that
+is full in reset keeps it enabled through reset and the eight cycles after
+it. The lane registers thus hold in every cycle exactly the values that an
+ungated clock gives them, and the gate stops the lanes' 3,888 registers in
+every idle cycle. It was added because the bench time of the sign-off
+command was over its 40 s (run ``bench_lane_gate``, in the record of the
+bench time): the simulator settles the lanes' logic only on an edge of
+their own clock.
 
 2.3 Accumulator loop
 --------------------

@@ -108,6 +108,8 @@ module bdp_tile
   logic                       w1_y_invert;
   logic                       w2_carry;
   logic                       w2_guard;
+  logic                       lane_enable;
+  logic                       lane_clk;
 
   logic [1:0]                 acc_enable;
   logic                       acc_clear_early;
@@ -183,6 +185,7 @@ module bdp_tile
 
   tile_seq u_seq (
     .clk              (clk),
+    .lane_clk         (lane_clk),
     .rst_n            (rst_n),
     .start            (start_q),
     .user             (user_q),
@@ -216,6 +219,7 @@ module bdp_tile
     .w1_y_invert      (w1_y_invert),
     .w2_carry         (w2_carry),
     .w2_guard         (w2_guard),
+    .lane_enable      (lane_enable),
     .acc_enable       (acc_enable),
     .acc_clear_early  (acc_clear_early),
     .acc_re           (acc_re),
@@ -346,6 +350,15 @@ module bdp_tile
   logic signed [WIDE_BITS-1:0]    wide_re [LANES];
   logic signed [WIDE_BITS-1:0]    wide_im [LANES];
 
+  // The lanes and the sequencer's lane pipeline stop while no lane field
+  // is in flight
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
     logic [2*ELEM_BITS-1:0] lane_buf [BUFFERS];
@@ -355,7 +368,7 @@ module bdp_tile
     end
 
     tile_lane u_lane (
-      .clk         (clk),
+      .clk         (lane_clk),
       .buf_value   (lane_buf),
       .read_value  (read_word[32*lane +: 32]),
       .broadcast   (broadcast),

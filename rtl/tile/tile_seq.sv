@@ -6,6 +6,7 @@ module tile_seq
   import bdp_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       lane_clk,
   input  logic                       rst_n,
 
   // Job
@@ -47,6 +48,7 @@ module tile_seq
   output logic                       w1_y_invert,
   output logic                       w2_carry,
   output logic                       w2_guard,
+  output logic                       lane_enable,
 
   // Accumulators and write-back
   output logic [1:0]                 acc_enable,
@@ -794,7 +796,8 @@ module tile_seq
   logic [12:0]      lane_stage4;
   logic [12:0]      lane_stage5;
   logic             carry_stage6;
-  logic [2:0]       rotate_stage [1:6];
+  logic [2:0]       rotate_stage1;
+  logic [2:0]       rotate_stage [2:6];
   logic [3:0]       acc_pipe [1:6];
   logic             result_pipe_valid [1:7];
   logic             exponent_pipe [1:7];
@@ -877,20 +880,55 @@ module tile_seq
     broadcast_select        <= issue_broadcast;
     broadcast_pair          <= issue_pair;
     lane_stage1             <= {issue_conj_e, issue_conj_a, issue_conj_b, issue_e_shift, issue_x_sel, issue_y_shift, issue_y_invert};
-    lane_stage2             <= lane_stage1;
-    lane_stage3             <= lane_stage2[12:0];
-    lane_stage4             <= lane_stage3;
-    lane_stage5             <= lane_stage4;
-    carry_stage6            <= lane_stage5[0];
-    rotate_stage[1]         <= {issue_negate, issue_y_right, issue_guard};
-    for (int stage = 2; stage <= 6; stage++) begin
-      rotate_stage[stage] <= rotate_stage[stage-1];
-    end
+    rotate_stage1           <= {issue_negate, issue_y_right, issue_guard};
     exponent_column_pipe[1] <= issue_exponent_column;
     for (int stage = 2; stage <= 7; stage++) begin
       exponent_column_pipe[stage] <= exponent_column_pipe[stage-1];
     end
   end
+
+  // From stage 2 on, the lane fields share the lanes' gated clock
+  always_ff @(posedge lane_clk) begin
+    lane_stage2     <= lane_stage1;
+    lane_stage3     <= lane_stage2[12:0];
+    lane_stage4     <= lane_stage3;
+    lane_stage5     <= lane_stage4;
+    carry_stage6    <= lane_stage5[0];
+    rotate_stage[2] <= rotate_stage1;
+    for (int stage = 3; stage <= 6; stage++) begin
+      rotate_stage[stage] <= rotate_stage[stage-1];
+    end
+  end
+
+  // Lane clock enable. The lanes are a pipeline without feedback, and a
+  // lane register loaded at one edge depends only on the lane fields of
+  // the issues two to eight cycles before it. Where all of those issues
+  // left the fields at their idle values, every lane register already
+  // holds the value that the idle fields give, so the lanes' clock may
+  // stop. The stage 1 registers hold the issue of the cycle before; the
+  // history holds whether the seven issues before that were busy. The
+  // history is full in reset, so the lanes clock through reset and the
+  // eight cycles after it.
+  localparam logic [15:0] LANE_STAGE1_IDLE = {1'b0, 1'b0, 1'b0, 5'd15, X_ZERO, 5'd0, 1'b0};
+
+  logic       stage1_busy;
+  logic [6:0] lane_history;
+
+  assign stage1_busy = sel_a != SRC_ZERO
+                    || sel_b != SRC_ZERO
+                    || sel_e != SRC_ZERO
+                    || lane_stage1 != LANE_STAGE1_IDLE
+                    || rotate_stage1 != 3'b000;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_history <= '1;
+    end else begin
+      lane_history <= {lane_history[5:0], stage1_busy};
+    end
+  end
+
+  assign lane_enable = stage1_busy | (|lane_history);
 
   // The operand register loads in stage 1, so the buffer word and the
   // selects above are registered once and used directly.
