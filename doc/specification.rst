@@ -153,9 +153,7 @@ Unit                       Function
                            normalization scale and update scalar, in the
                            scalar float of section 3.4 (section 2.6)
 ``tile_refbuf`` (x2)       Reflector buffer of 32 complex values, four banks
-                           of 8 entries, one bank for each lane, each entry
-                           behind its own clock gate, all behind one gate
-                           enabled in write cycles
+                           of 8 entries, one bank for each lane
 ``tile_colbuf`` (x2)       Streamed column buffer of 32 complex values
 ``tile_wb``                Rounding, saturation and packing to 128 bits
 ``tile_memif``             SRAM port registers at the tile edge

@@ -19,16 +19,6 @@ module tile_refbuf
 
   logic [2*ELEM_BITS-1:0] bank [LANES][DEPTH];
 
-  // The buffer's clock runs only in a write cycle
-  logic buffer_clk;
-
-  clock_gate u_buffer_gate (
-    .clk         (clk),
-    .enable      (write_enable),
-    .test_enable (scan_en),
-    .gated_clk   (buffer_clk)
-  );
-
   // Lanes are written alone when the pivot element v0 is put in place
   for (genvar lane = 0; lane < LANES; lane++) begin : g_bank
     for (genvar index = 0; index < DEPTH; index++) begin : g_entry
@@ -36,7 +26,7 @@ module tile_refbuf
       logic entry_clk;
 
       clock_gate u_gate (
-        .clk         (buffer_clk),
+        .clk         (clk),
         .enable      (write_enable & write_lanes[lane] & (write_word == 3'(index))),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
