@@ -196,16 +196,19 @@ lane fields (operand selects, conjugations, negation, shifts, X select,
 invert and guard) of the operations issued two to eight cycles before it.
 When all of those fields were idle (selects ``SRC_ZERO``, ``X_ZERO``, a shift
 of 15 on the element and 0 on the product, the rest 0), every lane register
-already holds the value that the idle fields give, and a further edge would
-load it again. The gate is therefore enabled while the stage 1 registers or
-any of the seven issues before them are busy, and a register history that
-is full in reset keeps it enabled through reset and the eight cycles after
-it. The lane registers thus hold in every cycle exactly the values that an
-ungated clock gives them, and the gate stops the lanes' 3,888 registers in
-every idle cycle. It was added because the bench time of the sign-off
-command was over its 40 s (run ``bench_lane_gate``, in the record of the
-bench time): the simulator settles the lanes' logic only on an edge of
-their own clock.
+already holds the value that the idle fields give, which is zero, and a
+further edge would load it again. The gate is therefore enabled while the
+stage 1 registers or any of the seven issues before them are busy, so that
+each busy issue keeps the lanes clocked for eight more cycles. A register
+history that is full in reset keeps the gate enabled through reset and the
+seven cycles after it. After a reset the lane registers thus hold in every
+cycle exactly the values that an ungated clock gives them, and the gate
+stops the lanes' 3,888 registers whenever eight idle issues follow a busy
+one. An assertion in ``bdp_tile`` checks in every cycle that a lane stops
+only with zero products and sums. The gate was added because the bench
+time of the sign-off command was over its 40 s: the simulator settles the
+lanes' logic only on an edge of their own clock (*Bench run time*,
+section 5).
 
 2.3 Accumulator loop
 --------------------
@@ -746,7 +749,7 @@ registers of ``core_clk`` are derived from the structure. A clock stage,
 a BUFx16f with about 70 um of wire or a tree level, takes d = 35 ps at SS,
 27 ps at TT and 23 ps at FF (the trunk of run ``closure_4``, midway between
 early and late). In the tile, the deepest register is 182 um of wire from
-the pin and behind one of 86 clock gates, and 14,311 registers in clusters
+the pin and behind one of 87 clock gates, and 14,318 registers in clusters
 of 24 need five levels of fanout four, so a register is at most eight stages
 from the pin. At the top a tile pin is ten stages from the port (seven to
 the tap, two levels of the tap's tree and a delay buffer), and the top's

@@ -392,6 +392,14 @@ module bdp_tile
       .wide_im     (wide_im[lane])
     );
 
+    // Idle fields give zero products and sums, so a lane may stop only there
+    always_ff @(posedge clk) begin
+      if (rst_n && !lane_enable) begin
+        assert (product_re[lane] == '0 && product_im[lane] == '0
+                && wide_re[lane] == '0 && wide_im[lane] == '0);
+      end
+    end
+
   end
 
   // ==========================================================================
