@@ -8,7 +8,7 @@ plan step by step: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 hazards. Its budgets were recomputed, and only faults that could be shown with
 a failing case are listed. R1 to R8 come from the first reading, R9 to R12
-from a second one, and R13 to R17 from a reading of the first full pass.
+from a second one, and R13 to R17 from a reading of the first full pass. Section 4 holds the reading of a later change, the lanes' clock gate.
 Every fix has been taken into the specification or into *Shiraz-BDP
 interface*.
 
@@ -335,3 +335,47 @@ No.   Severity  Finding
                 never rose above 5 in the probes.
 ====  ========  ==============================================================
 
+
+4. Reading of the lane clock gate
+=================================
+
+The lane clock gate of commit e38b9ed, with the reflector buffers'
+write-cycle gates that it then held, was read against the requirements and
+specification sections 2.1 and 2.2 by a reader who had not written it. An
+ungated copy of the four lanes and of the lane fields from stage 2 on was
+bound into every tile of the top-level testbench and compared with the
+gated lanes in every cycle from 16 cycles after reset, over the eleven
+bench runs (88 tile runs): no register differed, with the gate closed in
+24% to 100% of the compared cycles. Each reflector entry gate's enable
+already holds ``write_enable``, so the buffer gate changed no function.
+Timing after repair, four-state and gate-level runs, mutants and clock
+power were not part of the reading. The findings below are all low.
+
+====  ========  ==============================================================
+No.   Severity  Finding and state
+====  ========  ==============================================================
+1     low       The gate stays enabled for seven cycles after reset, not
+                eight. Corrected in section 2.2.
+2     low       A busy issue keeps the lanes clocked for eight more idle
+                cycles, so the gate does not stop them in every idle cycle.
+                Corrected in section 2.2.
+3     low       The specification cited a bench time run that had no
+                record. Recorded in *Bench run time*, section 5.
+4     low       Section 6.2 derives the tile's insertion target from
+                registers behind at most one gate, and the reflector entries
+                sat behind two. The buffer gates raised the tile's mean
+                insertion by 9.7 ps and were taken out (commit bbe6a4a);
+                every register is again behind at most one of 87 gates.
+5     low       The bench could not see a history one issue too short: a
+                stale wide sum stayed in lane 0 of tile 0 and every run
+                passed. Closed by the assertion of commit 653e366, which
+                stops four runs at 288 ns to 5.9 us on that change.
+6     low       After scan shift without a reset, the lanes can hold a
+                shifted value until the next busy issue, where the ungated
+                lanes would clear it; no output sees it. Section 2.2 now
+                claims equality after a reset only.
+====  ========  ==============================================================
+
+The reading also named the path from ``lane_stage1`` to the gate's enable,
+which a trial layout showed at -9.3 ps before timing repair. In the routed
+tile of run ``closure_6`` it has 92.7 ps of setup slack at SS.
