@@ -660,3 +660,48 @@ proc report_clock_latency_figures {stage clock} {
   puts [format "stage %s: %s latency %.1f to %.1f, mean %.1f" $stage $clock \
     [lindex $values 0] [lindex $values end] $mean]
 }
+
+# ----------------------------------------------------------------------------
+# Hold buffers on the last setup misses
+# ----------------------------------------------------------------------------
+
+# A path that still misses setup after the routed repair may carry hold
+# buffers that its hold paths no longer need, since the buffers went in
+# with placement estimates and a margin for what routing might add. On
+# each such path the first hold buffer goes out where every hold path
+# through it keeps margin ps without its delay at the fast corner. All
+# are judged on the routed wires before any goes out, and the repair that
+# follows routes their nets and checks both margins again. Returns the
+# count removed.
+proc trade_hold_for_setup {margin} {
+  set chosen [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {![string match hold* $name] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      if {[dict exists $chosen $name]} {
+        break
+      }
+      set input [get_pins $name/A]
+      set output [get_pins $name/Y]
+      set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                           [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+      set hold [get_property [find_timing_paths -path_delay min -through $input -group_path_count 1] slack]
+      if {$hold - $delay >= $margin} {
+        dict set chosen $name [list $hold $delay [get_property $end slack]]
+        break
+      }
+    }
+  }
+  dict for {name figures} $chosen {
+    lassign $figures hold delay setup
+    puts [format "eco: %s out, setup %.1f ps, hold through it %.1f ps, its delay %.1f ps" $name $setup $hold $delay]
+  }
+  if {[dict size $chosen]} {
+    remove_buffers [get_cells [dict keys $chosen]]
+  }
+  return [dict size $chosen]
+}

@@ -23,10 +23,11 @@ set detached [detach_sram_clocks]
 set taps [build_trunk core_clk $trunk_cell $trunk_tap_cell]
 global_connect
 detailed_placement
+set tile_clocks [detach_tile_clocks]
 
 # Each tap is a clock of its own while the builder runs, so that it makes
 # for each column the balanced tree that it would make from a clock port,
-# clock gates and the tiles' insertion delay included.
+# clock gates included.
 foreach tap $taps {
   set driver [[[lindex $tap 0] getFirstOutput] getInst]
   create_clock -name [$driver getName] -period $core_period [get_pins [$driver getName]/Y]
@@ -44,13 +45,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_trunk cts_trunk
 balance_taps $taps $trunk_trim_cells
+attach_tile_clocks $tile_clocks
 global_connect
 detailed_placement
 estimate_parasitics -placement
 balance_tile_pins $taps $trunk_delay_cell $trunk_delay_step [expr {1.05 * $tile_insertion}]
 hold_trunk
 estimate_parasitics -placement
-set attached [attach_sram_clocks $detached core_clk $sram_lead $sram_tap_reach \
+set attached [attach_sram_clocks $detached core_clk $sram_lead $sram_tap_reach $sram_tap_near \
   $sram_clock_buffer $sram_buffer_delay]
 global_connect
 detailed_placement

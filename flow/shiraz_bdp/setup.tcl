@@ -151,14 +151,19 @@ set cts_cluster    24
 set cts_max_slew   40
 set cts_distance   80
 set sram_lead      60.0
-set sram_tap_reach 90.0
+
+# With the tile pins off the builder's trees, the nearest tree nets to an
+# SRAM lie among its bank port's registers, up to about 120 um away
+set sram_tap_reach 150.0
+set sram_tap_near  60.0
 
 # Clock trunk (trunk.tcl): BUFx16f about every 70 um from the pin north to
 # the spine's centre, then an H along the centre strip to one tap for each
-# tile column. Each tap may take one trim buffer of the sizes listed, and
-# delay buffers of about 30 ps bring each tile's clock pin to the arrival
-# that the tile's mean insertion needs: 246.8 ps at SS in the tile's
-# insertion report (run closure_5).
+# tile column. Each tap may take up to three trim buffers of the sizes
+# listed, and delay buffers of about 30 ps bring each tile's clock pin,
+# which stays off the tree builder's trees, to the arrival
+# that the tile's mean insertion needs: 249.5 ps at SS in the tile's
+# insertion report (run closure_6).
 # The builder's temporary clocks on the taps take the functional periods;
 # the period does not shape a tree.
 set trunk_cell       BUFx16f_ASAP7_75t_L
@@ -167,7 +172,7 @@ set trunk_step       70.0
 set trunk_delay_cell BUFx4_ASAP7_75t_L
 set trunk_delay_step 30.0
 set trunk_trim_cells {BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-set tile_insertion   246.8
+set tile_insertion   249.5
 set core_period      740
 set cfg_period       4000
 
@@ -277,8 +282,11 @@ proc pin_arrival {name} {
 # Each SRAM clock pin is driven by a buffer of its own, placed beside the
 # pin and fed from the ungated clock net near it whose driver's arrival is
 # closest to lead ps, plus the buffer's delay, ahead of the mean arrival at
-# the SRAM's input registers.
-proc attach_sram_clocks {detached clock lead reach buffer delay} {
+# the SRAM's input registers. A net farther than near um drives the buffer
+# from beside its own driver, so that the long wire hangs on the buffer and
+# not on the tree: on a tree net it made the registers below that net the
+# latest of the top by 10 ps.
+proc attach_sram_clocks {detached clock lead reach near buffer delay} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer]
@@ -305,7 +313,14 @@ proc attach_sram_clocks {detached clock lead reach buffer delay} {
     [$cell findITerm A] connect $net
     [$cell findITerm Y] connect $out
     [$inst findITerm clk] connect $out
-    $cell setLocation $pin_x $pin_y
+    set x $pin_x
+    set y $pin_y
+    if {$distance > $near} {
+      set box [[[$net getFirstOutput] getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     lappend attached [list $inst $mean $cell]
     incr index
@@ -314,8 +329,9 @@ proc attach_sram_clocks {detached clock lead reach buffer delay} {
 }
 
 # Ungated tree nets of the clock, with their drivers. The SRAM clock
-# buffers' own nets are left out: retargeting once hung two SRAM buffers
-# on each other's output, a loop.
+# buffers' own nets are left out, since retargeting once hung two SRAM
+# buffers on each other's output, a loop. The trunk's nets, the tile pins'
+# delay buffers among them, are held and left out too.
 proc clock_taps {clock} {
   set taps {}
   foreach net [[ord::get_db_block] getNets] {
@@ -324,7 +340,7 @@ proc clock_taps {clock} {
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [string match sram_clock_buffer_* [[$driver getInst] getName]] ||
-        ![ungated_clock_net $net $clock]} {
+        [lsearch -exact $::trunk_cells [$driver getInst]] >= 0 || ![ungated_clock_net $net $clock]} {
       continue
     }
     lappend taps [list $net $driver]

@@ -211,58 +211,93 @@ proc remove_tap_delay {inserted} {
   odb::dbNet_destroy $delay
 }
 
-# Each candidate cell's delay ahead of a tap is measured on the first tap.
-# Each tap then takes none or one of them, in the combination that gives
-# the narrowest spread of the taps' mean arrivals, and of equal spreads the
-# earliest. A single 30 ps buffer is too coarse: taps 16 to 22 ps early
-# either stayed so or moved the spread to the other side.
+# Each trim, none or up to three of the candidate cells in series, is
+# measured ahead of the first tap. Each tap then takes one trim, in the
+# combination that gives the narrowest spread of the taps' mean arrivals,
+# and of equal spreads the earliest. A single 30 ps buffer is too coarse:
+# taps 16 to 22 ps early either stayed so or moved the spread to the other
+# side. Without the tile pins in the builder's trees, one column's
+# registers came 80 ps before the others'.
 proc balance_taps {taps cells} {
   set means [tap_means $taps]
+  set trims [list {}]
+  set count [llength $cells]
+  for {set first 0} {$first < $count} {incr first} {
+    lappend trims [list [lindex $cells $first]]
+    for {set second $first} {$second < $count} {incr second} {
+      lappend trims [list [lindex $cells $first] [lindex $cells $second]]
+      for {set third $second} {$third < $count} {incr third} {
+        lappend trims [list [lindex $cells $first] [lindex $cells $second] [lindex $cells $third]]
+      }
+    }
+  }
   set options {0.0}
-  foreach cell $cells {
-    set inserted [tap_delay [lindex $taps 0] $cell 0]
+  foreach trim [lrange $trims 1 end] {
+    set inserted {}
+    set index 0
+    foreach cell $trim {
+      lappend inserted [tap_delay [lindex $taps 0] $cell $index]
+      incr index
+    }
     estimate_parasitics -placement
     lappend options [expr {[lindex [tap_means [lrange $taps 0 0]] 0] - [lindex $means 0]}]
-    remove_tap_delay $inserted
+    foreach item [lreverse $inserted] {
+      remove_tap_delay $item
+    }
   }
   estimate_parasitics -placement
-  puts "trunk: tap delay options [lmap option $options {format %.1f $option}] ps"
+  puts "trunk: [llength $options] tap delay options from 0 to [format %.1f [tcl::mathfunc::max {*}$options]] ps"
 
+  # For each latest arrival that a tap can reach, every tap takes the trim
+  # that brings it nearest below it
   set best {}
   set best_spread 0.0
   set best_latest 0.0
-  set choices [list {}]
   foreach mean $means {
-    set next {}
-    foreach choice $choices {
-      for {set option 0} {$option < [llength $options]} {incr option} {
-        lappend next [concat $choice $option]
+    foreach option $options {
+      set latest [expr {$mean + $option}]
+      set choice {}
+      set shifted {}
+      foreach other $means {
+        set pick 0
+        set value $other
+        for {set index 0} {$index < [llength $options]} {incr index} {
+          set candidate [expr {$other + [lindex $options $index]}]
+          if {$candidate <= $latest + 0.01 && $candidate > $value} {
+            set pick $index
+            set value $candidate
+          }
+        }
+        lappend choice $pick
+        lappend shifted $value
       }
-    }
-    set choices $next
-  }
-  foreach choice $choices {
-    set shifted [lmap mean $means option $choice {expr {$mean + [lindex $options $option]}}]
-    set latest [tcl::mathfunc::max {*}$shifted]
-    set spread [expr {$latest - [tcl::mathfunc::min {*}$shifted]}]
-    if {$best eq "" || $spread < $best_spread - 0.5 ||
-        (abs($spread - $best_spread) <= 0.5 && $latest < $best_latest)} {
-      set best $choice
-      set best_spread $spread
-      set best_latest $latest
+      if {[tcl::mathfunc::max {*}$shifted] > $latest + 0.01} {
+        continue
+      }
+      set spread [expr {$latest - [tcl::mathfunc::min {*}$shifted]}]
+      if {$best eq "" || $spread < $best_spread - 0.5 ||
+          (abs($spread - $best_spread) <= 0.5 && $latest < $best_latest)} {
+        set best $choice
+        set best_spread $spread
+        set best_latest $latest
+      }
     }
   }
 
   foreach tap $taps mean $means option $best {
     set tap_inst [[[lindex $tap 0] getFirstOutput] getInst]
-    if {$option == 0} {
+    set trim [lindex $trims $option]
+    if {[llength $trim] == 0} {
       puts [format "trunk: %s registers at %.1f ps, no delay buffer" [$tap_inst getName] $mean]
       continue
     }
-    set cell [lindex $cells [expr {$option - 1}]]
     puts [format "trunk: %s registers at %.1f ps, %s of %.1f ps" [$tap_inst getName] $mean \
-      [regsub {_ASAP7_75t_.*} $cell {}] [lindex $options $option]]
-    tap_delay $tap $cell 0
+      [join [lmap cell $trim {regsub {_ASAP7_75t_.*} $cell {}}] +] [lindex $options $option]]
+    set index 0
+    foreach cell $trim {
+      tap_delay $tap $cell $index
+      incr index
+    }
   }
   puts [format "trunk: tap means within %.1f ps" $best_spread]
 }
@@ -306,6 +341,33 @@ proc find_trunk_cells {} {
     }
   }
   return [llength $::trunk_cells]
+}
+
+# Tile clock pins leave their taps while the tree builder runs. The
+# builder would otherwise balance every register of a column against a
+# tile pin three or four levels down its tree plus the tile's latest
+# register, which puts the top's registers 30 to 40 ps past the arrival
+# that the tiles' mean insertion asks for.
+proc detach_tile_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "bdp_tile"} {
+      continue
+    }
+    set iterm [$inst findITerm core_clk]
+    lappend detached [list $inst [$iterm getNet]]
+    $iterm disconnect
+  }
+  puts "trunk: [llength $detached] tile clock pins taken off the taps"
+  return $detached
+}
+
+# Each tile clock pin goes back on the tap that fed it
+proc attach_tile_clocks {detached} {
+  foreach pair $detached {
+    lassign $pair inst net
+    [$inst findITerm core_clk] connect $net
+  }
 }
 
 # Each tile's clock pin is brought to the arrival that puts the tile's
