@@ -230,15 +230,15 @@ inside the tile near its pin.
 Port                  Dir    Width   Function
 ====================  =====  ======  ===================================================
 ``core_clk``          in     1       Clock
-``rst_n``             in     1       Synchronous reset, active low
+``rst_n``             in     1       Synchronous reset, active low, at least 32 cycles, as ``core_rst_n`` (section 5)
 ``job_start``         in     1       One-cycle pulse: start a job on the active bank
 ``job_user``          in     2       User of the job
 ``job_eps``           in     16      Jacobi threshold, sampled at ``job_start``
 ``job_max_sweeps``    in     3       Sweep limit 1 to 6, sampled at ``job_start``
 ``job_busy``          out    1       1 from the cycle after ``job_start`` until done
 ``job_done``          out    1       One-cycle pulse when the weights are in the bank
-``job_sweeps``        out    3       Sweeps run by the last job, valid with ``job_done``
-``job_sat``           out    1       Saturation in the last job, valid with ``job_done``
+``job_sweeps``        out    3       Sweeps run by the last job, from its ``job_done`` until the next job's
+``job_sat``           out    1       Saturation in the last job, from its ``job_done`` until the next job's
 ``mem_ce``            out    1       SRAM request
 ``mem_we``            out    1       SRAM write
 ``mem_addr``          out    8       SRAM word address

@@ -95,6 +95,11 @@ module bdp_tile_tb;
   int    cycles;
   int    longest;
 
+  bit         have_last;
+  bit         held;
+  logic [2:0] last_sweeps;
+  logic       last_sat;
+
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = "build/tile-dev/vectors";
@@ -107,6 +112,7 @@ module bdp_tile_tb;
     $readmemh({folder, "/wgt.hex"}, expected);
     failures = 0;
     longest = 0;
+    have_last = 1'b0;
 
     repeat (8) @(posedge clk);
     rst_n <= 1'b1;
@@ -133,12 +139,17 @@ module bdp_tile_tb;
       job_eps        <= 'x;
       job_max_sweeps <= 'x;
 
+      // Sweeps and saturation of the last job held until job_done
       cycles = 1;
+      held = 1'b1;
       while (!job_done) begin
         @(posedge clk);
         cycles++;
         if (!job_busy && !job_done) begin
           $error("job %0d: job_busy low before job_done", job);
+        end
+        if (have_last && !job_done && (job_sweeps !== last_sweeps || job_sat !== last_sat)) begin
+          held = 1'b0;
         end
         if (cycles > JOB_TIMEOUT) begin
           $fatal(1, "job %0d: no job_done after %0d cycles", job, JOB_TIMEOUT);
@@ -164,6 +175,10 @@ module bdp_tile_tb;
         $display("job %0d: saturation %0d, model %0d", job, job_sat, job_word[job][24]);
         errors++;
       end
+      if (!held) begin
+        $display("job %0d: sweeps and saturation of job %0d changed before job_done", job, job - 1);
+        errors++;
+      end
       if (cycles > CYCLE_LIMIT) begin
         $display("job %0d: %0d cycles, over %0d", job, cycles, CYCLE_LIMIT);
         errors++;
@@ -174,6 +189,9 @@ module bdp_tile_tb;
       if (cycles > longest) begin
         longest = cycles;
       end
+      have_last    = 1'b1;
+      last_sweeps  = job_sweeps;
+      last_sat     = job_sat;
       $display("job %0d user %0d sweeps %0d sat %0d cycles %0d %s", job, user, job_sweeps, job_sat, cycles,
                (errors != 0) ? "FAIL" : "pass");
     end
