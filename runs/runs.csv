@@ -56,3 +56,11 @@ tile_area_tradeoff,2026-12-25,c0387b6,synth,-149.9,-22362.1,-,-,-,10145.9,64232
 tile_area_registers,2026-12-25,c0387b6,synth,-204.9,-213262.4,-,-,-,9902.3,64781
 bench_refbuf_word,2026-12-25,c0387b6,synth,-212.5,-97417.1,-,-,-,10505.5,70916
 bench_refbuf_ungated,2026-12-25,c0387b6,synth,-307.7,-250318.0,-,-,-,10502.5,70440
+closure_6_tile_place,2026-12-25,508ac4f,place,-0.2,-0.2,-8.8,6,-,11483.8,70132
+closure_6_tile_cts,2026-12-25,508ac4f,cts,5.4,0.0,10.0,-,-,11786.2,72083
+closure_6_tile_grt,2026-12-25,508ac4f,grt,12.8,0.0,10.0,187,-,11866.7,72710
+closure_6_tile_final,2026-12-25,508ac4f,final,10.8,0.0,9.8,272,0,11866.7,72710
+closure_6_top_place,2026-12-25,508ac4f,place,-7.9,-15.2,30.6,2,-,5292.3,30946
+closure_6_top_cts,2026-12-25,508ac4f,cts,-49.0,-720.8,2.1,-,-,5870.5,37298
+closure_6_top_grt,2026-12-25,508ac4f,grt,-32.0,-2696.9,12.0,5,-,6843.7,49049
+closure_6_top_final,2026-12-25,508ac4f,final,10.6,0.0,10.8,2,0,6872.2,49402
