@@ -28,9 +28,12 @@ clean clone, tile           38.0 s      CI beside
 ``clean_signoff_dec769a``   38.3 s      tile run, own checks on 14 threads
 ``clean_signoff_dec769a``   29.0 s      top run, own checks on 14 threads
 plain runs, no profiler     38.3 s      idle (load average 0.7)
+``signoff_tile6``           28.7 s      a layout run on 8 threads beside
+``signoff_top6``            29.9 s      own checks and a sign-off beside
 ==========================  ==========  ===============================
 
-The rows from ``signoff_top5`` on run the testbench of commit 26e5238, with the checks
+The last two rows run the lane-gated RTL of section 5, on a machine at a
+load of 13 to 15. The rows from ``signoff_top5`` on run the testbench of commit 26e5238, with the checks
 for the mutant survivors of ``runs/verification.rst`` (section 3), which
 added about 1.8 s. The last row is the sign-off build of ``signoff_top5``
 run by hand, one run after another, on a machine with nothing else to do.
@@ -115,14 +118,48 @@ tile that is already over its starting utilization
 word, or all 1,024 bits of a buffer in every cycle, where one 32-bit entry
 is written. Neither change was made.
 
-5. What stays open
+5. Lane clock gate
 ==================
 
-The testbench has little to give, since with the simulator's runtime it
-is under 5% of the time. The runs' cycles are the jobs that the checks
-judge, so fewer cycles would drop or shorten a check. The one large share
-that the design could give up, the reflector buffers' fine clock gates,
-would cost 3% of the tile's area and clock power in the silicon to save a
-sixth of the simulation time, and is not taken. The bench time stays a
-listed miss (``bench_time`` in ``signoff/pending``): 30 to 42 s, with no
-margin under 40 s on a loaded machine.
+The lanes are a pipeline without feedback, and their registers were on the
+ungated clock, so the simulator evaluated all four lanes of all eight tiles
+in every cycle, whether a lane field was in flight or not. Commit e38b9ed
+put the lanes and the sequencer's lane fields from stage 2 on behind one
+clock gate, enabled while an issue of the last eight cycles was busy
+(*Shiraz-BDP specification*, section 2.2). Tile synthesis gives
+10,173.8 um2 against 10,201.3 um2 before, so the gate costs no area. The
+same commit put a second gate in front of each reflector buffer's entry
+gates, enabled in write cycles; it saved a further 1.5 s or so but raised
+the tile's mean clock insertion by 9.7 ps, and commit bbe6a4a took it out
+again (``runs/closure_6.rst``).
+
+Run ``bench_lane_gate`` built the RTL of commit c0387b6 and of commit
+653e366 (the lane gate with its assertion) with the sign-off command's own
+build line, and ran the eleven runs of both side by side, so that both saw
+the same load, twice. The table lists the CPU time of the eleven runs of
+each build; every run passed.
+
+=====  ===========  ===================  ===================
+Round  Load before  Commit c0387b6       Commit 653e366
+=====  ===========  ===================  ===================
+1      8.6          29.7 s               25.3 s
+2      9.3          31.0 s               27.2 s
+=====  ===========  ===================  ===================
+
+The gate takes 12% to 15% off the bench. Runs one after another on a
+machine whose load moved from 2 to 14 gave the same order with more
+scatter (28.8 to 38.6 s before, 24.4 to 34.9 s after). The tile's
+sign-off run ``signoff_tile6`` on the lane-gated RTL read 28.7 s, with a
+layout run on 8 threads and other bench runs beside it.
+
+6. State
+========
+
+With the lanes' clock gate the whole runs read 28.7 s (tile) and 29.9 s
+(top) with the machine at a load of 13 to 15, against 33.6 to 41.7 s
+before, and the runs side by side in section 5 read 25.3 s and 27.2 s at a
+load of 9. That leaves 25% of the 40 s in hand on a loaded machine, and the
+``bench_time`` row is out of ``signoff/pending``. No check was dropped or
+shortened. The testbench has little more to give, since with the
+simulator's runtime it is under 5% of the time, and the reflector buffers'
+fine clock gates (section 4) stay as built.
