@@ -292,7 +292,11 @@ R15     open    Run ``closure_2``: electrical passes at both levels (the test
                 619.8 ps and its spread 34.6 ps; ``signoff_top5`` reads the
                 drop as 2.85% and 2.69%, the own check 1.69% and 1.59%.
                 ``top_ir_retry6`` reads the same, and the release run
-                ``top_release5`` fails on that item alone.
+                ``top_release5`` fails on that item alone. Run
+                ``closure_6``: with the lane-gated tile the tile pins leave
+                the builder's trees and each tap takes up to three trim
+                buffers; insertion at SS is 596.2 ps and its spread 39.1 ps,
+                and ``signoff_top6`` reads the drop as 2.80% and 2.65%.
 R16     closed  Run ``closure_2``: flat timing takes the top's own port
                 reference and passes at SS and FF in both modes with every
                 accumulator loop; ``scan_out[7]`` has +98.1 ps since each

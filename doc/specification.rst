@@ -723,18 +723,22 @@ clock pins: a root by the pin, two repeaters about 70 um apart, a centre
 buffer, on each side a repeater and a branch buffer midway between its two
 columns, so that every tap sees the same wire, and the four taps. Every clock pin on the
 port's net, clock gates, ungated registers and the tiles' clock pins, moves
-to its nearest tap. Below each tap the layout tool builds its balanced tree,
-with the tap as a clock of its own while it runs, so that clock gates and
-the tiles' Liberty insertion are handled as from a port. The tree builder
-balances a tile pin against the tile's latest register (the Liberty's
-``max_clock_tree_path``), which left the tile pins about 45 ps early; a
-delay buffer of about 30 ps then brings each tile pin within two thirds of
-a buffer of the arrival that puts the tile's registers, at their mean
-insertion, beside the top's registers. Each tap may take one trim buffer
-of BUFx16f, BUFx8, BUFx4 or BUFx2, whose delays (about 20 to 29 ps at SS)
-are measured on the layout, in the combination that gives the narrowest
-spread of the taps' mean register arrivals. The trunk cells are kept
-through repair.
+to its nearest tap. The tiles' clock pins then leave their taps, and below
+each tap the layout tool builds its balanced tree over the registers and
+clock gates, with the tap as a clock of its own while it runs, so that
+clock gates are handled as from a port. With the tile pins among its sinks
+the builder balanced every register of a column against a tile pin three
+or four levels down its tree plus the tile's latest register (the
+Liberty's ``max_clock_tree_path``), and the top's latest register missed
+its target by 42 ps at SS (run ``closure_6``). Each tap may take up to
+three trim buffers in series of BUFx16f, BUFx8, BUFx4 or BUFx2, whose 35
+combinations (0 to 82 ps at SS) are measured on the layout, in the
+combination that gives the narrowest spread of the taps' mean register
+arrivals: the builder's trees differ by up to 80 ps from column to column.
+The tile pins then go back on their taps, and delay buffers of about 30 ps
+bring each within two thirds of a buffer of the arrival that puts the
+tile's registers, at their mean insertion, beside the top's registers. The
+trunk cells are kept through repair.
 
 The tile uses the layout tool's balanced tree from its clock pin on the spine
 edge. A trunk in the tile, planned as the tile's part of this structure, was
@@ -751,9 +755,10 @@ a BUFx16f with about 70 um of wire or a tree level, takes d = 35 ps at SS,
 early and late). In the tile, the deepest register is 182 um of wire from
 the pin and behind one of 87 clock gates, and 14,318 registers in clusters
 of 24 need five levels of fanout four, so a register is at most eight stages
-from the pin. At the top a tile pin is ten stages from the port (seven to
-the tap, two levels of the tap's tree and a delay buffer), and the top's
-registers are balanced to the tile pin plus the tile's mean insertion. The
+from the pin. At the top a tile pin is about ten stages from the port
+(seven to the tap, then the tap's trim buffers and the pin's delay
+buffers), and the top's registers are balanced to the tile pin plus the
+tile's mean insertion. The
 spread is the tree builder's 25 ps within one tree plus 20 ps for gated
 branches, trimmed taps and tile pins evened out to two thirds of a 30 ps
 buffer, 45 ps at SS, scaled by d at the other corners. Insertion is taken
@@ -762,17 +767,20 @@ at the latest register, the target's mean plus half the spread.
 ==========  ======  ======================================  ==========  =============  ============
 Level       Corner  Latest register                         Target      Measured       Spread (target, measured)
 ==========  ======  ======================================  ==========  =============  ============
-bdp_tile    SS      8 d + 22.5                              300 ps      267.8 ps       45, 38.2 ps
-bdp_tile    TT      8 d + 17.5                              235 ps      194.1 ps       35, 23.3 ps
-bdp_tile    FF      8 d + 15                                200 ps      154.3 ps       30, 17.3 ps
-shiraz_bdp  SS      10 d + tile mean (246.8) + 22.5         620 ps      619.8 ps       45, 34.6 ps
-shiraz_bdp  TT      10 d + tile mean (181.3) + 17.5         470 ps      466.6 ps       35, 26.0 ps
-shiraz_bdp  FF      10 d + tile mean (144.5) + 15           390 ps      383.5 ps       30, 26.0 ps
+bdp_tile    SS      8 d + 22.5                              300 ps      270.0 ps       45, 31.6 ps
+bdp_tile    TT      8 d + 17.5                              235 ps      198.2 ps       35, 24.1 ps
+bdp_tile    FF      8 d + 15                                200 ps      158.8 ps       30, 20.1 ps
+shiraz_bdp  SS      10 d + tile mean (246.8) + 22.5         620 ps      596.2 ps       45, 39.1 ps
+shiraz_bdp  TT      10 d + tile mean (181.3) + 17.5         470 ps      451.1 ps       35, 28.2 ps
+shiraz_bdp  FF      10 d + tile mean (144.5) + 15           390 ps      367.5 ps       30, 20.9 ps
 ==========  ======  ======================================  ==========  =============  ============
 
 The measured figures are from the insertion reports of ``make
-signoff-reports`` on both levels of run ``closure_5``, midway between early
-and late. The own insertion check
+signoff-reports`` on both levels of run ``closure_6``, midway between early
+and late. The top's targets were derived from the tile of run
+``closure_5`` and are kept: with the lane-gated tile's means (249.5, 184.3
+and 148.1 ps) the same rows give 622.0, 471.8 and 393.1 ps. The own
+insertion check
 judges these targets at each corner; on the top of run ``closure_3``, the
 layout tool's balanced tree from the pin, it fails at all three corners
 (692.2, 507.9 and 403.3 ps) and on the spread at SS (46.2 ps). The port
@@ -781,9 +789,13 @@ period (section 11.1).
 
 The SRAM clock pins hang on their column's tree but take their clock about
 60 ps ahead of their bank input registers, each through a buffer of its own
-from the tree net whose arrival is nearest that lead. In run ``closure_5``
-the leads are 31.2 to 64.6 ps at SS (the tree from the pin had left one
-SRAM 202 ps ahead). A bank input register beside its SRAM gives about 25 to 30 ps
+from the tree net whose arrival is nearest that lead, within 150 um; a net
+farther than 60 um drives the buffer from beside its own driver. In run
+``closure_6`` the leads are 43.0 to 79.2 ps at SS, except the two SRAMs of
+``u_bank_port_0``, 94.0 and 99.8 ps ahead, whose nearest ungated nets with
+the tile pins off the tree builder's trees are early ones (31.2 to 64.6 ps
+in run ``closure_5``, and the tree from the pin had left one SRAM 202 ps
+ahead). A bank input register beside its SRAM gives about 25 to 30 ps
 of data delay, against the SRAM's hold of 50 ps, 55 ps with the 10% derate of
 its arcs (section 11), plus 8 ps of uncertainty. Without the offset each of the 138 inputs of each SRAM,
 2,208 pins in all, would need several hold buffers in the 14 um channels. The
@@ -915,8 +927,8 @@ accumulators. The outline was derived from the cell area of the frozen RTL
 was fixed at the RTL freeze. The plan's outline of 117 x 78 um assumed
 5,970 um2 of cells. The per-column exponents of review R13 added 879
 registers, and the tile now holds the frozen outline at a higher
-utilization, as listed below (placed in run ``closure_2``, routed in run
-``closure_5``, whose scan chains follow the clock leaves).
+utilization, as listed below (R13 rows from run ``closure_2``, the rest
+from run ``closure_6``, with the lanes' clock gate).
 
 ===============  ======================================  ====================
 Item             Basis                                   Value
@@ -931,13 +943,16 @@ Die area         Tile outline                            16,208 um2
 R13 cells        66,550 cells, 14,311 registers, scan    11,245 um2
                  flops included
 Floorplan        R13 cells in the frozen core            71.8%
-Placed           70,514 cells, 11,523 um2                73.6%
-Routed           73,253 cells, 11,876 um2                75.9%
+Gated cells      66,482 cells, 14,318 registers, scan    11,218 um2
+                 flops included
+Floorplan        Gated cells in the frozen core          71.7%
+Placed           70,132 cells, 11,484 um2                73.4%
+Routed           72,710 cells, 11,867 um2                75.8%
 ===============  ======================================  ====================
 
 The die area is a locked goal of at most 16,210 um2. Placement runs at a
-density of 0.80, above the floorplan's 71.8%, and the routed tile leaves no
-router marker at 75.9%. The starting utilization of 66% would need a
+density of 0.80, above the floorplan's 71.7%, and the routed tile leaves no
+router marker at 75.8%. The starting utilization of 66% would need a
 netlist of at most 10,330 um2 in this core. The registers take 46% of the
 starting area, and synthesis for area, for a slower clock or without the
 constant and equal registers came no lower than 69.7% (run record *Tile
@@ -1001,8 +1016,10 @@ The size of the block was fixed by its first routed pass, run
 the RTL of commit ab290e1. Later rows are the tile of run ``closure_2``
 (commit 760c092), with the per-column exponents of R13, the top of run
 ``closure_4`` (commit 71ad30f), with the clock trunk of section 6.2, and
-both levels as built now, run ``closure_5`` (commits 6575f4f and 98646a2),
-with the tile's scan chains in clock-leaf order. Cells
+run ``closure_5`` (commits 6575f4f and 98646a2), with the tile's scan
+chains in clock-leaf order, and both levels as built now, run
+``closure_6`` (commit 508ac4f), with the lanes' clock gate and the top's
+tile pins off the tree builder's trees. Cells
 are counted without fill, taps and end caps, and the tiles and SRAMs are not
 counted as cells of the top. The counts of each level are listed below
 against the requirements' estimate.
@@ -1017,13 +1034,16 @@ Level, run                    Synthesized  Registers  Placed    Routed    Estima
 ``shiraz_bdp``, closure_4          22,739      8,962    30,087    47,366    25,000
 ``bdp_tile``, closure_5            66,550     14,311    70,502    73,253    40,000
 ``shiraz_bdp``, closure_5          22,739      8,962    30,193    46,360    25,000
+``bdp_tile``, closure_6            66,298     14,318    70,132    72,710    40,000
+``shiraz_bdp``, closure_6          22,739      8,962    30,946    49,402    25,000
 Whole design, closure_2           555,139    123,450   594,240   651,830   345,000
 Whole design, closure_4           555,139    123,450   594,103   654,326   345,000
 Whole design, closure_5           555,139    123,450   594,209   632,384   345,000
+Whole design, closure_6           553,123    123,506   592,002   631,082   345,000
 ============================  ===========  =========  ========  ========  ========
 
 The block held about 605,000 cells at the first pass, 75% more than the
-estimate of 345,000, and holds about 632,000 now. Nine tenths of the excess
+estimate of 345,000, and holds about 631,000 now. Nine tenths of the excess
 lies in the tiles, and two causes account for it, as measured at the first
 pass.
 
@@ -1094,8 +1114,8 @@ Taps and end caps (not in total)              -          -     22,569          0
 The port buffers are the synthesized drivers of the scan outputs, which scan
 stitching replaces. The outlines of sections 9.1 and 9.2 were fixed at the
 RTL freeze for these counts. A later change to the cell count must fit them.
-With the R13 change the routed tile fills 75.9% of its core (section 9.1,
-run ``closure_5``).
+With the lanes' clock gate the routed tile fills 75.8% of its core (section 9.1,
+run ``closure_6``).
 
 
 10. Power and routing

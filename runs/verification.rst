@@ -88,6 +88,18 @@ machine and counts as a survivor here. *Release 1.0: make signoff and make
 views from a clean clone*, section 1, records the same dependence on load.
 The other survivors are those argued below.
 
+The whole runs on the layouts of run ``closure_6`` (lane clock gate),
+``signoff_tile6`` on commit 653e366 and ``signoff_top6`` on commit 508ac4f,
+read the figures below. The top's survivors are the four argued below; the
+tile's two are the result valid stage and ``job_sweeps`` of section 3.2.
+
+=====  ==================  ==================  ======================================
+Level  All                 Control             Survivors
+=====  ==================  ==================  ======================================
+Top    28 of 30 (93.3%)    18 of 20 (90%)      11 and 22 (all), 97 and 100 (control)
+Tile   29 of 30 (96.7%)    19 of 20 (95%)      28 (all), 97 (control)
+=====  ==================  ==================  ======================================
+
 3.1 Survivors at the top
 ------------------------
 
@@ -178,9 +190,17 @@ Three survivors change no output:
 
 * The reset value of one stage of the sequencer's result valid pipeline
   adds a valid pulse six cycles after reset, while the tile is idle, where
-  the saturation flag is not taken in.
+  the saturation flag is not taken in. It reaches ``job_sat`` only with a
+  one-cycle tile reset that falls on a saturating write-back and a job
+  start in the first cycle after it, which the tile's reset of at least 32
+  cycles excludes (*Shiraz-BDP interface*, section 6).
 * ``job_sweeps`` is not connected at the top, so the tile's sweep count is
-  not seen at any port.
+  not seen at any port of the top. At the tile's own ports it is: survivor
+  97 of ``signoff_tile6`` loads ``job_sweeps`` and ``job_sat`` in every
+  cycle, and the tile's unit test (``tests/tile``) now checks that both
+  hold the last job's values until the next ``job_done`` (*Shiraz-BDP
+  interface*, section 6). With the survivor by hand 59 of 60 jobs fail
+  there; the real RTL passes all 60.
 * The pair-0 sine register of the norm unit is also written by other
   results of the same Jacobi operation, but the sine is always written last,
   before the result is used.
