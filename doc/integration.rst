@@ -19,49 +19,50 @@ off, and its misses are listed in section 11.
 Every figure in this datasheet that follows from the layout stands in the
 table below and nowhere else, so that a new layout changes this table
 alone. The comparison of section 9 is the one exception, and names its own
-run. The figures are those of both levels of run ``closure_5`` (tile
-layout of commit 6575f4f, whole sign-off run ``signoff_tile5``; top layout
-of commit 98646a2, whole sign-off run ``signoff_top5``), with ``make
-signoff-reports`` and ``make ir-drop`` on the same layouts. The other
+run. The figures are those of both levels of run ``closure_6`` (layouts
+of commit 508ac4f; whole sign-off runs ``signoff_tile6`` of the tile and
+``clean_signoff_16c3a71`` of the top, from a clean clone of commit
+16c3a71), with ``make signoff-reports`` and ``make ir-drop``
+on the same layouts. The other
 sections state rules and budgets, which do not change with the layout, and
 name a figure of this table where they need one.
 
 =================================  ==================================================
-Figure                             Run ``closure_5``
+Figure                             Run ``closure_6``
 =================================  ==================================================
 Top outline                        651.024 x 409.590 um
 Tile outline                       155.520 x 104.220 um
-Top cells, without fill and taps   46,384 (46,360 standard cells, 8 tiles, 16 SRAMs)
-Tile cells, without fill and taps  73,253
-Scan chain lengths                 Chains 0 to 15 7,155 or 7,156 flops (even chains
-                                   7,155), chain 16 8,891, chain 17 63
-Tile insertion delay, mean         246.8 ps at SS, 181.3 ps at TT, 144.5 ps at FF
-Top register clock arrival, mean   603.0 ps at SS, 369.4 ps at FF
-Top register arrival, latest       619.8 ps at SS, 466.6 ps at TT, 383.5 ps at
+Top cells, without fill and taps   49,426 (49,402 standard cells, 8 tiles, 16 SRAMs)
+Tile cells, without fill and taps  72,710
+Scan chain lengths                 Chains 0 to 15 7,159 flops, chain 16 8,891,
+                                   chain 17 63
+Tile insertion delay, mean         249.5 ps at SS, 184.3 ps at TT, 148.1 ps at FF
+Top register clock arrival, mean   580.5 ps at SS, 357.5 ps at FF
+Top register arrival, latest       596.2 ps at SS, 451.1 ps at TT, 367.5 ps at
                                    FF (targets 620, 470 and 390 ps)
-Tile clock pins at the top         352.2 to 368.6 ps at SS, 225.6 to 234.2 ps at FF
-Port budget reference, core_clk    ``u_chan_feeder.drop_subband[9]$_SDFF_PP0_/CLK``
-                                   at SS, ``u_bank_port_2.g_bank[0].wdata_q[53]$_DFF_P_/CLK``
+Tile clock pins at the top         338.7 to 348.8 ps at SS, 216.4 to 225.6 ps at FF
+Port budget reference, core_clk    ``u_bank_port_5.g_bank[1].wdata_q[118]$_DFF_P_/CLK``
+                                   at SS, ``u_bank_port_5.g_bank[1].wdata_q[76]$_DFF_P_/CLK``
                                    at FF
-Port budget reference, cfg_clk     ``u_csr_port.hold_addr[4]$_DFFE_PP_/CLK`` at SS,
-                                   ``u_csr_port.req_level$_SDFFE_PP0P_/CLK`` at FF
+Port budget reference, cfg_clk     ``u_cfg_reset_sync.stage_2$_DFF_PN0_/CLK`` at SS,
+                                   ``u_csr_port.csr_rdata[17]$_SDFFE_PP0P_/CLK`` at FF
 Top supply pin shapes on M7        358 ``VDD`` and 359 ``VSS``, 0.544 um wide
 Tile supply pin shapes on M6       19 ``VDD`` and 19 ``VSS``, 0.288 um wide
 Tile M6 bands free for the top     19, each with a top ``VDD`` and ``VSS`` pair
 Feed points of the top's analysis  199 on each supply net
-Static IR drop, top                1.69% on ``VDD``, 1.59% on ``VSS`` (own check
-                                   ``make ir-drop``); 2.85% and 2.69% in sign-off,
+Static IR drop, top                1.66% on ``VDD``, 1.56% on ``VSS`` (own check
+                                   ``make ir-drop``); 2.80% and 2.65% in sign-off,
                                    whose solver puts each tile's current on its
                                    centre line (section 11)
-Static IR drop, tile               0.36% (2.5 mV)
-Worst slack, top alone             Setup +6.5 ps (``func``, SS), hold +9.2 ps (FF)
-Worst slack, tile alone            Setup +20.8 ps (``func``, SS), hold +8.2 ps (FF)
-Worst slack, flat                  Setup +3.3 ps (``func``, SS), hold +8.6 ps (FF)
-SLVT share of cells                Tile 16.7%, top 8.3%
-Power at the sustained workload    Tile 44.8 mW in its own run; top 466.0 mW, of it
-                                   450.9 mW in the tiles and SRAMs (each tile at its
+Static IR drop, tile               0.38% (2.7 mV)
+Worst slack, top alone             Setup +17.6 ps (``func``, SS), hold +7.1 ps (FF)
+Worst slack, tile alone            Setup +17.7 ps (``func``, SS), hold +9.7 ps (FF)
+Worst slack, flat                  Setup +10.6 ps (``func``, SS), hold +5.8 ps (FF)
+SLVT share of cells                Tile 12.8%, top 8.2%
+Power at the sustained workload    Tile 44.0 mW in its own run; top 459.7 mW, of it
+                                   444.4 mW in the tiles and SRAMs (each tile at its
                                    own run's power, each SRAM 2 mW)
-SPEF drivers without parasitics    Tile 63 (limit 71), top 24, none of them with a
+SPEF drivers without parasitics    Tile 51 (limit 71), top 24, none of them with a
                                    load
 =================================  ==================================================
 
@@ -311,22 +312,22 @@ and the mean of the differences. Flat timing is the top's netlist with the
 tile's, both SPEFs and the views' constraints, one session a corner. Both
 sides are timed from a zero delay at each port against its own clock, with
 the uncertainty taken off and the cell derate set in both. The figures are
-from ``make compare-views`` on both levels of run ``closure_5`` (commits
-6575f4f and 98646a2).
+from ``make compare-views`` on both levels of run ``closure_6`` (commit
+508ac4f).
 
 ======================  ======  =====  ==========  ========  ==========================
 Quantity                Corner  Ports  Largest     Mean      Port of the largest
 ======================  ======  =====  ==========  ========  ==========================
-Input setup time        SS      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
-Input hold time         SS      191    +0.01 ps    0.00 ps   ``s_axis_chan_tdata[43]``
-Clock to output, late   SS      196    +1.29 ps    0.79 ps   ``scan_out[11]``
-Clock to output, early  SS      196    -0.70 ps    0.12 ps   ``m_axis_wgt_tuser[13]``
-Input capacitance       SS      209    +0.28 fF    0.20 fF   ``s_axis_chan_tuser[7]``
-Input setup time        FF      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
+Input setup time        SS      191    -0.01 ps    0.00 ps   ``s_axis_chan_tdata[107]``
+Input hold time         SS      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
+Clock to output, late   SS      196    +1.27 ps    0.68 ps   ``scan_out[10]``
+Clock to output, early  SS      196    -0.68 ps    0.25 ps   ``m_axis_wgt_tdata[32]``
+Input capacitance       SS      209    +0.28 fF    0.23 fF   ``s_axis_chan_tuser[10]``
+Input setup time        FF      191    -0.01 ps    0.00 ps   ``s_axis_chan_tdata[96]``
 Input hold time         FF      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
-Clock to output, late   FF      196    +0.76 ps    0.46 ps   ``scan_out[3]``
-Clock to output, early  FF      196    -0.41 ps    0.06 ps   ``scan_out[0]``
-Input capacitance       FF      209    +0.25 fF    0.18 fF   ``s_axis_chan_tdata[39]``
+Clock to output, late   FF      196    +0.72 ps    0.39 ps   ``scan_out[1]``
+Clock to output, early  FF      196    -0.42 ps    0.11 ps   ``m_axis_wgt_tuser[0]``
+Input capacitance       FF      209    +0.25 fF    0.21 fF   ``s_axis_chan_tdata[109]``
 ======================  ======  =====  ==========  ========  ==========================
 
 No port path starts or ends at an SRAM, so none of these figures rests on
@@ -418,16 +419,18 @@ GDS       One top cell, each child cell placed as often as in the DEF, no
 11. Known misses
 ================
 
-The top's whole sign-off run ``signoff_top5`` passes every group but ir,
-which stands open in its pending list as a fault of the command's drop
-model.
+The top's whole sign-off run ``clean_signoff_16c3a71`` passes every group
+but ir, which stands open in its pending list as a fault of the command's
+drop model, and record, since the project's record of figures still held
+those of run ``closure_5``; run ``signoff_top7`` records the new ones.
 
-* Sign-off reads the top's static IR drop as 2.85% on ``VDD`` and 2.69% on
-  ``VSS`` against its 2.0% share (section 7). Its solver draws each tile's
-  44.8 mW at the centre of each of the tile's 19 M6 pin rectangles, so the
-  whole current of a tile enters on its centre line. The own check
-  ``make ir-drop``, whose solver spreads a block's current over the nodes
-  of its supply pins, reads 1.69% and 1.59% (section 1) and stands in.
+* Sign-off reads the top's static IR drop as 2.80% on ``VDD`` and 2.65% on
+  ``VSS`` against its 2.0%
+  share (section 7). Its solver draws each tile's power at the centre of
+  each of the tile's 19 M6 pin rectangles, so the whole current of a tile
+  enters on its centre line. The own check ``make ir-drop``, whose solver
+  spreads a block's current over the nodes of its supply pins, reads
+  1.66% and 1.56% (section 1) and stands in.
   The chip's analysis should take the tiles' current along their pins, or
   from their cells, when it reads the macro.
 
@@ -437,14 +440,14 @@ Further limits of the macro are listed below.
   not the trunk that the specification planned for it; three tile trunks
   were tried and each was worse.
 * The tile's outline is held at its size of the RTL freeze, so the tile
-  starts at 71.8% utilization against the 66% planned and routes at 75.9%.
+  starts at 71.7% utilization against the 66% planned and routes at 75.8%.
 * The kit's ``fakeram_256x128`` has one typical Liberty view and no layout.
   Timing through the SRAMs uses the typical figures at every corner, with a
   10% derate, and is an estimate. The SRAM power is an assumption, and the
   top's GDS cannot carry the SRAMs' layout.
 * The kit has a single extraction model, so the SS and FF SPEF hold the same
   parasitics (section 10).
-* The design holds about 655,000 cells against the planned 345,000.
+* The design holds about 631,000 cells against the planned 345,000.
 * The tile's sweep count (``job_sweeps``) is not readable at the top's
   ports, and review finding R3 (two lanes not built) is open.
 * A core reset aborts a weight job that is partly sent, without ``tlast``.

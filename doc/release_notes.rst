@@ -133,3 +133,35 @@ and its record 16 of 16, as in section 1.
 * Three synthesis tries for the tile's starting utilization came to 69.7%
   at best against 66% (``runs/tile_utilization.rst``); the miss stands
   with the others in ``signoff/pending``.
+
+
+6. Changes in run closure_6
+===========================
+
+The layouts of both levels were rebuilt in run ``closure_6``, and the
+figures of the README and the integration datasheet now come from them.
+The release runs were not repeated on these layouts; the top's would fail
+on the open ir item, as in section 5.
+
+* The lanes and the sequencer's lane fields run on a gated clock, enabled
+  while an issue of the last eight cycles was busy, which takes 12% to 15%
+  off the bench time: the whole runs read 28.7 s (tile) and 29.9 s (top)
+  on a loaded machine, against 40 s. The lane registers hold the values
+  that an ungated clock gives them, and an assertion checks that a lane
+  stops only with zero products and sums.
+* The tile's whole runs ``signoff_tile6`` and ``clean_signoff_16c3a71``
+  pass, setup +17.7 ps and hold +9.7 ps; the tile has 72,710 cells and
+  takes 44.0 mW.
+* At the top the tile clock pins stay off the tree builder's trees and each
+  tap takes up to three trim buffers: the latest register comes at
+  596.2 ps at SS against 620 ps (619.8 ps before). Far SRAM clocks are
+  buffered at their source, and the route stage takes a hold buffer off a
+  path that still misses setup where its hold paths keep their margin.
+* The top's whole run in the clean clone, ``clean_signoff_16c3a71``, ends
+  in SIGNOFF FAIL on ir (2.80% and 2.65%, the open 'tool:' item; the own
+  check reads 1.66% and 1.56%) and on its record, which still held the
+  top's figures of run ``closure_5``; every other group passes.
+* The tile's unit test checks that ``job_sweeps`` and ``job_sat`` hold the
+  last job's values until the next ``job_done``, as the interface now
+  states. The interface also gives the tile's reset its length of at least
+  32 cycles.

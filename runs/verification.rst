@@ -90,7 +90,8 @@ The other survivors are those argued below.
 
 The whole runs on the layouts of run ``closure_6`` (lane clock gate),
 ``signoff_tile6`` on commit 653e366 and ``signoff_top6`` on commit 508ac4f,
-read the figures below. The top's survivors are the four argued below; the
+read the figures below. The second was stopped during drc by the machine
+running out of memory, after its mutants group had ended. The top's survivors are the four argued below; the
 tile's two are the result valid stage and ``job_sweeps`` of section 3.2.
 
 =====  ==================  ==================  ======================================
