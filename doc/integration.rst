@@ -22,7 +22,7 @@ alone. The comparison of section 9 is the one exception, and names its own
 run. The figures are those of both levels of run ``closure_6`` (layouts
 of commit 508ac4f; whole sign-off runs ``signoff_tile6`` of the tile and
 ``clean_signoff_16c3a71`` of the top, from a clean clone of commit
-16c3a71), with ``make signoff-reports`` and ``make ir-drop``
+16c3a71, and ``signoff_top7`` of the top on the same layout), with ``make signoff-reports`` and ``make ir-drop``
 on the same layouts. The other
 sections state rules and budgets, which do not change with the layout, and
 name a figure of this table where they need one.
@@ -422,7 +422,8 @@ GDS       One top cell, each child cell placed as often as in the DEF, no
 The top's whole sign-off run ``clean_signoff_16c3a71`` passes every group
 but ir, which stands open in its pending list as a fault of the command's
 drop model, and record, since the project's record of figures still held
-those of run ``closure_5``; run ``signoff_top7`` records the new ones.
+those of run ``closure_5``. The whole run ``signoff_top7`` on the same
+layout recorded the new figures and ends in SIGNOFF OPEN on ir alone.
 
 * Sign-off reads the top's static IR drop as 2.80% on ``VDD`` and 2.65% on
   ``VSS`` against its 2.0%

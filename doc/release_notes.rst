@@ -160,7 +160,9 @@ on the open ir item, as in section 5.
 * The top's whole run in the clean clone, ``clean_signoff_16c3a71``, ends
   in SIGNOFF FAIL on ir (2.80% and 2.65%, the open 'tool:' item; the own
   check reads 1.66% and 1.56%) and on its record, which still held the
-  top's figures of run ``closure_5``; every other group passes.
+  top's figures of run ``closure_5``; every other group passes. The
+  whole run ``signoff_top7`` on the same layout recorded the new figures
+  and ends in SIGNOFF OPEN on ir alone, with 28 groups passed.
 * The tile's unit test checks that ``job_sweeps`` and ``job_sat`` hold the
   last job's values until the next ``job_done``, as the interface now
   states. The interface also gives the tile's reset its length of at least

@@ -222,3 +222,14 @@ Static IR drop of the top        1.66% on ``VDD``, 1.56% on ``VSS`` (2.0%)
 
 The drop map is ``doc/images/shiraz_bdp_ir.png`` (``make images-ir`` in
 that clone).
+
+The whole run ``signoff_top7`` (working tree of commit 867076a, ``-j 14``,
+``--record``, 53 minutes, the last 20 beside CI) ran on the same layout
+and wrote the top's figures to ``runs/signoff.csv``::
+
+    figures: bench_job_cycles=4626 synth_cells=22739 die_area_um2=2.6665e+05 core_area_um2=2.6209e+05 cell_area_um2=6872.2 wire_length_um=6.7478e+05 power_mw=459.68 period_ns=0.74 setup_slack_ns=0.017609 hold_slack_ns=0.007138 timed_endpoints=43190 exceptions=14 excepted_endpoints=256 max_delays_ns=0.74
+    SIGNOFF OPEN shiraz_bdp (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its bench read 24.7 s, its mutants 93.3% and 90% with the four survivors
+argued in ``runs/verification.rst``, and its ir the same 2.80% and 2.65%.
+The clean clone's ``make signoff`` was not run again after this record.
