@@ -164,7 +164,8 @@ Test, ``shift``     Every port                              both       3.0 ns
 The register port is a four-phase handshake on ``cfg_clk``, and its crossing
 into ``core_clk`` is made inside the macro. Every path between the clocks is
 bounded to one ``core_clk`` period. Between subbands ``s_axis_chan_tready``
-falls for about 3 cycles while the feeder closes the subband.
+falls while the feeder closes the subband (*Shiraz-BDP interface*, section
+2.2).
 
 
 4. Resets
@@ -186,9 +187,12 @@ No order of release is required. Each reset may be asserted and released
 alone, or together with the other, and each must then meet its own minimum
 length. Both clocks must run while a reset is asserted, because the
 synchronizers release on clock edges and the lengths are counted in cycles.
+Outside a reset, ``cfg_clk`` may stop between register accesses, and
+``core_clk`` while ``STATUS`` reads idle and no register access is in flight.
 While the core logic is in reset, and until its release reaches the last
-pipeline stage, ``s_axis_chan_tready`` and ``m_axis_wgt_tvalid`` are 0 and a
-register request waits. A register port reset alone lowers ``csr_ack`` and
+pipeline stage, ``s_axis_chan_tready`` and ``m_axis_wgt_tvalid`` are 0. A
+register request waits, except one whose access the core made before its
+logic entered reset (*Shiraz-BDP interface*, section 5). A register port reset alone lowers ``csr_ack`` and
 ignores ``csr_req``, and the core registers keep their values. The first
 cycle after a release in which a port accepts a transfer is a legal access.
 

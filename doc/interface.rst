@@ -99,12 +99,16 @@ again.
 is 0 and the feeder is between subbands, and at the first beat of a subband
 until every tile of the target group has a free bank. Once the first beat of a
 subband has been accepted, the feeder accepts the rest of the subband at one
-beat per cycle. After a beat that can end a subband (beat 127, a beat with
-``tlast``, or a beat that breaks the tag check) ``tready`` falls for a few
-cycles while the feeder closes the subband and chooses the next group. Subbands are given to tile group 0 (tiles 0 to 3) and group 1
-(tiles 4 to 7) alternately in arrival order. A dropped subband does not count
-in the alternation, so the next subband goes to the group that the dropped one
-had.
+beat per cycle. After a beat with ``tlast``, and after the 128th beat of an
+open subband whatever it carries, ``tready`` falls for up to 3 cycles, and
+longer while the next group has no free bank. ``ENABLE`` at 0 holds off only
+the first beat of a subband between subbands; a row-0 beat that ends an open
+subband opens the next one also while ``ENABLE`` is 0.
+
+Subbands are given to tile group 0 (tiles 0 to 3) and group 1 (tiles 4 to 7)
+alternately in arrival order. The first subband after a core reset goes to
+group 0. A dropped subband does not count in the alternation, so the next
+subband goes to the group that the dropped one had.
 
 3. Weight output stream
 =======================
@@ -131,13 +135,20 @@ Reserved bits read 0.
 Address      Name              Access  Reset         Function
 ===========  ================  ======  ============  =============================================
 0x000        ``ID``            RO      0x5B0D0100    Identification
-0x004        ``CTRL``          RW      0x00000000    Bit 0 ``ENABLE``: accept new subbands.
+0x004        ``CTRL``          RW      0x00000000    Bit 0 ``ENABLE``: accept a new subband
+                                                     between subbands (section 2.2).
                                                      Bit 1 ``CLEAR``: write 1 to clear the four
                                                      counters; reads 0
 0x008        ``STATUS``        RO      0x00000400    Bits 7:0 tile busy, one bit a tile.
                                                      Bit 8 feeder inside a subband.
-                                                     Bit 9 weight output inside a job.
-                                                     Bit 10 idle: no subband held in any bank
+                                                     Bit 9 weight output inside a job, 1 from
+                                                     the first accepted beat of a job until its
+                                                     ``tlast`` beat is accepted.
+                                                     Bit 10 idle: no subband held in any bank.
+                                                     Bit 10 can be 1 while up to 18 beats of the
+                                                     last job still wait at the output; every
+                                                     weight has left once bit 10 is 1 and bit 9
+                                                     is 0
 0x00C        ``EPS``           RW      0x00000040    Bits 15:0 Jacobi threshold eps, unsigned,
                                                      eps = value / 65536
 0x010        ``MAX_SWEEPS``    RW      0x00000006    Bits 2:0 sweep limit, 1 to 6. A write of 0 is
@@ -153,7 +164,10 @@ Address      Name              Access  Reset         Function
 
 The counters are 32 bits and wrap. ``CTRL.CLEAR`` clears ``SUBBANDS``,
 ``JOBS``, ``DROPPED`` and ``SAT_JOBS``, and bit 31 of ``ERR_SUBBAND``.
-When a counter's event and a clear meet in one cycle, the clear wins.
+When a counter's event and a clear meet in one cycle, the clear wins. A clear
+also wins over bit 31 of ``ERR_SUBBAND``. ``DROPPED`` and ``ERR_SUBBAND``
+change when the malformed subband ends, ``SAT_JOBS`` when the job's weights
+are in its bank, and ``JOBS`` when its last weight beat is accepted.
 
 ``EPS`` and ``MAX_SWEEPS`` are sampled by a tile when its job starts. A write
 that meets a job start in the same cycle takes effect from the next job start,
@@ -198,15 +212,19 @@ A core reset alone clears every subband and job in flight, frees every bank,
 returns every register to its reset value and aborts a weight job part sent,
 without ``tlast``. While the core logic is in reset and until its release
 reaches the last pipeline stage, ``s_axis_chan_tready`` and
-``m_axis_wgt_tvalid`` are 0. A register request waits: ``csr_ack`` stays 0
-until the core is out of reset, and the access is then made on the reset
-values.
+``m_axis_wgt_tvalid`` are 0. A register request whose access the core made
+before its logic entered reset may be acknowledged during the reset, with read
+data from before it. Any other request waits: ``csr_ack`` stays 0 until the
+core is out of reset, and the access is then made on the reset values.
 
 A register port reset alone lowers ``csr_ack`` and ignores ``csr_req`` while the
-register port logic is in reset. A request in flight is either completed intact
-in the core domain or not made at all; it is never made with part of its
-address or data. After the release the port accepts a new request once the
-core side has lowered its acknowledge. Core registers keep their values.
+register port logic is in reset. A request raised while the register port
+logic is still in reset is taken once the logic leaves reset. A request in
+flight is either completed intact in the core domain or not made at all; it is
+never made with part of its address or data. A request held through the reset
+is taken as a new request after the release, so its access may be made twice.
+After the release the port accepts a new request once the core side has
+lowered its acknowledge. Core registers keep their values.
 
 The first cycle after a reset's release in which a port accepts a transfer is
 a legal access, and is tested.

@@ -361,7 +361,8 @@ Product                :math:`m_a m_b` normalized with truncation,
                        exponents added, signs combined
 Sum                    Non-negative operands only. The operand with the
                        smaller exponent is aligned by a truncating right
-                       shift, then the magnitudes are added and normalized
+                       shift, then the magnitudes are added and normalized.
+                       A zero operand gives the other operand
 Comparison             a > b for non-negative values, by exponent, then by
                        magnitude
 Float to 16 bits       :math:`m \cdot 2^{k-E+15}` at target exponent E,
@@ -838,7 +839,10 @@ Channel input      Core reset, until the release    ``s_axis_chan_tready`` at 0
                    reaches the last pipeline stage
 Weight output      Core reset, as above             ``m_axis_wgt_tvalid`` at 0
 Register port      Core reset, as above             ``csr_ack`` at 0, request
-                                                    waits
+                                                    waits, except one whose
+                                                    access was made before
+                                                    the reset (*Shiraz-BDP
+                                                    interface*, section 5)
 Register port      Register port reset              ``csr_ack`` at 0, request
                                                     ignored
 =================  ===============================  ============================
@@ -1278,7 +1282,8 @@ by the following rules:
 Every run in which some tile completes two jobs prints ``FIGURE job_cycles N``,
 where N is the longest job time in that run. The sign-off goal is
 ``bench_max_job_cycles`` at most 6,000 over all runs. Stalls of the weight
-stream count in a job's time. Around the tile's job of at most 5,460 cycles
+stream count in a job's time, so the 6,000-cycle bound is promised only while
+``m_axis_wgt_tready`` is 1. Around the tile's job of at most 5,460 cycles
 (section 1.2), the top adds the bank write of the last channel beat, the
 start of the job and the weight port (section 4.4), where a job can wait
 behind up to three earlier jobs of the same subband (96 beats). The figures
