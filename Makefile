@@ -250,7 +250,7 @@ signoff: layout power-sources
 # share nothing, so they run side by side on 7 and 8 cores. Equivalence and
 # placement need synthesis, and early needs placement.
 CI_CHECK_STEPS  := design-check unit check
-CI_LAYOUT_STEPS := synth equiv place early check-floorplan layout power-sources equiv-final scan-sim xsim
+CI_LAYOUT_STEPS := synth equiv place early check-floorplan layout layout-gates power-sources equiv-final scan-sim xsim
 
 ci:
 	@mkdir -p $(BUILD)/ci

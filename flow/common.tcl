@@ -242,6 +242,98 @@ proc check_macros {allowed_orients} {
 }
 
 # ----------------------------------------------------------------------------
+# Layout gates
+# ----------------------------------------------------------------------------
+
+# A router marker, an unrouted net or a negative slack fails its stage
+# unless signoff/pending lists the sign-off check that judges it for this
+# level (a row keyed LEVEL:CHECK or LEVEL:CHECK:ITEM, * allowed in LEVEL).
+set open_items_file [file normalize $::env(FLOW_DIR)/../signoff/pending]
+
+proc pending_lists {check} {
+  global level
+  set file $::open_items_file
+  if {![file readable $file]} {
+    utl::error FLW 60 "open items list $file can't be read"
+  }
+  set handle [open $file]
+  set rows [split [read $handle] "\n"]
+  close $handle
+  foreach row $rows {
+    set key [lindex [split [string trim $row]] 0]
+    if {$key eq "" || [string index $key 0] eq "#"} {
+      continue
+    }
+    set parts [split $key :]
+    if {[llength $parts] >= 2 && [string match [lindex $parts 0] $level] && [lindex $parts 1] eq $check} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc layout_gate {check count what} {
+  global level
+  puts "gate: $what: $count"
+  if {$count == 0} {
+    return
+  }
+  if {[pending_lists $check]} {
+    puts "gate: listed open as $level:$check"
+    return
+  }
+  utl::error FLW 61 "$what: $count, and signoff/pending lists no $level:$check"
+}
+
+# Router markers that the route hook counted in ::markers_left
+proc check_router_markers {stage} {
+  if {![info exists ::markers_left] || ![string is integer -strict $::markers_left]} {
+    utl::error FLW 62 "$stage: the route hook left no marker count"
+  }
+  layout_gate routing $::markers_left "$stage: router markers left"
+}
+
+# Signal nets of two or more terminals with no wire, and faults in the
+# wires that exist as the wiring hook counted them in ::wiring_faults
+proc check_routed_nets {} {
+  set missing {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend missing [$net getName]
+    }
+  }
+  if {[llength $missing]} {
+    puts "gate: unrouted nets, first [lrange $missing 0 9]"
+  }
+  layout_gate routing [llength $missing] "final: signal nets with no route"
+  if {![info exists ::wiring_faults] || ![string is integer -strict $::wiring_faults]} {
+    utl::error FLW 63 "final: the wiring hook left no fault count"
+  }
+  layout_gate routing $::wiring_faults "final: opens and faults in the routed wires"
+}
+
+# Setup and hold slack at each loaded corner, the worst of every path
+# group, in ps
+proc check_slack {stage} {
+  foreach corner [lmap corner [sta::corners] {$corner name}] {
+    foreach {kind delay} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
+      if {[llength $paths] == 0} {
+        utl::error FLW 64 "$stage: no $kind path at $corner"
+      }
+      set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+      layout_gate slack [expr {$slack < 0 ? 1 : 0}] [format "%s: %s slack %.1f ps at %s, negative" $stage $kind $slack $corner]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
@@ -668,11 +760,12 @@ proc report_clock_latency_figures {stage clock} {
 # A path that still misses setup after the routed repair may carry hold
 # buffers that its hold paths no longer need, since the buffers went in
 # with placement estimates and a margin for what routing might add. On
-# each such path the first hold buffer goes out where every hold path
-# through it keeps margin ps without its delay at the fast corner. All
-# are judged on the routed wires before any goes out, and the repair that
-# follows routes their nets and checks both margins again. Returns the
-# count removed.
+# each such path the first hold buffer goes out where, at every loaded
+# corner and for both edges, the worst hold path through it keeps margin
+# ps without the buffer's delay on that path. A buffer is about twice as
+# slow at SS as at FF, so each corner is judged on its own delay. All are
+# judged on the routed wires before any goes out, and no repair follows,
+# so the test itself keeps hold. Returns the count removed.
 proc trade_hold_for_setup {margin} {
   set chosen [dict create]
   foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
@@ -685,23 +778,48 @@ proc trade_hold_for_setup {margin} {
       if {[dict exists $chosen $name]} {
         break
       }
-      set input [get_pins $name/A]
-      set output [get_pins $name/Y]
-      set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
-                           [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
-      set hold [get_property [find_timing_paths -path_delay min -through $input -group_path_count 1] slack]
-      if {$hold - $delay >= $margin} {
-        dict set chosen $name [list $hold $delay [get_property $end slack]]
+      set worst [hold_left_without $name]
+      if {$worst ne "" && [lindex $worst 0] >= $margin} {
+        dict set chosen $name [concat $worst [get_property $end slack]]
         break
       }
     }
   }
   dict for {name figures} $chosen {
-    lassign $figures hold delay setup
-    puts [format "eco: %s out, setup %.1f ps, hold through it %.1f ps, its delay %.1f ps" $name $setup $hold $delay]
+    lassign $figures left corner hold delay setup
+    puts [format "eco: %s out, setup %.1f ps, hold left %.1f ps at %s (%.1f ps through it, its delay %.1f ps)" \
+      $name $setup $left $corner $hold $delay]
   }
   if {[dict size $chosen]} {
     remove_buffers [get_cells [dict keys $chosen]]
   }
   return [dict size $chosen]
+}
+
+# Least hold slack that the buffer's paths keep without its delay, over
+# every corner and edge, as {left corner slack delay}; empty where no
+# hold path runs through it.
+proc hold_left_without {name} {
+  set input [get_pins $name/A]
+  set worst {}
+  foreach corner [lmap corner [sta::corners] {$corner name}] {
+    foreach edge {-rise_through -fall_through} {
+      foreach path [find_timing_paths -path_delay min -corner $corner $edge $input -group_path_count 1] {
+        set arrivals [dict create]
+        foreach point [get_property $path points] {
+          dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+        }
+        if {![dict exists $arrivals $name/A] || ![dict exists $arrivals $name/Y]} {
+          utl::error FLW 53 "hold path through $name/A does not show both of its pins"
+        }
+        set delay [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]
+        set slack [get_property $path slack]
+        set left [expr {$slack - $delay}]
+        if {$worst eq "" || $left < [lindex $worst 0]} {
+          set worst [list $left $corner $slack $delay]
+        }
+      }
+    }
+  }
+  return $worst
 }

@@ -69,6 +69,7 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter $route_end_iter -verbose 1
 run_hook post_eco
+check_router_markers eco
 
 save_stage eco
 
@@ -77,3 +78,4 @@ write_spef $results/eco_shift.spef
 read_spef $results/eco_shift.spef
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_after.hold.rpt
 puts "eco: shift hold after [format %.1f [worst_slack -min]] ps"
+check_slack eco

@@ -26,6 +26,10 @@ check_supplies
 save_stage final
 write_verilog $results/final.v
 
+# The wires are checked before extraction drops the router's patches
+run_hook post_final
+check_routed_nets
+
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
@@ -38,3 +42,6 @@ report_stage final
 report_clock_latency_figures final core_clk
 report_clock_skew -digits 1 > $reports/final.skew.rpt
 report_clock_skew -hold -digits 1 >> $reports/final.skew.rpt
+
+# Negative slack at a loaded corner fails the stage
+check_slack final

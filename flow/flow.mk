@@ -28,7 +28,7 @@ ifndef PNR
 include $(ROOT_DIR)/tools/tools.mk
 endif
 
-.PHONY: floorplan place tile-views layout layout-bdp_tile layout-shiraz_bdp images images-routed check-floorplan FORCE \
+.PHONY: floorplan place tile-views layout layout-bdp_tile layout-shiraz_bdp images images-routed check-floorplan layout-gates FORCE \
         floorplan-bdp_tile place-bdp_tile floorplan-shiraz_bdp place-shiraz_bdp
 FORCE:
 
@@ -57,6 +57,27 @@ $(BUILD_$(1))/$(2).odb: $(BUILD_$(1))/$(2).hash
 endef
 
 # ----------------------------------------------------------------------------
+# Open items
+# ----------------------------------------------------------------------------
+
+# The route, ECO and final stages fail on router markers, unrouted nets and
+# negative slack unless signoff/pending lists them. Only the keys of its
+# rows that name these checks reach the stages, so that a change to a
+# row's text reruns nothing.
+OPEN_ITEMS := $(ROOT_DIR)/signoff/pending
+
+# $(call gate_items,LEVEL)
+define gate_items
+$(BUILD_$(1))/gate_items.txt: $(OPEN_ITEMS) FORCE
+	@mkdir -p $$(@D)
+	@awk 'NF && $$$$1 !~ /^#/ {print $$$$1}' $(OPEN_ITEMS) | grep -E ':(routing|slack)(:|$$$$)' > $$@.new || true
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call gate_items,bdp_tile))
+$(eval $(call gate_items,shiraz_bdp))
+
+# ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
 
@@ -68,9 +89,9 @@ $(eval $(call layout_stage,bdp_tile,pdn,$(TILE_TCL) $(FLOW_DIR)/bdp_tile/pdn.tcl
 $(eval $(call layout_stage,bdp_tile,place,$(TILE_TCL) $(FLOW_DIR)/bdp_tile/place.tcl $(TILE)/pdn.odb $(SDC_bdp_tile)))
 $(eval $(call layout_stage,bdp_tile,cts,$(TILE_TCL) $(FLOW_DIR)/bdp_tile/cts.tcl $(TILE)/place.odb $(SDC_bdp_tile)))
 $(eval $(call layout_stage,bdp_tile,grt,$(TILE_TCL) $(FLOW_DIR)/grt.tcl $(TILE)/cts.odb $(SDC_bdp_tile)))
-$(eval $(call layout_stage,bdp_tile,route,$(TILE_TCL) $(FLOW_DIR)/route.tcl $(TILE)/grt.odb $(SDC_bdp_tile) $(HOOKS_post_route)))
-$(eval $(call layout_stage,bdp_tile,eco,$(TILE_TCL) $(FLOW_DIR)/eco.tcl $(TILE)/route.odb $(SHIFT_SDC_bdp_tile) $(HOOKS_post_eco),SHIFT_SDC=$(SHIFT_SDC_bdp_tile)))
-$(eval $(call layout_stage,bdp_tile,final,$(TILE_TCL) $(FLOW_DIR)/final.tcl $(TILE)/eco.odb $(SDC_bdp_tile)))
+$(eval $(call layout_stage,bdp_tile,route,$(TILE_TCL) $(FLOW_DIR)/route.tcl $(TILE)/grt.odb $(SDC_bdp_tile) $(HOOKS_post_route) $(TILE)/gate_items.txt))
+$(eval $(call layout_stage,bdp_tile,eco,$(TILE_TCL) $(FLOW_DIR)/eco.tcl $(TILE)/route.odb $(SHIFT_SDC_bdp_tile) $(HOOKS_post_eco) $(TILE)/gate_items.txt,SHIFT_SDC=$(SHIFT_SDC_bdp_tile)))
+$(eval $(call layout_stage,bdp_tile,final,$(TILE_TCL) $(FLOW_DIR)/final.tcl $(TILE)/eco.odb $(SDC_bdp_tile) $(HOOKS_post_final) $(TILE)/gate_items.txt))
 
 $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb ;
 
@@ -133,9 +154,9 @@ $(eval $(call layout_stage,shiraz_bdp,pdn,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/pdn.
 $(eval $(call layout_stage,shiraz_bdp,place,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/place.tcl $(TOP)/pdn.odb $(SDC_shiraz_bdp) $(TILE_VIEWS)/bdp_tile_SS.lib,$(TOP_ENV)))
 $(eval $(call layout_stage,shiraz_bdp,cts,$(TOP_TCL) $(FLOW_DIR)/shiraz_bdp/cts.tcl $(FLOW_DIR)/shiraz_bdp/trunk.tcl $(TOP)/place.odb $(SDC_shiraz_bdp) $(TILE_LIBS),$(TOP_ENV)))
 $(eval $(call layout_stage,shiraz_bdp,grt,$(TOP_TCL) $(FLOW_DIR)/grt.tcl $(TOP)/cts.odb $(SDC_shiraz_bdp) $(TILE_LIBS),$(TOP_ENV)))
-$(eval $(call layout_stage,shiraz_bdp,route,$(TOP_TCL) $(FLOW_DIR)/route.tcl $(TOP)/grt.odb $(SDC_shiraz_bdp) $(TILE_LIBS) $(HOOKS_post_route),$(TOP_ENV)))
-$(eval $(call layout_stage,shiraz_bdp,eco,$(TOP_TCL) $(FLOW_DIR)/eco.tcl $(TOP)/route.odb $(SHIFT_SDC_shiraz_bdp) $(TILE_LIBS) $(HOOKS_post_eco),$(TOP_ENV) SHIFT_SDC=$(SHIFT_SDC_shiraz_bdp)))
-$(eval $(call layout_stage,shiraz_bdp,final,$(TOP_TCL) $(FLOW_DIR)/final.tcl $(TOP)/eco.odb $(SDC_shiraz_bdp) $(TILE_LIBS),$(TOP_ENV)))
+$(eval $(call layout_stage,shiraz_bdp,route,$(TOP_TCL) $(FLOW_DIR)/route.tcl $(TOP)/grt.odb $(SDC_shiraz_bdp) $(TILE_LIBS) $(HOOKS_post_route) $(TOP)/gate_items.txt,$(TOP_ENV)))
+$(eval $(call layout_stage,shiraz_bdp,eco,$(TOP_TCL) $(FLOW_DIR)/eco.tcl $(TOP)/route.odb $(SHIFT_SDC_shiraz_bdp) $(TILE_LIBS) $(HOOKS_post_eco) $(TOP)/gate_items.txt,$(TOP_ENV) SHIFT_SDC=$(SHIFT_SDC_shiraz_bdp)))
+$(eval $(call layout_stage,shiraz_bdp,final,$(TOP_TCL) $(FLOW_DIR)/final.tcl $(TOP)/eco.odb $(SDC_shiraz_bdp) $(TILE_LIBS) $(HOOKS_post_final) $(TOP)/gate_items.txt,$(TOP_ENV)))
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 
@@ -181,6 +202,16 @@ $(IMAGE_DIR)/%_routed.png:
 	cd $(BUILD_$*) && QT_QPA_PLATFORM=offscreen env FLOW_DIR=$(FLOW_DIR) LEVEL=$* \
 	  RESULTS=$(BUILD_$*) TILE_VIEWS=$(TILE_VIEWS) IMAGE=$@ \
 	  $(VIEWER) -no_init -no_splash -exit $(FLOW_DIR)/picture_routed.tcl > logs/picture_routed.log 2>&1
+
+# The layout gates, each seen to pass on the tile's final layout and to
+# fail on a damaged copy of it
+layout-gates: $(TILE)/final.odb $(TILE)/final.spef
+	@mkdir -p $(TILE)/logs
+	@cd $(TILE) && env FLOW_DIR=$(FLOW_DIR) LEVEL=bdp_tile RESULTS=$(TILE) THREADS=$(THREADS) \
+	  NETLIST=$(NETLIST_bdp_tile) SDC=$(SDC_bdp_tile) FLOW_HOOKS=$(FLOW_HOOKS) SCRATCH=$(TILE)/gate_test \
+	  $(PNR) -exit $(ROOT_DIR)/tests/layout_gates/gates.tcl > logs/layout_gates.log 2>&1 \
+	  || { grep '^gate test' logs/layout_gates.log; tail -5 logs/layout_gates.log; exit 1; }
+	@grep '^gate test' $(TILE)/logs/layout_gates.log
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(TILE)/place.odb $(TOP)/place.odb

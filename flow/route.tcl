@@ -18,5 +18,6 @@ set_layers
 global_route -congestion_report_file $reports/route.congestion.rpt
 detailed_route -output_drc $reports/route.drc.rpt -droute_end_iter $route_end_iter -verbose 1
 run_hook post_route
+check_router_markers route
 
 save_stage route
