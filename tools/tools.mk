@@ -108,6 +108,7 @@ endef
 FLOW_HOOKS       := $(TOOLS_DIR)/hooks
 HOOKS_post_route := $(wildcard $(FLOW_HOOKS)/post_route.tcl)
 HOOKS_post_eco   := $(wildcard $(FLOW_HOOKS)/post_eco.tcl)
+HOOKS_post_final := $(wildcard $(FLOW_HOOKS)/post_final.tcl)
 
 # Gate-level runs of tests/scan: the drivers fill in {top}, {files} and
 # {args}. Netlists run from X with the cell models' timing off.

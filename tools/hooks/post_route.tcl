@@ -3,7 +3,8 @@
 # ============================================================================
 
 # finish_route mends the markers that detailed_route left and opens wire
-# loops; it returns the count that remains.
+# loops. The count that remains, in markers_left, fails the stage unless
+# the level's routing row is open.
 set markers_left [finish_route]
 puts "post_route: $markers_left router markers left"
 
@@ -15,7 +16,8 @@ repair_routed_timing -setup_margin $::route_setup_margin -hold_margin $::route_h
 
 # Hold buffers that a remaining setup miss no longer needs go out, and
 # their nets, whose detailed wires the removal dropped, are wired again.
-# A second repair here padded 112 more endpoints for hold.
+# No hold repair follows, because a second repair here padded 112 more
+# endpoints, so the removal keeps the hold margin at every corner itself.
 if {[trade_hold_for_setup $::route_hold_margin] > 0} {
   detailed_route -droute_end_iter $::route_end_iter -verbose 1
 }
