@@ -73,11 +73,16 @@ lint:
 	$(call lint,bdp_tile,$(RTL_bdp_tile),$(BUILD)/lint)
 	$(call lint,shiraz_bdp,$(RTL_shiraz_bdp),$(BUILD)/lint)
 
-# One bench run in the simulator: make sim TEST=registers SEED=3
+# One bench run in the simulator: make sim TEST=registers SEED=3. The
+# bench prints its verdict as text, so the log decides.
 TEST ?= workload
 SEED ?= 1
+
 sim:
-	$(call simulate,shiraz_bdp_tb,$(RTL_shiraz_bdp) $(SRAM_MODEL) tb/shiraz_bdp_tb.sv,+test=$(TEST),$(SEED))
+	@mkdir -p $(BUILD)
+	set -o pipefail; $(call simulate,shiraz_bdp_tb,$(RTL_shiraz_bdp) $(SRAM_MODEL) tb/shiraz_bdp_tb.sv,+test=$(TEST) +seed=$(SEED),$(SEED)) \
+	  | tee $(BUILD)/sim.log
+	@grep -q '^BENCH PASS' $(BUILD)/sim.log
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -80,6 +80,7 @@
       "+test=sweep_limits",
       "+test=parallel_layers",
       "+test=malformed",
+      "+test=idle_values",
       "+test=registers",
       "+test=core_reset",
       "+test=cfg_reset",

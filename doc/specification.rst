@@ -1354,11 +1354,13 @@ Run                   Content
                       state
 ``parallel_layers``   Nearly parallel layers of one user and nearly parallel
                       users
+``idle_values``       The channel source drives ``tuser``, ``tdata`` and
+                      ``tlast`` in idle cycles: zeros inside a subband
+                      (``idle_gap``), the next subband's opening beat after a
+                      subband truncated in row 0 (``idle_restart``), then
+                      random gaps with random values or the next beat's values,
+                      inside subbands and between them
 ====================  ==========================================================
-
-All eleven runs pass at commit 26e5238. The bench checks of the sign-off
-command pass as well, 14 of 14 for the tile and 15 of 15 for the top (runs
-``signoff_tile5`` and ``signoff_top5``).
 
 Scripts of the project cover a scan shift through every chain, a
 four-state simulation in which no control output is unknown after reset, flat

@@ -24,6 +24,18 @@ module shiraz_bdp_tb;
   localparam real         NULL_LIMIT_DB   = -40.0;
   localparam int          FULL_SWEEPS     = 6;
 
+  // what the channel port shows while tvalid is 0
+  localparam int          FILL_HOLD       = 0;
+  localparam int          FILL_ZERO       = 1;
+  localparam int          FILL_RANDOM     = 2;
+  localparam int          FILL_NEXT       = 3;
+
+  // Fewest idle cycles of each fill that the stretches must show with
+  // tready at 1. Between subbands only a few pauses find tready high, since
+  // a target group with both banks full holds it low.
+  localparam int          SHOWN_INSIDE    = 50;
+  localparam int          SHOWN_BETWEEN   = 2;
+
   // Bound on |w_l^H w_m| between the weight columns of one job, from
   // Shiraz-BDP specification, section 3.8 (Jacobi rotation)
   localparam real         ORTHO_LIMIT     = 3.0e-3;
@@ -124,6 +136,7 @@ module shiraz_bdp_tb;
   logic [31:0]  seq_random        = 32'h1234_5678;
   logic [31:0]  in_random         = 32'h2468_ACE1;
   logic [31:0]  out_random        = 32'h1357_9BDF;
+  logic [31:0]  idle_random       = 32'h0F1E_2D3C;
 
   // loaded case
   int           load_posted       = 0;
@@ -148,6 +161,8 @@ module shiraz_bdp_tb;
   logic [13:0]  send_user [$];
   logic         send_last [$];
   logic [127:0] send_data [$];
+  int           send_pause [$];
+  int           send_fill [$];
   bit           chan_offered      = 1'b0;
   int           chan_gap          = 0;
   bit           chan_hold         = 1'b0;
@@ -156,6 +171,15 @@ module shiraz_bdp_tb;
   int           core_low_edges    = 0;
   bit           core_low_before   = 1'b0;
   longint       accepted_beats    = 0;
+
+  // idle cycles
+  int           fill_queued       = FILL_HOLD;
+  int           fill_now          = FILL_HOLD;
+  int           fill_shown        = FILL_HOLD;
+  logic [13:0]  taken_user        = '0;
+  logic         taken_last        = 1'b0;
+  logic [127:0] taken_data        = '0;
+  int           idle_shown [4][2];
 
   // feeder model
   bit           feed_open         = 1'b0;
@@ -510,6 +534,8 @@ module shiraz_bdp_tb;
       send_user.push_back(case_in_user[i]);
       send_last.push_back(case_in_last[i]);
       send_data.push_back(case_in_data[i]);
+      send_pause.push_back(0);
+      send_fill.push_back(fill_queued);
     end
     for (int i = 0; i < 32 * jobs; i++) begin
       exp_user.push_back(case_exp_user[i]);
@@ -586,6 +612,52 @@ module shiraz_bdp_tb;
     end
   endfunction
 
+  // Idle cycles that the feeder could have taken, by what the port showed
+  // and whether a subband was open, counted only where the port differs from
+  // the last beat taken.
+  function automatic void note_idle_cycle();
+    bit same;
+    same = s_axis_chan_tuser === taken_user && s_axis_chan_tlast === taken_last &&
+           s_axis_chan_tdata === taken_data;
+    if (fill_shown != FILL_HOLD && !same) begin
+      idle_shown[fill_shown][feed_open]++;
+    end
+  endfunction
+
+  // The next-beat fill holds the port once nothing is queued. Random words
+  // are drawn one statement each, because simulators call the functions of
+  // one concatenation in different orders.
+  function automatic void show_idle();
+    logic [31:0]  value;
+    logic [127:0] word;
+    fill_shown = fill_now;
+    case (fill_now)
+      FILL_ZERO: begin
+        s_axis_chan_tuser <= '0;
+        s_axis_chan_tlast <= 1'b0;
+        s_axis_chan_tdata <= '0;
+      end
+      FILL_RANDOM: begin
+        value = next_random(idle_random);
+        for (int k = 0; k < 4; k++) begin
+          word[32 * k +: 32] = next_random(idle_random);
+        end
+        s_axis_chan_tuser <= value[13:0];
+        s_axis_chan_tlast <= value[31];
+        s_axis_chan_tdata <= word;
+      end
+      FILL_NEXT: begin
+        if (send_user.size() > 0) begin
+          s_axis_chan_tuser <= send_user[0];
+          s_axis_chan_tlast <= send_last[0];
+          s_axis_chan_tdata <= send_data[0];
+        end else begin
+          fill_shown = FILL_HOLD;
+        end
+      end
+    endcase
+  endfunction
+
   // A domain's logic enters reset on the third edge after its reset pin
   // falls. Transfers up to that edge belong to the traffic in flight, so the
   // ports are checked from the next edge on.
@@ -596,6 +668,7 @@ module shiraz_bdp_tb;
   function automatic void input_edge();
     bit in_reset;
     bit open_before;
+    int pause;
     in_reset = !core_rst_n;
     open_before = feed_open;
 
@@ -607,15 +680,26 @@ module shiraz_bdp_tb;
       if (s_axis_chan_tvalid && s_axis_chan_tready === 1'b1) begin
         note_channel_beat(s_axis_chan_tuser, s_axis_chan_tlast, s_axis_chan_tdata);
         accepted_beats++;
+        taken_user = s_axis_chan_tuser;
+        taken_last = s_axis_chan_tlast;
+        taken_data = s_axis_chan_tdata;
+        pause = 0;
         if (send_user.size() > 0) begin
           send_user.pop_front();
           send_last.pop_front();
           send_data.pop_front();
+          pause = send_pause.pop_front();
+          fill_now = send_fill.pop_front();
         end
         chan_offered = 1'b0;
         if (random_below(in_random, 100) < gap_percent) begin
           chan_gap = random_range(in_random, 1, gap_max);
         end
+        if (pause > 0) begin
+          chan_gap = pause;
+        end
+      end else if (!s_axis_chan_tvalid && s_axis_chan_tready === 1'b1) begin
+        note_idle_cycle();
       end else if (s_axis_chan_tvalid && !core_low_before) begin
         if (s_axis_chan_tready !== 1'b0) begin
           report_error($sformatf("s_axis_chan_tready is %b (cycle %0d)", s_axis_chan_tready, core_cycle));
@@ -642,6 +726,8 @@ module shiraz_bdp_tb;
       s_axis_chan_tuser <= send_user[0];
       s_axis_chan_tlast <= send_last[0];
       s_axis_chan_tdata <= send_data[0];
+    end else begin
+      show_idle();
     end
     s_axis_chan_tvalid <= chan_offered;
   endfunction
@@ -1217,6 +1303,8 @@ module shiraz_bdp_tb;
     send_user.delete();
     send_last.delete();
     send_data.delete();
+    send_pause.delete();
+    send_fill.delete();
     chan_offered = 1'b0;
     chan_gap = 0;
     exp_user.delete();
@@ -1396,6 +1484,116 @@ module shiraz_bdp_tb;
     end
     wait_drain();
     check_counters("end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Idle cycles on the channel port
+  // --------------------------------------------------------------------------
+
+  // beat counted from the first beat of the case just queued
+  function automatic void pause_after(input int beat, input int cycles);
+    send_pause[send_pause.size() - case_in_user.size() + beat] = cycles;
+  endfunction
+
+  // Stretches of random and next-beat values over the queued beats. Each
+  // subband end with a beat behind it gets a pause that outlasts the few
+  // cycles of low tready after a last beat, the two fills taking turns.
+  function automatic void lay_stretches();
+    int fill;
+    int left;
+    int ends;
+    fill = FILL_NEXT;
+    left = 0;
+    ends = 0;
+    foreach (send_fill[i]) begin
+      if (left == 0) begin
+        fill = fill == FILL_NEXT ? FILL_RANDOM : FILL_NEXT;
+        left = random_range(idle_random, 12, 80);
+      end
+      left--;
+      send_fill[i] = fill;
+      if (send_last[i] && i + 1 < send_fill.size()) begin
+        send_fill[i] = ends % 2 == 0 ? FILL_NEXT : FILL_RANDOM;
+        send_pause[i] = random_range(idle_random, 8, 16);
+        ends++;
+      end
+    end
+  endfunction
+
+  function automatic void clear_idle_shown();
+    for (int fill = 0; fill < 4; fill++) begin
+      idle_shown[fill] = '{0, 0};
+    end
+  endfunction
+
+  function automatic string fill_name(input int fill);
+    case (fill)
+      FILL_ZERO:   return "zeros";
+      FILL_RANDOM: return "random values";
+      FILL_NEXT:   return "the next beat";
+      default:     return "the last beat";
+    endcase
+  endfunction
+
+  function automatic void expect_idle(input int fill, input bit in_subband, input int minimum, input string when);
+    if (idle_shown[fill][in_subband] < minimum) begin
+      report_error($sformatf("%0d idle cycles with tready 1 %s showed %s %s, expected at least %0d",
+                             idle_shown[fill][in_subband], in_subband ? "inside a subband" : "between subbands",
+                             fill_name(fill), when, minimum));
+    end
+  endfunction
+
+  function automatic void report_idle(input string when);
+    $display("IDLE %s: inside/between subbands, zeros %0d/%0d, random values %0d/%0d, next beat %0d/%0d",
+             when, idle_shown[FILL_ZERO][1], idle_shown[FILL_ZERO][0], idle_shown[FILL_RANDOM][1],
+             idle_shown[FILL_RANDOM][0], idle_shown[FILL_NEXT][1], idle_shown[FILL_NEXT][0]);
+  endfunction
+
+  task automatic check_drops(input string when);
+    put_reads('{REG_SUBBANDS, REG_ERR_SUBBAND, REG_DROPPED}, '{cnt_subbands, err_value(), cnt_dropped},
+              '{"SUBBANDS", "ERR_SUBBAND", "DROPPED"}, when);
+    run_steps();
+  endtask
+
+  // Subband 9 has one idle cycle of zeros after its beat 8. Subband 275
+  // stops after beat 2, and three idle cycles show the first beat of 930
+  // before it is sent, so only the subband number tells the restart.
+  task automatic run_idle_values();
+    // zeros inside a subband
+    fill_queued = FILL_ZERO;
+    start_case("idle_gap");
+    pause_after(8, 1);
+    wait_sent();
+    check_drops("after idle_gap");
+
+    // next tag after a truncated row 0
+    fill_queued = FILL_NEXT;
+    start_case("idle_restart");
+    pause_after(2, 3);
+    wait_sent();
+    check_drops("after idle_restart");
+    wait_drain();
+    check_counters("after the set pauses");
+    report_idle("set pauses");
+    expect_idle(FILL_ZERO, 1'b1, 1, "in idle_gap");
+    expect_idle(FILL_NEXT, 1'b1, 3, "in idle_restart");
+
+    // random and next-beat stretches
+    clear_idle_shown();
+    gap_percent = 30;
+    gap_max = 6;
+    start_case("random");
+    start_case("malformed_restart");
+    lay_stretches();
+    wait_sent();
+    check_drops("after the stretches");
+    wait_drain();
+    check_counters("end");
+    report_idle("stretches");
+    expect_idle(FILL_RANDOM, 1'b1, SHOWN_INSIDE, "in the stretches");
+    expect_idle(FILL_NEXT, 1'b1, SHOWN_INSIDE, "in the stretches");
+    expect_idle(FILL_RANDOM, 1'b0, SHOWN_BETWEEN, "in the stretches");
+    expect_idle(FILL_NEXT, 1'b0, SHOWN_BETWEEN, "in the stretches");
   endtask
 
   task automatic wait_group_busy(input int group);
@@ -1949,6 +2147,7 @@ module shiraz_bdp_tb;
     seq_random = seq_random ^ (seed * 32'h9E37_79B9);
     in_random = in_random ^ (seed * 32'h85EB_CA6B);
     out_random = out_random ^ (seed * 32'hC2B2_AE35);
+    idle_random = idle_random ^ (seed * 32'h27D4_EB2F);
     $display("TEST %s seed %0d", test_name, seed);
 
     power_on();
@@ -1991,6 +2190,9 @@ module shiraz_bdp_tb;
       join
       "malformed": fork
         run_malformed();
+      join
+      "idle_values": fork
+        run_idle_values();
       join
       "registers": fork
         run_registers();
