@@ -58,8 +58,8 @@ module chan_feeder
   assign s_axis_chan_tready = chan_ready;
   assign take = s_axis_chan_tvalid && chan_ready;
 
-  // The input register is written in every ready cycle and read only
-  // when in_valid is set. s_axis_chan_tvalid reaches no gate enable: a gate
+  // The input register is written in every ready cycle, so it holds a
+  // beat only while in_valid is set. s_axis_chan_tvalid reaches no gate enable: a gate
   // is clocked ahead of the registers that set the port budget, and its
   // enable missed that budget by 6.9 ps behind the port's buffer.
   clock_gate u_in_gate (
@@ -158,12 +158,18 @@ module chan_feeder
   end
 
   // The subband of the beat at the port is compared one cycle early, with
-  // that of the beat before it, to keep the 10-bit compare out of the ready
-  // decision. The beat before has either opened or continued the open
+  // that of the last accepted beat, to keep the 10-bit compare out of the
+  // ready decision. The last beat has either opened or continued the open
   // subband, or it has failed the tag check, and then the compare can't
-  // change the outcome.
+  // change the outcome. The input register holds whatever the port carried
+  // in an idle cycle, so the last beat's subband is kept apart.
+  logic [9:0] beat_subband;
+  logic [9:0] held_subband;
+
+  assign beat_subband = in_valid ? in_subband : held_subband;
+
   always_ff @(posedge in_clk) begin
-    in_same <= s_axis_chan_tuser[13:4] == in_subband;
+    in_same <= s_axis_chan_tuser[13:4] == beat_subband;
   end
 
   // --------------------------------------------------------------------------
@@ -261,6 +267,7 @@ module chan_feeder
     head_last <= good;
     head_addr <= beat_index;
     head_data <= in_data;
+    held_subband <= in_subband;
   end
 
   assign stage_valid[0] = head_valid;
