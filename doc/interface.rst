@@ -56,7 +56,8 @@ subband carries the same subband number and its own row in ``tuser``.
 ``tlast`` is 1 on beat 127 only.
 
 A beat is transferred in a cycle where ``tvalid`` and ``tready`` are both 1.
-The source may hold ``tvalid`` low between any two beats.
+The source may hold ``tvalid`` low between any two beats, and ``tdata``,
+``tuser`` and ``tlast`` are ignored while ``tvalid`` is 0.
 
 Subbands are numbered by the source. The block sends their weights in the
 order the subbands were accepted, whatever their numbers.

@@ -771,13 +771,13 @@ Level       Corner  Latest register                         Target      Measured
 bdp_tile    SS      8 d + 22.5                              300 ps      270.0 ps       45, 31.6 ps
 bdp_tile    TT      8 d + 17.5                              235 ps      198.2 ps       35, 24.1 ps
 bdp_tile    FF      8 d + 15                                200 ps      158.8 ps       30, 20.1 ps
-shiraz_bdp  SS      10 d + tile mean (246.8) + 22.5         620 ps      596.2 ps       45, 39.1 ps
-shiraz_bdp  TT      10 d + tile mean (181.3) + 17.5         470 ps      451.1 ps       35, 28.2 ps
-shiraz_bdp  FF      10 d + tile mean (144.5) + 15           390 ps      367.5 ps       30, 20.9 ps
+shiraz_bdp  SS      10 d + tile mean (246.8) + 22.5         620 ps      609.6 ps       45, 34.9 ps
+shiraz_bdp  TT      10 d + tile mean (181.3) + 17.5         470 ps      458.5 ps       35, 26.2 ps
+shiraz_bdp  FF      10 d + tile mean (144.5) + 15           390 ps      373.8 ps       30, 22.2 ps
 ==========  ======  ======================================  ==========  =============  ============
 
 The measured figures are from the insertion reports of ``make
-signoff-reports`` on both levels of run ``closure_6``, midway between early
+signoff-reports`` on both levels of run ``closure_7``, midway between early
 and late. The top's targets were derived from the tile of run
 ``closure_5`` and are kept: with the lane-gated tile's means (249.5, 184.3
 and 148.1 ps) the same rows give 622.0, 471.8 and 393.1 ps. The own
@@ -792,11 +792,7 @@ The SRAM clock pins hang on their column's tree but take their clock about
 60 ps ahead of their bank input registers, each through a buffer of its own
 from the tree net whose arrival is nearest that lead, within 150 um; a net
 farther than 60 um drives the buffer from beside its own driver. In run
-``closure_6`` the leads are 43.0 to 79.2 ps at SS, except the two SRAMs of
-``u_bank_port_0``, 94.0 and 99.8 ps ahead, whose nearest ungated nets with
-the tile pins off the tree builder's trees are early ones (31.2 to 64.6 ps
-in run ``closure_5``, and the tree from the pin had left one SRAM 202 ps
-ahead). A bank input register beside its SRAM gives about 25 to 30 ps
+``closure_7`` the leads are 45.5 to 72.2 ps at SS. A bank input register beside its SRAM gives about 25 to 30 ps
 of data delay, against the SRAM's hold of 50 ps, 55 ps with the 10% derate of
 its arcs (section 11), plus 8 ps of uncertainty. Without the offset each of the 138 inputs of each SRAM,
 2,208 pins in all, would need several hold buffers in the 14 um channels. The
@@ -1021,9 +1017,10 @@ the RTL of commit ab290e1. Later rows are the tile of run ``closure_2``
 (commit 760c092), with the per-column exponents of R13, the top of run
 ``closure_4`` (commit 71ad30f), with the clock trunk of section 6.2, and
 run ``closure_5`` (commits 6575f4f and 98646a2), with the tile's scan
-chains in clock-leaf order, and both levels as built now, run
-``closure_6`` (commit 508ac4f), with the lanes' clock gate and the top's
-tile pins off the tree builder's trees. Cells
+chains in clock-leaf order, run ``closure_6`` (commit 508ac4f), with the
+lanes' clock gate and the top's tile pins off the tree builder's trees, and
+both levels as built now, run ``closure_7`` (commit b1494ba), whose top
+holds the channel feeder's register of the last beat's subband. Cells
 are counted without fill, taps and end caps, and the tiles and SRAMs are not
 counted as cells of the top. The counts of each level are listed below
 against the requirements' estimate.
@@ -1040,10 +1037,12 @@ Level, run                    Synthesized  Registers  Placed    Routed    Estima
 ``shiraz_bdp``, closure_5          22,739      8,962    30,193    46,360    25,000
 ``bdp_tile``, closure_6            66,298     14,318    70,132    72,710    40,000
 ``shiraz_bdp``, closure_6          22,739      8,962    30,946    49,402    25,000
+``shiraz_bdp``, closure_7          22,758      8,972    30,725    48,957    25,000
 Whole design, closure_2           555,139    123,450   594,240   651,830   345,000
 Whole design, closure_4           555,139    123,450   594,103   654,326   345,000
 Whole design, closure_5           555,139    123,450   594,209   632,384   345,000
 Whole design, closure_6           553,123    123,506   592,002   631,082   345,000
+Whole design, closure_7           553,142    123,516   591,781   630,637   345,000
 ============================  ===========  =========  ========  ========  ========
 
 The block held about 605,000 cells at the first pass, 75% more than the

@@ -64,3 +64,11 @@ closure_6_top_place,2026-12-25,508ac4f,place,-7.9,-15.2,30.6,2,-,5292.3,30946
 closure_6_top_cts,2026-12-25,508ac4f,cts,-49.0,-720.8,2.1,-,-,5870.5,37298
 closure_6_top_grt,2026-12-25,508ac4f,grt,-32.0,-2696.9,12.0,5,-,6843.7,49049
 closure_6_top_final,2026-12-25,508ac4f,final,10.6,0.0,10.8,2,0,6872.2,49402
+closure_7_tile_place,2026-12-26,b1494ba,place,-0.2,-0.2,-8.8,6,-,11483.8,70132
+closure_7_tile_cts,2026-12-26,b1494ba,cts,5.4,0.0,10.0,-,-,11786.2,72083
+closure_7_tile_grt,2026-12-26,b1494ba,grt,12.8,0.0,10.0,187,-,11866.7,72710
+closure_7_tile_final,2026-12-26,b1494ba,final,10.8,0.0,9.8,272,0,11866.7,72710
+closure_7_top_place,2026-12-26,b1494ba,place,-9.8,-22.7,34.1,0,-,5270.0,30725
+closure_7_top_cts,2026-12-26,b1494ba,cts,-51.4,-293.1,10.0,-,-,5934.8,36773
+closure_7_top_grt,2026-12-26,b1494ba,grt,-34.0,-1162.5,10.8,18,-,6847.6,48303
+closure_7_top_final,2026-12-26,b1494ba,final,10.5,0.0,10.6,23,0,6897.2,48957
