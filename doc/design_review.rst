@@ -297,6 +297,9 @@ R15     open    Run ``closure_2``: electrical passes at both levels (the test
                 the builder's trees and each tap takes up to three trim
                 buffers; insertion at SS is 596.2 ps and its spread 39.1 ps,
                 and ``signoff_top6`` reads the drop as 2.80% and 2.65%.
+                Run ``closure_7``: insertion at SS is 609.6 ps and its
+                spread 34.9 ps, the SRAM leads 45.5 to 72.2 ps, and
+                ``signoff_top8`` reads the drop as 2.79% and 2.64%.
 R16     closed  Run ``closure_2``: flat timing takes the top's own port
                 reference and passes at SS and FF in both modes with every
                 accumulator loop; ``scan_out[7]`` has +98.1 ps since each

@@ -167,3 +167,27 @@ on the open ir item, as in section 5.
   last job's values until the next ``job_done``, as the interface now
   states. The interface also gives the tile's reset its length of at least
   32 cycles.
+
+
+7. Changes in run closure_7
+===========================
+
+The layouts of both levels were rebuilt in run ``closure_7``, and the
+figures of the README and the integration datasheet now come from them.
+The tile's layout is the same as in run ``closure_6``. The release runs
+were not repeated on these layouts.
+
+* The channel input ignores ``tuser``, ``tdata`` and ``tlast`` while
+  ``tvalid`` is 0. Before, a subband with an idle cycle whose ``tuser``
+  differed from its beats was dropped as malformed, and a subband opened
+  while the idle cycles before it already showed its tag could be lost.
+  Sources that hold the last beat's values in idle cycles were not
+  affected. The bench run ``idle_values`` drives such idle cycles.
+* The whole runs ``signoff_tile7`` (SIGNOFF PASS) and ``signoff_top8``
+  (SIGNOFF OPEN on ir alone, 28 groups passed) give top setup +8.3 ps
+  and hold +8.1 ps, and the top's latest register at 609.6 ps at SS
+  against 620 ps. The drop reads 2.79% and 2.64% in sign-off and 1.66%
+  and 1.56% in the own check.
+* The layout flow fails on router markers, unrouted nets and negative
+  slack that the pending list does not name, and the routed hold trade
+  judges each corner on its own delays.

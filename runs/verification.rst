@@ -10,8 +10,14 @@ The figures below come from the runs named in each table.
 ========
 
 All eleven runs pass at both levels (``make check`` on commit 8af8f02: 14 of
-14 bench items at the tile, 15 of 15 at the top). The
-figures printed by the testbench are listed below.
+14 bench items at the tile, 15 of 15 at the top). The twelfth run,
+``idle_values`` (commit 36b6f48), drives the channel's ``tuser``, ``tdata``
+and ``tlast`` in idle cycles and counts the idle cycles that reached the
+design, by fill and place. It failed with 10 errors on the RTL before
+commit b1494ba (*Seventh closure round*, section 1), and all twelve runs
+pass in the whole runs ``signoff_tile7`` (15 of 15 items) and
+``signoff_top8`` (16 of 16). The figures printed by the testbench are
+listed below.
 
 ===============  ==========================================  ==============
 Run              Figure                                      Value
@@ -101,6 +107,12 @@ Top    28 of 30 (93.3%)    18 of 20 (90%)      11 and 22 (all), 97 and 100 (cont
 Tile   29 of 30 (96.7%)    19 of 20 (95%)      28 (all), 97 (control)
 =====  ==================  ==================  ======================================
 
+The whole runs on the layouts of run ``closure_7``, ``signoff_tile7`` and
+``signoff_top8`` on commit b1494ba, with the twelfth bench run, read the
+same figures and the same survivors at both levels. Survivor 22 of the top
+holds ``subband_open`` at 0 where the feeder decides ``load_open``, the
+logic next to the mended compare; it is argued in section 3.1.
+
 3.1 Survivors at the top
 ------------------------
 
@@ -136,7 +148,7 @@ Four survivors change no output:
 
 * ``job_dispatch.sv:156`` forces a bank state branch that only states 6 and
   7 take, which reset and the transitions never produce.
-* ``chan_feeder.sv:184`` would pulse ``load_open`` inside an open subband,
+* ``chan_feeder.sv:190`` (line 184 before commit b1494ba) would pulse ``load_open`` inside an open subband,
   when the target banks are already loading, and ``load_open`` acts only on
   free banks.
 * ``tile_seq.sv:1205`` changes the reset of ``layer`` in the Jacobi phase,
