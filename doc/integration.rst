@@ -19,47 +19,46 @@ off, and its misses are listed in section 11.
 Every figure in this datasheet that follows from the layout stands in the
 table below and nowhere else, so that a new layout changes this table
 alone. The comparison of section 9 is the one exception, and names its own
-run. The figures are those of both levels of run ``closure_6`` (layouts
-of commit 508ac4f; whole sign-off runs ``signoff_tile6`` of the tile and
-``clean_signoff_16c3a71`` of the top, from a clean clone of commit
-16c3a71, and ``signoff_top7`` of the top on the same layout), with ``make signoff-reports`` and ``make ir-drop``
-on the same layouts. The other
+run. The figures are those of both levels of run ``closure_7`` (layouts
+of commit b1494ba; whole sign-off runs ``signoff_tile7`` of the tile and
+``signoff_top8`` of the top), with ``make signoff-reports``, ``make
+ir-drop`` and ``make views`` on the same layouts. The other
 sections state rules and budgets, which do not change with the layout, and
 name a figure of this table where they need one.
 
 =================================  ==================================================
-Figure                             Run ``closure_6``
+Figure                             Run ``closure_7``
 =================================  ==================================================
 Top outline                        651.024 x 409.590 um
 Tile outline                       155.520 x 104.220 um
-Top cells, without fill and taps   49,426 (49,402 standard cells, 8 tiles, 16 SRAMs)
+Top cells, without fill and taps   48,981 (48,957 standard cells, 8 tiles, 16 SRAMs)
 Tile cells, without fill and taps  72,710
-Scan chain lengths                 Chains 0 to 15 7,159 flops, chain 16 8,891,
+Scan chain lengths                 Chains 0 to 15 7,159 flops, chain 16 8,901,
                                    chain 17 63
 Tile insertion delay, mean         249.5 ps at SS, 184.3 ps at TT, 148.1 ps at FF
-Top register clock arrival, mean   580.5 ps at SS, 357.5 ps at FF
-Top register arrival, latest       596.2 ps at SS, 451.1 ps at TT, 367.5 ps at
+Top register clock arrival, mean   593.1 ps at SS, 363.9 ps at FF
+Top register arrival, latest       609.6 ps at SS, 458.5 ps at TT, 373.8 ps at
                                    FF (targets 620, 470 and 390 ps)
-Tile clock pins at the top         338.7 to 348.8 ps at SS, 216.4 to 225.6 ps at FF
-Port budget reference, core_clk    ``u_bank_port_5.g_bank[1].wdata_q[118]$_DFF_P_/CLK``
-                                   at SS, ``u_bank_port_5.g_bank[1].wdata_q[76]$_DFF_P_/CLK``
+Tile clock pins at the top         324.7 to 353.4 ps at SS, 205.6 to 225.4 ps at FF
+Port budget reference, core_clk    ``u_bank_port_0.g_bank[1].wdata_q[14]$_DFF_P_/CLK``
+                                   at SS, ``u_csr_regs.err_subband[2]$_SDFFE_PP0P_/CLK``
                                    at FF
-Port budget reference, cfg_clk     ``u_cfg_reset_sync.stage_2$_DFF_PN0_/CLK`` at SS,
-                                   ``u_csr_port.csr_rdata[17]$_SDFFE_PP0P_/CLK`` at FF
+Port budget reference, cfg_clk     ``u_csr_port.hold_wdata[5]$_DFFE_PP_/CLK`` at SS,
+                                   ``u_csr_port.csr_rdata[24]$_SDFFE_PP0P_/CLK`` at FF
 Top supply pin shapes on M7        358 ``VDD`` and 359 ``VSS``, 0.544 um wide
 Tile supply pin shapes on M6       19 ``VDD`` and 19 ``VSS``, 0.288 um wide
 Tile M6 bands free for the top     19, each with a top ``VDD`` and ``VSS`` pair
 Feed points of the top's analysis  199 on each supply net
 Static IR drop, top                1.66% on ``VDD``, 1.56% on ``VSS`` (own check
-                                   ``make ir-drop``); 2.80% and 2.65% in sign-off,
+                                   ``make ir-drop``); 2.79% and 2.64% in sign-off,
                                    whose solver puts each tile's current on its
                                    centre line (section 11)
 Static IR drop, tile               0.38% (2.7 mV)
-Worst slack, top alone             Setup +17.6 ps (``func``, SS), hold +7.1 ps (FF)
+Worst slack, top alone             Setup +8.3 ps (``func``, SS), hold +8.1 ps (FF)
 Worst slack, tile alone            Setup +17.7 ps (``func``, SS), hold +9.7 ps (FF)
-Worst slack, flat                  Setup +10.6 ps (``func``, SS), hold +5.8 ps (FF)
-SLVT share of cells                Tile 12.8%, top 8.2%
-Power at the sustained workload    Tile 44.0 mW in its own run; top 459.7 mW, of it
+Worst slack, flat                  Setup +10.7 ps (``func``, SS), hold +6.4 ps (FF)
+SLVT share of cells                Tile 12.8%, top 7.2%
+Power at the sustained workload    Tile 44.0 mW in its own run; top 459.5 mW, of it
                                    444.4 mW in the tiles and SRAMs (each tile at its
                                    own run's power, each SRAM 2 mW)
 SPEF drivers without parasitics    Tile 51 (limit 71), top 24, none of them with a
@@ -316,27 +315,27 @@ and the mean of the differences. Flat timing is the top's netlist with the
 tile's, both SPEFs and the views' constraints, one session a corner. Both
 sides are timed from a zero delay at each port against its own clock, with
 the uncertainty taken off and the cell derate set in both. The figures are
-from ``make compare-views`` on both levels of run ``closure_6`` (commit
-508ac4f).
+from ``make compare-views`` on both levels of run ``closure_7`` (commit
+b1494ba).
 
 ======================  ======  =====  ==========  ========  ==========================
 Quantity                Corner  Ports  Largest     Mean      Port of the largest
 ======================  ======  =====  ==========  ========  ==========================
-Input setup time        SS      191    -0.01 ps    0.00 ps   ``s_axis_chan_tdata[107]``
+Input setup time        SS      191    -0.01 ps    0.00 ps   ``csr_addr[8]``
 Input hold time         SS      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
-Clock to output, late   SS      196    +1.27 ps    0.68 ps   ``scan_out[10]``
-Clock to output, early  SS      196    -0.68 ps    0.25 ps   ``m_axis_wgt_tdata[32]``
-Input capacitance       SS      209    +0.28 fF    0.23 fF   ``s_axis_chan_tuser[10]``
-Input setup time        FF      191    -0.01 ps    0.00 ps   ``s_axis_chan_tdata[96]``
-Input hold time         FF      191    +0.00 ps    0.00 ps   ``csr_addr[10]``
-Clock to output, late   FF      196    +0.72 ps    0.39 ps   ``scan_out[1]``
-Clock to output, early  FF      196    -0.42 ps    0.11 ps   ``m_axis_wgt_tuser[0]``
-Input capacitance       FF      209    +0.25 fF    0.21 fF   ``s_axis_chan_tdata[109]``
+Clock to output, late   SS      196    +1.29 ps    0.58 ps   ``scan_out[9]``
+Clock to output, early  SS      196    -0.77 ps    0.34 ps   ``m_axis_wgt_tdata[123]``
+Input capacitance       SS      209    +0.54 fF    0.20 fF   ``scan_in[2]``
+Input setup time        FF      191    +0.01 ps    0.00 ps   ``s_axis_chan_tdata[4]``
+Input hold time         FF      191    +0.01 ps    0.00 ps   ``s_axis_chan_tdata[16]``
+Clock to output, late   FF      196    +0.76 ps    0.30 ps   ``scan_out[3]``
+Clock to output, early  FF      196    -0.43 ps    0.17 ps   ``m_axis_wgt_tdata[30]``
+Input capacitance       FF      209    +0.51 fF    0.19 fF   ``scan_in[2]``
 ======================  ======  =====  ==========  ========  ==========================
 
 No port path starts or ends at an SRAM, so none of these figures rests on
 the SRAM's typical-only model. The model's capacitance is larger than the
-flat net's load by up to 0.28 fF. The 18 ``scan_in`` pins have no setup or
+flat net's load by up to 0.54 fF. The 18 ``scan_in`` pins have no setup or
 hold arc in mode ``func``, where ``scan_en`` is 0.
 
 The model leaves out timing exceptions that name ``-to`` (the layout tool
@@ -423,13 +422,11 @@ GDS       One top cell, each child cell placed as often as in the DEF, no
 11. Known misses
 ================
 
-The top's whole sign-off run ``clean_signoff_16c3a71`` passes every group
-but ir, which stands open in its pending list as a fault of the command's
-drop model, and record, since the project's record of figures still held
-those of run ``closure_5``. The whole run ``signoff_top7`` on the same
-layout recorded the new figures and ends in SIGNOFF OPEN on ir alone.
+The top's whole sign-off run ``signoff_top8`` passes every group but ir,
+which stands open in its pending list as a fault of the command's drop
+model, and ends in SIGNOFF OPEN.
 
-* Sign-off reads the top's static IR drop as 2.80% on ``VDD`` and 2.65% on
+* Sign-off reads the top's static IR drop as 2.79% on ``VDD`` and 2.64% on
   ``VSS`` against its 2.0%
   share (section 7). Its solver draws each tile's power at the centre of
   each of the tile's 19 M6 pin rectangles, so the whole current of a tile
