@@ -15,107 +15,114 @@ tile `bdp_tile` around a spine of sixteen 256x128 SRAMs, in the top level
 
 Both levels are routed to GDS on the outline fixed at the RTL freeze. The
 tile `bdp_tile` is **signed off** (SIGNOFF PASS in its whole run
-`signoff_tile6`, and again in `make signoff` from a clean clone, run
-`clean_signoff_16c3a71`). The top level `shiraz_bdp` is **not signed off**:
-its whole run `signoff_top7` ends in SIGNOFF OPEN with 28 groups passed
-and ir open, which stands in `signoff/pending` as a fault of the sign-off
-command. In the clean clone the top's run also failed record, because
-`runs/signoff.csv` still held the top's figures of run `closure_5` (cell
-area 6,654.1 um2 against 6,872.2 um2); `signoff_top7` wrote the new ones
-with `--record` on the same layout. The command's drop
-solver draws each tile's current at the centre of the tile's pin
-rectangles and reads 2.80% on `VDD` and 2.65% on `VSS` against 2.0%; the
-own check `make ir-drop`, whose solver spreads that current along the
-pins, reads 1.66% on `VDD` and 1.56% on `VSS` and stands in. The layouts
-are those of run `closure_6`
-(`runs/closure_6.rst`): the lanes run on a gated clock, which takes 12% to
-15% off the bench time, and at the top the tile pins stay off the tree
-builder's trees, so that the top's latest register at SS comes 23.8 ps
-inside its target. The top's clock is the planned trunk from the south pin
-to the spine centre with one tap per tile column (runs `closure_4` to
-`closure_6`).
+`signoff_tile7`). The top level `shiraz_bdp` is **not signed off**: its
+whole run `signoff_top8` ends in SIGNOFF OPEN with 28 groups passed and ir
+open, which stands in `signoff/pending` as a fault of the sign-off command.
+The command's drop solver draws each tile's current at the centre of the
+tile's pin rectangles and reads 2.79% on `VDD` and 2.64% on `VSS` against
+2.0%; the own check `make ir-drop`, whose solver spreads that current along
+the pins, reads 1.66% on `VDD` and 1.56% on `VSS` and stands in. The
+layouts are those of run `closure_7` (`runs/closure_7.rst`), built by the
+flow of commit b1494ba: the channel feeder compares each beat's subband
+with that of the last accepted beat, the routed hold trade judges every
+corner on its own delays, and the route, ECO and final stages fail on
+router markers, unrouted nets and negative slack that `signoff/pending`
+does not list. The tile's layout is byte for byte that of run `closure_6`.
+The top's clock is the planned trunk from the south pin to the spine
+centre with one tap per tile column (runs `closure_4` to `closure_6`).
 
 Since the RTL freeze at commit ab290e1 (`runs/first_pass.rst`, section 7)
-five RTL changes went in, each with a reason from a review or a report: the
-reset bypass kept as its own cells (R14, commit 99c805b), one exponent per
-column of B through Jacobi (R13, commit dd0ca04), no input port on a
-clock-gate enable in the weight skid buffer and the channel input register
-(commits 1cf7410 and 8069bed, `runs/closure_2.rst`, section 3), and the
-lanes' clock gate for the sign-off's bench time (commits e38b9ed, bbe6a4a
-and 653e366, `runs/closure_6.rst`, section 1).
+six RTL changes went in, each with a reason from a review, a report or a
+failing test: the reset bypass kept as its own cells (R14, commit 99c805b),
+one exponent per column of B through Jacobi (R13, commit dd0ca04), no input
+port on a clock-gate enable in the weight skid buffer and the channel input
+register (commits 1cf7410 and 8069bed, `runs/closure_2.rst`, section 3),
+the lanes' clock gate for the sign-off's bench time (commits e38b9ed,
+bbe6a4a and 653e366, `runs/closure_6.rst`, section 1), and the channel
+feeder's tag check after an idle cycle, which dropped subbands whose
+source drove `tuser` while `tvalid` was 0 (commit b1494ba,
+`runs/closure_7.rst`, section 1).
 
 ## Targets and results
 
 The table gives the specification's targets against the measured results.
-The figures come from the layouts of run `closure_6` (`runs/closure_6.rst`),
-built by the flow of commit 508ac4f, which later commits leave unchanged
-(documents and the tile's unit test only). The sign-off figures come from
-the tile's whole run `signoff_tile6` on commit 653e366 and from `make
-signoff` in a clean clone of commit 16c3a71 (run `clean_signoff_16c3a71`,
-signoff 1.6d), which rebuilt both layouts byte for byte, and the own checks
-from `make signoff-reports` and `make ir-drop` on the same layouts.
+The figures come from the layouts of run `closure_7` (`runs/closure_7.rst`),
+built by the flow of commit b1494ba, which later commits leave unchanged
+(documents and run records only). The sign-off figures come from the whole
+runs `signoff_tile7` and `signoff_top8` on commit b1494ba (signoff 1.6d),
+and the own checks from `make signoff-reports` and `make ir-drop` on the
+same layouts.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Job time, worst case (bench figure `job_cycles`) | at most 6,000 cycles | 5,586 (six sweeps) | `signoff_tile6`, bench | met |
-| Output rate, sustained | two subbands per 6,000 cycles | two subbands per 4,487 cycles | `signoff_tile6`, bench run workload | met |
-| Weights bit-exact against the model | every beat | all 11 bench runs pass | `signoff_tile6`, `clean_signoff_16c3a71` | met |
-| Bench time, all 11 runs | at most 40 s | tile 28.7 s and top 29.9 s in whole runs with the machine at a load of 13 to 15; tile 25.9 s and top 24.6 s in `make signoff` from a clean clone; top 24.7 s in `signoff_top7`; 25.3 s and 27.2 s side by side with the RTL before the lanes' clock gate (29.7 s and 31.0 s) | `signoff_tile6`, `signoff_top6` (bench group), `clean_signoff_16c3a71`, `bench_lane_gate` (`runs/bench_time.rst`) | met, 25% in hand on a loaded machine |
+| Job time, worst case (bench figure `job_cycles`) | at most 6,000 cycles | 5,586 (six sweeps) | `signoff_tile7`, bench | met |
+| Output rate, sustained | two subbands per 6,000 cycles | two subbands per 4,487 cycles | `signoff_tile7`, bench run workload | met |
+| Weights bit-exact against the model | every beat | all 12 bench runs pass | `signoff_tile7`, `signoff_top8` | met |
+| Channel `tuser`, `tdata`, `tlast` ignored while `tvalid` is 0 | AXI4-Stream | bench run `idle_values` passes (it fails with 10 errors on the RTL before commit b1494ba) | `signoff_tile7`, `signoff_top8` | met |
+| Bench time, all 12 runs | at most 40 s | tile 24.6 s, top 20.9 s in the whole runs | `signoff_tile7`, `signoff_top8` | met |
 | Nulling of the other users (model) | | -65.9 dB worst, -81.6 dB median | `model/bdp_stats.py --seed 1` | measured |
 | Unit norm (model) | | 1.4e-4 worst | same | measured |
 | Orthogonality of weight columns, nearly parallel layers | at most 3e-3 (bench bound) | 1.0e-3 model, 9.1e-4 bench | `model/bdp_stats.py --seed 1`; bench `parallel_layers` | met |
-| Setup and hold at every corner and mode, tile | no negative slack | setup +17.7 ps (func SS), hold +9.7 ps (FF) | `signoff_tile6` | met |
-| Setup and hold at every corner and mode, top | no negative slack | setup +17.6 ps (func SS), hold +7.1 ps (FF) | `signoff_top7`, `clean_signoff_16c3a71` | met |
-| Flat timing, every mode at SS and FF, with the accumulator loops | no negative slack | setup +10.6 ps (func SS), hold +5.8 ps (FF); loops +30.5 ps setup, +51.2 ps hold; scan outputs +30.3 ps at worst | `make signoff-reports`, `closure_6` | met |
-| Tile starting utilization | 66% | 71.7% at the floorplan on the frozen outline; 75.8% routed, inside the own check's 65 to 76%; three synthesis tries reached 69.7% at best | `closure_6`, `runs/tile_utilization.rst` | missed at the floorplan after three tries |
-| Die area, fixed at RTL freeze | tile at most 16,210 um2, top at most 266,660 um2 | tile 16,208 um2, top 266,653 um2 | `signoff_tile6`, `clean_signoff_16c3a71` | met |
-| SLVT share per level | at most 35% of cells | tile 12.8%, top 8.2% | `make signoff-reports` | met |
-| Clock insertion, latest register (specification section 6.2) | tile 300/235/200 ps, top 620/470/390 ps at SS/TT/FF | tile 270.0/198.2/158.8 ps, top 596.2/451.1/367.5 ps | `make signoff-reports`, `closure_6` | met |
-| Clock insertion spread over the registers | 45/35/30 ps at SS/TT/FF | tile 31.6/24.1/20.1 ps, top 39.1/28.2/20.9 ps | `make signoff-reports`, `closure_6` | met |
-| SRAM clock lead over its input registers | about 60 ps (plan) | 43.0 to 79.2 ps at SS, and 94.0 and 99.8 ps for the two SRAMs of `u_bank_port_0` | `make signoff-reports`, `closure_6` | met, two SRAMs 35 ps early |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.38%; top 1.66% on `VDD` and 1.56% on `VSS` in the own check; 2.80% and 2.65% in sign-off, whose solver puts each tile's current on its centre line | `signoff_tile6`; `make ir-drop`; `clean_signoff_16c3a71` | met by the own check; sign-off item open as a fault of the command |
-| Port-register skew | within 5% of the period (37 ps) | tile 8.6 ps, top 21.1 ps | `signoff_tile6`, `clean_signoff_16c3a71` | met |
-| Power at the sustained workload | | tile 44.0 mW; top 459.7 mW, of it 444.4 mW in the eight tiles (each at its own run's power) and the sixteen SRAMs (their Liberty power and 2 mW each) | `signoff_tile6`, `clean_signoff_16c3a71` | measured |
-| Size, routed cells without fill, taps and end caps | about 345,000 (requirements' estimate) | 631,082 (8 x 72,710 + 49,402), 83% over | `closure_6` | missed |
+| Setup and hold at every corner and mode, tile | no negative slack | setup +17.7 ps (func SS), hold +9.7 ps (FF) | `signoff_tile7` | met |
+| Setup and hold at every corner and mode, top | no negative slack | setup +8.3 ps (func SS, `s_axis_chan_tuser` into the feeder's subband compare), hold +8.1 ps (FF) | `signoff_top8` | met |
+| Flat timing, every mode at SS and FF, with the accumulator loops | no negative slack | setup +10.7 ps (func SS), hold +6.4 ps (FF); loops +30.5 ps setup, +51.2 ps hold; paths across a tile's boundary +22.6 ps at worst | `make signoff-reports`, `closure_7` | met |
+| Layout stages | fail on router markers, unrouted nets and negative slack not in `signoff/pending` | both levels pass every gate; `make layout-gates` sees each gate fail on a damaged copy of the tile | `closure_7` | met |
+| Tile starting utilization | 66% | 71.7% at the floorplan on the frozen outline; 75.8% routed, inside the own check's 65 to 76%; three synthesis tries reached 69.7% at best | `closure_7`, `runs/tile_utilization.rst` | missed at the floorplan after three tries |
+| Die area, fixed at RTL freeze | tile at most 16,210 um2, top at most 266,660 um2 | tile 16,208 um2, top 266,653 um2 | `signoff_tile7`, `signoff_top8` | met |
+| SLVT share per level | at most 35% of cells | tile 12.8%, top 7.2% | `make signoff-reports` | met |
+| Clock insertion, latest register (specification section 6.2) | tile 300/235/200 ps, top 620/470/390 ps at SS/TT/FF | tile 270.0/198.2/158.8 ps, top 609.6/458.5/373.8 ps | `make signoff-reports`, `closure_7` | met |
+| Clock insertion spread over the registers | 45/35/30 ps at SS/TT/FF | tile 31.6/24.1/20.1 ps, top 34.9/26.2/22.2 ps | `make signoff-reports`, `closure_7` | met |
+| SRAM clock lead over its input registers | about 60 ps (plan) | 45.5 to 72.2 ps at SS | `make signoff-reports`, `closure_7` | met |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.38%; top 1.66% on `VDD` and 1.56% on `VSS` in the own check; 2.79% and 2.64% in sign-off, whose solver puts each tile's current on its centre line | `signoff_tile7`; `make ir-drop`; `signoff_top8` | met by the own check; sign-off item open as a fault of the command |
+| Port-register skew | within 5% of the period (37 ps) | tile 8.6 ps, top 18.8 ps | `signoff_tile7`, `signoff_top8` | met |
+| Power at the sustained workload | | tile 44.0 mW; top 459.5 mW, of it 444.4 mW in the eight tiles (each at its own run's power) and the sixteen SRAMs (their Liberty power and 2 mW each) | `signoff_tile7`, `signoff_top8` | measured |
+| Size, routed cells without fill, taps and end caps | about 345,000 (requirements' estimate) | 630,637 (8 x 72,710 + 48,957), 83% over | `closure_7` | missed |
 | Equivalence, final netlists against RTL | proved | proved at both levels | `make equiv-final` | met |
-| Coverage, all bench runs | 90% of lines and branches | 99.50% lines, 98.71% branches (tile run); 99.51% and 98.80% (top run) | `signoff_tile6`, `clean_signoff_16c3a71` | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile run 96.7% and 95%, top run 93.3% and 90% | `signoff_tile6`, `clean_signoff_16c3a71` | met |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS (also in `make signoff` from a clean clone); top OPEN on ir alone, a fault of the command (in the clean clone also FAIL on record, since `runs/signoff.csv` still held the top's `closure_5` figures) | `signoff_tile6`, `signoff_top7`, `clean_signoff_16c3a71` | tile closed, top open on ir |
-| Release (`signoff run --release`) | both levels | not repeated on the `closure_6` layouts; on `closure_5`: tile PASS, top FAIL on ir alone (an open item) | `signoff_tile5_release`, `top_release5` | open on ir at the top |
-| CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 13 of 13 steps in 1,408 s for commit 867076a, with the top's whole run `signoff_top7` beside it for its last 20 minutes (1,126 s for f967f23 on an idle machine); final DEF and GDS of both levels byte for byte as signed off | clean clones of 867076a and f967f23 | met, 23 minutes |
+| Coverage, all bench runs | 90% of lines and branches | 99.50% lines, 98.71% branches (tile run); 99.51% and 98.80% (top run) | `signoff_tile7`, `signoff_top8` | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile run 96.7% and 95%, top run 93.3% and 90% | `signoff_tile7`, `signoff_top8` | met |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS; top OPEN on ir alone, a fault of the command | `signoff_tile7`, `signoff_top8` | tile closed, top open on ir |
+| Release (`signoff run --release`) | both levels | not repeated on the `closure_7` layouts; on `closure_5`: tile PASS, top FAIL on ir alone (an open item) | `signoff_tile5_release`, `top_release5` | open on ir at the top |
+| CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 14 of 14 steps in 762 s on an idle machine; final DEF and GDS of both levels byte for byte as signed off | clean clone of 47deaac | met, 13 minutes |
 
 ## What is closed and what is open
 
 Closed, with the runs that show it:
 
 - Specification, interface, review table and integration datasheet: `doc/`.
-- Bit-accurate reference model, vector generator and 17 cases, 94 model tests.
+- Bit-accurate reference model, vector generator and 19 cases, 94 model tests.
 - The RTL at full size, four lanes, eight tiles, with the changes above.
 - The tile on its frozen outline of 155.52 x 104.22 um: routed to GDS with
-  no router marker and signed off by the whole runs `signoff_tile6` and
-  `clean_signoff_16c3a71` (SIGNOFF PASS, 27 groups). Its lanes run on a
-  gated clock (run `closure_6`) and its scan chains follow the clock leaves
-  (run `closure_5`); the routed tile fills 75.8% of its core, inside the
-  own check's 65 to 76%.
-- Bench time (`runs/bench_time.rst`): the lanes' clock gate, added for it,
-  brought the eleven runs to 28.7 s and 29.9 s in whole runs on a machine
-  at a load of 13 to 15, against 33.6 to 41.7 s before, with no check
-  dropped or shortened. An assertion checks that a lane stops only with
-  zero products and sums, and it fails on a history one issue too short.
-  The change was read by a reader who had not written it (review, section
-  4).
+  no router marker and signed off by the whole run `signoff_tile7`
+  (SIGNOFF PASS, 27 groups). Its lanes run on a gated clock (run
+  `closure_6`) and its scan chains follow the clock leaves (run
+  `closure_5`); the routed tile fills 75.8% of its core, inside the own
+  check's 65 to 76%.
+- The channel input ignores `tuser`, `tdata` and `tlast` while `tvalid` is
+  0: the tag check compares each beat with the last accepted beat, and the
+  bench run `idle_values` drives zeros, random values and the next beat's
+  values in idle cycles inside subbands and between them.
+- Bench time: the twelve runs take 24.6 s and 20.9 s of the 40 s in the
+  whole runs, with no check dropped or shortened (`runs/bench_time.rst`).
 - The top: routed to GDS with no router marker on a grid of M7 pairs every
   1.8 um and M6 pairs in the tiles' free bands, clocked by the planned
   trunk from the south pin to the spine centre and an H to one tap per tile
-  column. In its whole run `signoff_top7` every group but ir passes (28),
+  column. In its whole run `signoff_top8` every group but ir passes (28),
   among them slack, electrical, crossings, clocks, gatesim, lvs, drc,
-  levels against the tile's passing run, record, and both die-area goals.
+  levels against the tile's passing run, and both die-area goals.
 - The top's clock (R15): the tile pins stay off the tree builder's trees,
   each tap takes up to three measured trim buffers, far SRAM clocks are
-  buffered at their source, and register insertion at SS is 596.2 ps at the
-  latest against 620 ps (662.3 ps with the tile pins in the builder), its
-  spread 39.1 ps against 45 ps, and the same at TT and FF (run
-  `closure_6`).
+  buffered at their source, and register insertion at SS is 609.6 ps at the
+  latest against 620 ps, its spread 34.9 ps against 45 ps, and within
+  target at TT and FF (run `closure_7`).
+- Layout gates: the route and ECO stages fail on a router marker that the
+  marker repair leaves, the ECO stage on negative test-mode slack, and the
+  final stage on an unrouted signal net, on faults in the routed wires and
+  on negative setup or hold slack at SS or FF, each unless
+  `signoff/pending` lists the level's routing or slack check. `make
+  layout-gates`, a CI step, sees each gate pass on the tile's final layout
+  and fail on a damaged copy of it.
+- The routed hold trade removes a hold buffer only where every corner keeps
+  the margin on its own delays (`runs/closure_7.rst`, section 2).
 - Static IR drop of the top by the own check `make ir-drop`: 1.66% and
   1.56% against 2.0% (`doc/images/shiraz_bdp_ir.png`, `make images-ir`); it
   failed on the closure_2 top at 4.86% and 5.87%.
@@ -130,11 +137,12 @@ Closed, with the runs that show it:
 - Own checks on the final layouts, in `make signoff`: equivalence of the
   final netlists, the scan shift through all 18 chains, the four-state
   reset check, SLVT share, tile utilization, port-register skew, insertion
-  delay, clock-tree slew, flat timing and the top's drop pass. Each check
-  was seen to fail on a damaged input.
+  delay, clock-tree slew, flat timing and the top's drop pass on the
+  `closure_7` layouts. Each check was seen to fail on a damaged input.
 - Hand-off views: `make views` builds both levels' views from the final
   layouts into `build/handoff` and reads every one back (20 checks), and
-  `make compare-views` puts the top's Liberty within 1.27 ps of flat timing.
+  `make compare-views` puts the top's Liberty within 1.29 ps of flat timing
+  (run `closure_7`).
 
 Open, listed in `signoff/pending` where they belong to a check:
 
@@ -142,11 +150,10 @@ Open, listed in `signoff/pending` where they belong to a check:
   its solver attaches each tile's power to the centre of each of the
   tile's 19 M6 pin rectangles, so the tile's whole current enters on its
   centre line (the run's current list shows each strap carrying its share
-  there), and it reads 2.80% on `VDD` and 2.65% on `VSS` at the outer tiles. The own
-  check stands in, and `tools/README.rst` (section 6) says what each
-  solver was seen to do. It was tried again on the `closure_4`,
-  `closure_5` and `closure_6` tops with signoff 1.6d, with the same
-  reading.
+  there), and it reads 2.79% on `VDD` and 2.64% on `VSS` at the outer
+  tiles. The own check stands in, and `tools/README.rst` (section 6) says
+  what each solver was seen to do. It was tried again on the `closure_4`
+  to `closure_7` tops with signoff 1.6d, with the same reading.
 - Tile starting utilization (`tile_starting_utilization`): the frozen
   outline holds the netlist at 71.7% at the floorplan, above the
   requirements' 66%. Three synthesis tries (cells sized for area, a free
@@ -156,7 +163,7 @@ Open, listed in `signoff/pending` where they belong to a check:
 - The tile holds 236 register bits that are constant or unread, most of
   them always-zero bits of carry-save pipeline stages (found by the third
   try above); they were left in the RTL.
-- Size: 631,082 routed cells against the requirements' estimate of
+- Size: 630,637 routed cells against the requirements' estimate of
   345,000. The tile holds 14,318 registers against a planned 6,100
   (`doc/unit_cells.rst`, generated by `scripts/unit_cells.py`).
 - Clock structure in the tile (R15): the tile keeps the layout tool's
@@ -169,19 +176,16 @@ Open, listed in `signoff/pending` where they belong to a check:
   of the R13 reading (the sigma of -32768 and the exponent clamp at 15).
 - The kit's SRAM has a typical view only and no layout, so every figure
   through the SRAMs is an estimate and the top's GDS holds an empty SRAM
-  cell. The two SRAMs of `u_bank_port_0` take their clock 94 and 100 ps
-  ahead of their input registers, about 35 ps more than planned.
-- The release runs (`--release`) were not repeated on the `closure_6`
+  cell.
+- The release runs (`--release`) were not repeated on the `closure_7`
   layouts; the top's would fail on the open ir item.
-- The first whole run of the top on `closure_6`, `signoff_top6`, was
-  stopped by the machine running out of memory during drc, while the clean
-  clone's run shared the machine; `signoff_top7` replaced it. The clean
-  clone's `make signoff` ran before that record and failed the top's record
-  check on the stale figures; it was not run again after the record.
-- Hold at the top is thinner: flat timing reads +5.8 ps at FF on
-  `m_axis_wgt_tready` into the weight skid buffer, after the route stage
-  took one hold buffer off that port net for setup (`runs/closure_6.rst`,
-  section 3).
+- The top's setup margin in sign-off is +8.3 ps, on `s_axis_chan_tuser`
+  into the channel feeder's subband compare, and flat hold at FF is +6.4 ps
+  on `m_axis_wgt_tready` into the weight skid buffer.
+- The routed hold trade's new test was not seen to refuse a buffer that the
+  old one would have left SS hold negative with, since no such buffer
+  occurred in the two routed tops compared; the final stage's hold gate
+  stands behind it.
 - Mutant results depend on the machine's load: a mutant that one run proves
   equivalent can count as a survivor in a run on a loaded machine
   (`runs/verification.rst`, section 3).
@@ -204,13 +208,15 @@ It runs the design-file check, the unit tests (model, norm unit, tile),
 `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 synthesis, equivalence of the synthesized netlists, placement, `signoff run
 --early` on both placed layouts, the floorplan check, the layout of both
-levels to GDS, the check of the top's feed points against its straps, the
-equivalence proof of both final netlists, and the gate-level scan shift and
-reset checks. The RTL checks and the layout build run side by side, and the
-run ends with the line "N passed, M failed". A clean clone of commit
-867076a passed all 13 steps in 1,408 s beside the top's whole run, rebuilding both
-levels' final DEF and GDS byte for byte as signed off (earlier: f967f23 in
-1,126 s, fe3b21e in 1,153 s, 64e710b in 1,185 s, on an idle machine).
+levels to GDS, whose route, ECO and final stages fail on router markers,
+unrouted nets and negative slack that `signoff/pending` does not list, the
+test of those gates on damaged copies of the tile (`make layout-gates`),
+the check of the top's feed points against its straps, the equivalence
+proof of both final netlists, and the gate-level scan shift and reset
+checks. The RTL checks and the layout build run side by side, and the run
+ends with the line "N passed, M failed". A clean clone of commit 47deaac
+passed all 14 steps in 762 s on an idle machine, rebuilding both levels'
+final DEF and GDS byte for byte as signed off.
 
 `make signoff` builds every level from a clean checkout to GDS, runs the
 sign-off command whole on the tile and then on the top, and then the
@@ -218,24 +224,22 @@ project's own checks: the final netlists' equivalence, the scan shift and
 reset simulations, the layout reports (SLVT share, tile utilization,
 port-register skew, insertion delay, clock-tree slew and flat timing), and
 the top's static drop (`make ir-drop`), which reads the power of both
-levels' sign-off runs. A clean clone of commit 16c3a71 ran it with
-`SIGNOFF_THREADS=14 THREADS=8` in 1 h 35 min (run
-`clean_signoff_16c3a71`, `runs/closure_6.rst`, section 6): the tile
-SIGNOFF PASS, the top SIGNOFF FAIL on ir (open) and on its record, which
-still held the top's figures of `closure_5` (written since by
-`signoff_top7`), every own check passing, and both layouts byte for byte those of the working tree (the
-same held for commit dec769a, `runs/clean_signoff_dec769a.rst`). Other
+levels' sign-off runs. It was last run from a clean clone on commit
+16c3a71, on the layouts of run `closure_6` (run `clean_signoff_16c3a71`,
+`runs/closure_6.rst`, section 6); the `closure_7` layouts were signed off
+by the whole runs named above on the working tree. Other
 targets: `make model` (vectors), `make synth`, `make place`, `make layout`,
-`make views` (hand-off views, read back), `make images`,
+`make layout-gates`, `make views` (hand-off views, read back), `make images`,
 `make images-routed`, `make images-ir` (drop map), `make check`,
 `make signoff-reports`, `make ir-drop`, `make bench-profile` (where the bench
-time goes, after a sign-off run of the top).
+time goes, after a sign-off run of the top), `make sim TEST=name SEED=n`
+(one bench run in the simulator).
 
 ## Layout
 
-The table gives the routed tile and top of run `closure_6`.
+The table gives the routed tile and top of run `closure_7`.
 
 | Level | Die | Cells | Picture |
 |---|---|---|---|
 | `bdp_tile` | 155.52 x 104.22 um | 72,710 | `doc/images/bdp_tile_routed.png` |
-| `shiraz_bdp` | 651.02 x 409.59 um | 49,402 own cells, 8 tiles, 16 SRAMs | `doc/images/shiraz_bdp_routed.png` (supply straps left out), `doc/images/shiraz_bdp_ir.png` (drop) |
+| `shiraz_bdp` | 651.02 x 409.59 um | 48,957 own cells, 8 tiles, 16 SRAMs | `doc/images/shiraz_bdp_routed.png` (supply straps left out), `doc/images/shiraz_bdp_ir.png` (drop) |
