@@ -1361,6 +1361,10 @@ Run                   Content
                       inside subbands and between them
 ====================  ==========================================================
 
+All twelve runs pass at commit b1494ba, with the bench checks of the
+sign-off command, 15 of 15 for the tile and 16 of 16 for the top (runs
+``signoff_tile7`` and ``signoff_top8``).
+
 Scripts of the project cover a scan shift through every chain, a
 four-state simulation in which no control output is unknown after reset, flat
 timing across the hierarchy with the accumulator loop of each tile at both
