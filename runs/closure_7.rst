@@ -155,7 +155,26 @@ on this layout); the own check ``make ir-drop`` reads 1.66% and 1.56%.
 The own checks ``make equiv-final``, ``scan-sim`` (18 chains), ``xsim`` and
 ``signoff-reports`` pass on both levels.
 
-6. Not run or unmet
+6. Clean clone
+==============
+
+Run ``clean_signoff_410d914`` is ``make signoff SIGNOFF_THREADS=14
+THREADS=8`` in a clean clone of commit 410d914, with an empty home folder
+and no lock folder beside it (so lock reads N/A), on an otherwise idle
+machine. It took 3,091 s and ended with status 0. Both levels' final DEF
+and GDS are byte for byte those of the working tree. The tile gives
+SIGNOFF PASS with 27 groups (bench 21.1 s), and the top SIGNOFF OPEN on
+ir alone with 28 groups (bench 19.0 s), record passing at both levels
+against the figures that ``signoff_tile7`` and ``signoff_top8`` wrote::
+
+    SIGNOFF PASS bdp_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN shiraz_bdp (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every own check passes: both final netlists proved equal to the RTL, the
+scan shift through 18 chains, the reset checks, the layout reports and
+the top's drop.
+
+7. Not run or unmet
 ===================
 
 * The release runs (``--release``) were not repeated on these layouts; the

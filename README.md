@@ -15,7 +15,8 @@ tile `bdp_tile` around a spine of sixteen 256x128 SRAMs, in the top level
 
 Both levels are routed to GDS on the outline fixed at the RTL freeze. The
 tile `bdp_tile` is **signed off** (SIGNOFF PASS in its whole run
-`signoff_tile7`). The top level `shiraz_bdp` is **not signed off**: its
+`signoff_tile7`, and in `make signoff` from a clean clone, run
+`clean_signoff_410d914`). The top level `shiraz_bdp` is **not signed off**: its
 whole run `signoff_top8` ends in SIGNOFF OPEN with 28 groups passed and ir
 open, which stands in `signoff/pending` as a fault of the sign-off command.
 The command's drop solver draws each tile's current at the centre of the
@@ -59,7 +60,7 @@ same layouts.
 | Output rate, sustained | two subbands per 6,000 cycles | two subbands per 4,487 cycles | `signoff_tile7`, bench run workload | met |
 | Weights bit-exact against the model | every beat | all 12 bench runs pass | `signoff_tile7`, `signoff_top8` | met |
 | Channel `tuser`, `tdata`, `tlast` ignored while `tvalid` is 0 | AXI4-Stream | bench run `idle_values` passes (it fails with 10 errors on the RTL before commit b1494ba) | `signoff_tile7`, `signoff_top8` | met |
-| Bench time, all 12 runs | at most 40 s | tile 24.6 s, top 20.9 s in the whole runs | `signoff_tile7`, `signoff_top8` | met |
+| Bench time, all 12 runs | at most 40 s | tile 24.6 s, top 20.9 s in the whole runs; 21.1 s and 19.0 s in `make signoff` from a clean clone | `signoff_tile7`, `signoff_top8`, `clean_signoff_410d914` | met |
 | Nulling of the other users (model) | | -65.9 dB worst, -81.6 dB median | `model/bdp_stats.py --seed 1` | measured |
 | Unit norm (model) | | 1.4e-4 worst | same | measured |
 | Orthogonality of weight columns, nearly parallel layers | at most 3e-3 (bench bound) | 1.0e-3 model, 9.1e-4 bench | `model/bdp_stats.py --seed 1`; bench `parallel_layers` | met |
@@ -80,7 +81,7 @@ same layouts.
 | Equivalence, final netlists against RTL | proved | proved at both levels | `make equiv-final` | met |
 | Coverage, all bench runs | 90% of lines and branches | 99.50% lines, 98.71% branches (tile run); 99.51% and 98.80% (top run) | `signoff_tile7`, `signoff_top8` | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile run 96.7% and 95%, top run 93.3% and 90% | `signoff_tile7`, `signoff_top8` | met |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS; top OPEN on ir alone, a fault of the command | `signoff_tile7`, `signoff_top8` | tile closed, top open on ir |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS; top OPEN on ir alone, a fault of the command (the same in `make signoff` from a clean clone) | `signoff_tile7`, `signoff_top8`, `clean_signoff_410d914` | tile closed, top open on ir |
 | Release (`signoff run --release`) | both levels | not repeated on the `closure_7` layouts; on `closure_5`: tile PASS, top FAIL on ir alone (an open item) | `signoff_tile5_release`, `top_release5` | open on ir at the top |
 | CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 14 of 14 steps in 762 s on an idle machine; final DEF and GDS of both levels byte for byte as signed off | clean clone of 47deaac | met, 13 minutes |
 
@@ -93,7 +94,8 @@ Closed, with the runs that show it:
 - The RTL at full size, four lanes, eight tiles, with the changes above.
 - The tile on its frozen outline of 155.52 x 104.22 um: routed to GDS with
   no router marker and signed off by the whole run `signoff_tile7`
-  (SIGNOFF PASS, 27 groups). Its lanes run on a gated clock (run
+  (SIGNOFF PASS, 27 groups), and again in `make signoff` from a clean clone
+  (`clean_signoff_410d914`). Its lanes run on a gated clock (run
   `closure_6`) and its scan chains follow the clock leaves (run
   `closure_5`); the routed tile fills 75.8% of its core, inside the own
   check's 65 to 76%.
@@ -224,10 +226,12 @@ project's own checks: the final netlists' equivalence, the scan shift and
 reset simulations, the layout reports (SLVT share, tile utilization,
 port-register skew, insertion delay, clock-tree slew and flat timing), and
 the top's static drop (`make ir-drop`), which reads the power of both
-levels' sign-off runs. It was last run from a clean clone on commit
-16c3a71, on the layouts of run `closure_6` (run `clean_signoff_16c3a71`,
-`runs/closure_6.rst`, section 6); the `closure_7` layouts were signed off
-by the whole runs named above on the working tree. Other
+levels' sign-off runs. A clean clone of commit 410d914 ran it with
+`SIGNOFF_THREADS=14 THREADS=8` in 3,091 s (run `clean_signoff_410d914`,
+`runs/closure_7.rst`, section 6) and ended with status 0: the tile
+SIGNOFF PASS, the top SIGNOFF OPEN on ir alone with its record passing,
+every own check passing, and both layouts byte for byte those of the
+working tree. Other
 targets: `make model` (vectors), `make synth`, `make place`, `make layout`,
 `make layout-gates`, `make views` (hand-off views, read back), `make images`,
 `make images-routed`, `make images-ir` (drop map), `make check`,
