@@ -83,7 +83,7 @@ same layouts.
 | Mutants | 85% of 30, 70% of 20 in control | tile run 96.7% and 95%, top run 93.3% and 90% | `signoff_tile7`, `signoff_top8` | met |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | tile PASS; top OPEN on ir alone, a fault of the command (the same in `make signoff` from a clean clone) | `signoff_tile7`, `signoff_top8`, `clean_signoff_410d914` | tile closed, top open on ir |
 | Release (`signoff run --release`) | both levels | not repeated on the `closure_7` layouts; on `closure_5`: tile PASS, top FAIL on ir alone (an open item) | `signoff_tile5_release`, `top_release5` | open on ir at the top |
-| CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 14 of 14 steps in 762 s on an idle machine; final DEF and GDS of both levels byte for byte as signed off | clean clone of 47deaac | met, 13 minutes |
+| CI (`make ci` from a clean clone) | toward 30 minutes, through detailed routing | 14 of 14 steps in 747 s on an idle machine; final DEF and GDS of both levels byte for byte as signed off | clean clones of 9837ada and 47deaac (762 s) | met, 13 minutes |
 
 ## What is closed and what is open
 
@@ -216,9 +216,9 @@ test of those gates on damaged copies of the tile (`make layout-gates`),
 the check of the top's feed points against its straps, the equivalence
 proof of both final netlists, and the gate-level scan shift and reset
 checks. The RTL checks and the layout build run side by side, and the run
-ends with the line "N passed, M failed". A clean clone of commit 47deaac
-passed all 14 steps in 762 s on an idle machine, rebuilding both levels'
-final DEF and GDS byte for byte as signed off.
+ends with the line "N passed, M failed". A clean clone of commit 9837ada
+passed all 14 steps in 747 s on an idle machine (47deaac in 762 s),
+rebuilding both levels' final DEF and GDS byte for byte as signed off.
 
 `make signoff` builds every level from a clean checkout to GDS, runs the
 sign-off command whole on the tile and then on the top, and then the
